@@ -1,0 +1,863 @@
+.. ===========================================================================
+.. plan.rst : structure, schedules, floorplan and budgets of Kaunas-BGS
+.. ===========================================================================
+
+================
+Kaunas-BGS plan
+================
+
+Kaunas-BGS is the depth refinement engine of a phone image signal processor.
+Sparse stereo matches are splatted into a 32 x 32 x 16 bilateral grid, the
+grid is solved by Jacobi-preconditioned conjugate gradient (PCG) on a
+seven-point smoothness stencil, and the solution is sliced back along the
+guide image into a dense depth map of up to 512 x 512 pixels. The block is
+built in ASAP7 for 1.0 GHz at the slow corner, with about 224,000 placed cells
+and 64 SRAM macros. What is seen at its ports and registers, and its
+arithmetic, are specified in the Kaunas-BGS interface.
+
+1 Design
+========
+
+1.1 Structure
+-------------
+
+The engine is one top level and ``N_SLICES`` identical solver slices. A slice
+owns two luma bins of the grid (2,048 vertices) and holds them in eight
+single-port SRAM banks, one vertex a word. Each slice sustains one vertex a
+cycle in each pass, and all slices run in lockstep. The top holds the stream
+ports and everything that is common to the slices. The levels are listed
+in the table below.
+
+==============  ==================================  =============  ==========================================
+Level           Instances                           Planned cells  Content
+==============  ==================================  =============  ==========================================
+``bgs_slice``   ``u_slice_0`` to ``u_slice_7``      26,000 each    eight ``fakeram_256x64`` banks, stencil,
+                                                                   vector update, splat accumulator,
+                                                                   prepare, column read-out
+``kaunas_bgs``  one                                 16,000         stream FIFOs, configuration decoder,
+                                                                   splat distributor, solver control,
+                                                                   reductions, divider, slicer
+engine                                              224,000
+==============  ==================================  =============  ==========================================
+
+``bgs_slice`` is a hardened partition, instantiated without a parameter
+override. A slice needs no index, because the only difference between
+positions is whether its halo neighbours exist, and the top ties that at the
+chain ends. The eight instances are therefore one layout.
+
+1.2 Slice count
+---------------
+
+``N_SLICES`` is 8 (16 luma bins) or 6 (12 luma bins), and iteration time is
+the same for both. The choice is made on placed cells, counted after the
+first placement of each level, plus an allowance for the SRAM hold buffers
+that are added after the clock tree. A slice has 592 SRAM inputs (eight
+macros of 74 inputs), at about five buffers each, so the allowance is 2,960
+cells a slice.
+
+With u cells a slice, allowance included, eight slices give 8u + 16,000 cells
+and six give 6u + 16,000. Both are equally far from 224,000 when
+8u - 208,000 = 208,000 - 6u, that is at u = 29,714. Six slices are taken if a
+slice counts more. The count and the decision are recorded in the run table.
+The rest of this plan is written for eight slices.
+
+2 Operation
+===========
+
+2.1 Frame
+---------
+
+A frame passes through the phases of the Kaunas-BGS interface, section 4.2.
+The data flow and the cycle count of each phase are given in the table below.
+M is the number of matches in the frame, N the iteration count, and W x H the
+map size.
+
+=========  ===================================================================  ===========================
+Phase      Data flow                                                            Cycles (``clk_core``)
+=========  ===================================================================  ===========================
+clear      each slice writes zero to all 256 addresses of its eight banks       256
+           at once
+splat      the decoder passes match beats to the splat distributor, which       M to 1.67 M
+           finds the vertex and its slice and broadcasts the splat
+prepare    each slice converts its sums into w, r, z, p and the reciprocal       about 2,100
+           code, and returns its partial rho
+iterate    N iterations of passes A, B and C (section 2.2)                      at most 6,200 N
+slice      the slicer reads vertex columns and interpolates one pixel a cycle   W H, at most 1.02 W H on a
+                                                                                64 x 64 map
+=========  ===================================================================  ===========================
+
+The splat phase is limited by the match stream, which delivers one beat per
+``clk_stream`` cycle (1.667 core cycles) once the FIFO has drained. The guide
+and depth streams carry four pixels a beat, which is 2.4 pixels a core cycle,
+so slicing is limited by the slicer and not by the streams. The sustained run of the testbench
+(64 x 64, four iterations, a few hundred matches) takes about 32,000 cycles.
+
+2.2 Passes
+----------
+
+One iteration is three passes. A pass visits each vertex of each slice once,
+one vertex a cycle. The passes are given in the table below.
+
+======  ==========================  ================================  ==============  ================================
+Pass    Reads                       Computes                          Writes          Reduced at the top
+======  ==========================  ================================  ==============  ================================
+A       p of the vertex and its     q = A p, partial p.q              nothing         sigma, then alpha = rho / sigma
+        six neighbours, w
+B       the same                    q again, x and r updated,         x, r            rho', then beta = rho' / rho
+                                    z = r * recip, partial r.z
+C       the vertex alone            p = z + beta p                    p               none, a barrier
+======  ==========================  ================================  ==============  ================================
+
+A write always replaces the whole 64-bit word. The fields that a pass does
+not change are written back as they were read.
+
+2.3 Iteration budget
+--------------------
+
+An iteration must take at most 6,200 cycles. Its three passes read for
+3 x 2,048 = 6,144 cycles, which leaves 56 cycles without reads for the drains
+of the slice pipelines, the reductions, the divisions, the broadcasts and the
+barrier after pass C. The 56 cycles are allocated as in the table below.
+
+======  ===================================================================
+Cycles  Interval
+======  ===================================================================
+9       pass A, last read to slice response
+14      top, response to pass B command (input register 1, adder tree 2,
+        divider 10, command register 1)
+1       slice, command to first read of pass B
+11      pass B, last read to slice response
+14      top, response to pass C command
+1       slice, command to first read of pass C
+6       pass C, last read to first read of the next pass A
+56      total
+======  ===================================================================
+
+The last row is set by the write-back of pass C. A slice starts the reads of a
+command only after the last write-back of the previous command has gone out
+(section 3.2), and pass C writes 6 cycles after its read, so the next pass A
+reads no earlier than 7 cycles after the last read of pass C. The response of
+pass C (at most 2 cycles), the barrier at the top (2 cycles) and the command
+(1 cycle) fit inside that gap. Pass B writes 24 cycles after its read, and its
+last write has gone out before the first read of pass C, 27 cycles after its
+last read.
+
+The allocation has no spare cycle. A stage added on any of these paths must
+be taken from another row, and a pass C write-back later than 6 cycles
+exceeds the budget by the difference (8 cycles give 6,202). The testbench
+figure ``iteration_cycles`` checks the total.
+
+3 Slice
+=======
+
+3.1 Banks
+---------
+
+Vertex (x, y, zl) of a slice is held in bank (x + 2y + 3 zl) mod 8 at address
+{zl, y, x[4:3]}. For a given bank and address, zl, y and x[4:3] are fixed and
+x mod 8 follows from the bank, so the mapping is a bijection onto the 2,048
+words. The bank offsets of the stencil operands are given in the table below,
+with b the bank of the centre vertex.
+
+=================  =========
+Operand            Bank
+=================  =========
+centre             b
+x - 1, x + 1       b - 1, b + 1
+y - 1, y + 1       b - 2, b + 2
+zl - 1, zl + 1     b - 3, b + 3
+=================  =========
+
+The seven offsets are distinct modulo 8, so a vertex and its in-slice
+neighbours lie in distinct banks, and bank b + 4 holds none of them. Only one
+z neighbour is in the slice. For zl = 0 the z - 1 neighbour is bin 2k - 1 in
+slice k - 1, while for zl = 1 the z + 1 neighbour is bin 2k + 2 in slice k + 1.
+The stencil passes therefore read at most six banks a cycle, and the seventh
+operand arrives over the halo (section 3.3).
+
+A column read of the slicer (Kaunas-BGS interface, section 7.3) fetches
+(x, y, 0), (x, y, 1), (x, y + 1, 0) and (x, y + 1, 1), which lie in banks b,
+b + 3, b + 2 and b + 5, so a column is read in one cycle.
+
+3.2 Traversal and write-back
+----------------------------
+
+A pass traverses y in the outer loop from 0 to 31, then x from the skewed
+start x0(y) = (-2y) mod 8, wrapping at 32, with zl innermost. At pass-relative
+cycle t the vertex is y = t >> 6, x = (x0(y) + ((t >> 1) mod 32)) mod 32 and
+zl = t & 1. Because x0(y) + 2y is a multiple of 8, the bank of the vertex is
+
+    bank(t) = ((t >> 1) + 3 (t & 1)) mod 8
+
+at all cycles of the pass, rows included. The sequence repeats every 16
+cycles. The table below gives one period for an interior vertex, with the
+banks that the stencil passes read and the banks left free, bank(t) + 4
+first.
+
+=========  ======  ===========================  ============
+t mod 16   Centre  Banks read (passes A, B)     Free banks
+=========  ======  ===========================  ============
+0          0       6 7 0 1 2 3                  4 5
+1          3       1 2 3 4 5 0                  7 6
+2          1       7 0 1 2 3 4                  5 6
+3          4       2 3 4 5 6 1                  0 7
+4          2       0 1 2 3 4 5                  6 7
+5          5       3 4 5 6 7 2                  1 0
+6          3       1 2 3 4 5 6                  7 0
+7          6       4 5 6 7 0 3                  2 1
+8          4       2 3 4 5 6 7                  0 1
+9          7       5 6 7 0 1 4                  3 2
+10         5       3 4 5 6 7 0                  1 2
+11         0       6 7 0 1 2 5                  4 3
+12         6       4 5 6 7 0 1                  2 3
+13         1       7 0 1 2 3 6                  5 4
+14         7       5 6 7 0 1 2                  3 4
+15         2       0 1 2 3 4 7                  6 5
+=========  ======  ===========================  ============
+
+Bank bank(t) + 4 is not read at cycle t. Adding 8 to t adds 4 to t >> 1 and
+keeps t & 1, so bank(t + 8) = bank(t) + 4, and the same holds for t + 24. A
+write-back of the vertex read at t, sent 8 + 16k cycles later, therefore
+lands in the one bank that no read of that cycle needs. These are the only
+safe latencies of a stencil pass. Pass B writes x and r 24 cycles after the
+read, the first safe latency after its halo alignment, stencil, update and
+z' stages.
+
+A pass that reads one vertex a cycle (prepare and pass C) conflicts only when
+bank(t + L) = bank(t), which happens for L = 0, 5 and 11 modulo 16. Pass C
+writes p 6 cycles after its read, and the latency of prepare, which includes
+its divider, must avoid the same three classes. A splat reads and writes one
+bank each at a fixed distance, and a new splat whose bank is being written in
+its read cycle waits one cycle.
+
+No write crosses into the next command, because a slice starts the reads of
+a command only after the last write-back of the previous one has gone out.
+Within a pass, a read always uses a value that the pass has not yet changed.
+A pass writes only the word that it read as centre, and the neighbour reads
+of a stencil pass use only p, which passes A and B leave as it was.
+
+``tclsh doc/bank_schedule.tcl`` enumerates the 2,048 cycles of a pass and
+checks the mapping, the bank formula, the six read banks, the free bank, both
+write-back latencies and the column reads. It exits with status 1 on any
+conflict. Run as ``tclsh doc/bank_schedule.tcl 9`` it reports 1,980
+conflicting cycles of the stencil pass, and run as
+``tclsh doc/bank_schedule.tcl 24 5`` it reports 1,021 of the single-read
+pass.
+
+3.3 Halo
+--------
+
+At the cycle when slice k reads (x, y, 0) it also reads (x, y, 1) as the z
+neighbour. It sends that value on ``halo_hi_out`` to slice k + 1, which reads
+(x, y, 0) of its own bins in the same cycle and needs bin 2k + 1 as the z - 1
+neighbour. It sends (x, y, 0) on ``halo_lo_out`` to slice k - 1, which reads
+its (x, y, 1) one cycle later. The stages from a bank read to the stencil of
+the neighbour are given in the table below, for a read at cycle t.
+
+======  ===================================  ========================================
+Cycle   Local operands                       Halo value
+======  ===================================  ========================================
+t       bank read                            bank read in the sending slice
+t + 1   read-data register in ``bgs_bank``   read-data register
+t + 2   operand register after the crossbar  operand register
+t + 3   alignment register                   halo output register (sending slice)
+t + 4   stencil input                        halo input register (receiving slice),
+                                             stencil input of slice k + 1
+t + 5                                        alignment register, stencil input of
+                                             slice k - 1
+======  ===================================  ========================================
+
+The latency from a bank read to the stencil of the neighbour is 4 cycles
+towards slice k + 1 and 5 towards slice k - 1, so the bound of 5 cycles holds.
+Both ends of each link are registered inside the slices, and the top adds
+only wire. No handshake is needed because all slices start each command in
+the same cycle. The top ties ``halo_lo_present`` of ``u_slice_0`` and
+``halo_hi_present`` of ``u_slice_7`` low, and a slice counts an absent
+neighbour neither in deg nor in the stencil sum.
+
+3.4 Units
+---------
+
+The units of the slice are listed in the table below.
+
+======================  ================================================================
+Unit                    Function
+======================  ================================================================
+``bgs_slice_ctrl``      command decoding, traversal and address generation, responses
+``bgs_bank`` (x8)       SRAM wrapper with address, data and enable registers at the
+                        macro inputs and the read-data register at its outputs
+``bgs_bank_xbar``       eight banks to the seven operand positions, write steering
+``bgs_stencil``         q = (w p + lambda (deg p - sum of neighbours)) >>> 8, halo
+                        alignment
+``bgs_vector_update``   updates of passes B and C, z = r * recip, partial dot products
+``bgs_splat_accum``     read-modify-write of splats, with the address compare,
+                        forwarding multiplexer and adder in one cycle
+``bgs_prepare``         mean disparity divider, reciprocal code, rho of prepare
+``bgs_readout``         column reads for the slicer
+``bgs_clock_gate``      wrapper of the kit clock gate
+======================  ================================================================
+
+When two splats on one vertex follow each other, the sum that the adder
+produces in one cycle is the operand of the next, so the address compare, the
+forwarding multiplexer and the 24-bit and 40-bit adders form a loop of one
+cycle. The prepare divider (40-bit dividend, 24-bit
+divisor, 15 quotient bits, saturating) is pipelined for one vertex a cycle.
+The prepare divider, the splat path and the read-out idle in most phases and
+are clock-gated.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The units of the top are listed in the table below.
+
+==========================  ============================================================
+Unit                        Function
+==========================  ============================================================
+``bgs_stream_fifo`` (x3)    asynchronous FIFO of 16 entries with Gray pointers, one each
+                            for match, guide and depth
+``bgs_cfg_decoder``         beat kinds, shadow and working configuration, frame start
+``bgs_splat_dist``          vertex, owning slice and c * d of each match, one splat bus
+                            with a valid and a ready for each slice
+``bgs_solver_ctrl``         phases and commands, response collection, ``stat_phase``
+``bgs_reduce``              pipelined sum of the eight partial reductions
+``bgs_divider``             alpha and beta (Kaunas-BGS interface, section 5.4)
+``bgs_slicer``              column ring, trilinear weights, output packing
+``bgs_reset_sync``          reset synchronizer with the ``test_mode`` bypass
+``bgs_sync``                two-flop synchronizer for levels and Gray pointers
+==========================  ============================================================
+
+The solver control sends each command to all slices in the same cycle and
+sends the next one only after all slices have answered. The divider and the
+column ring of the slicer are clock-gated.
+
+4.2 Slicer
+----------
+
+The slicer produces one pixel a cycle. For each pixel it needs a grid cell of
+2 x 2 columns, each column holding two rows of 16 luma bins. One column read
+on all slices at once returns the 32 values of a column (Kaunas-BGS
+interface, section 7.3). On a 64-pixel row the x step is half a grid unit, so
+the pixel crosses into a new cell every second pixel, and a new column is
+needed every second cycle. The ``res_*`` bus of each slice is then half used.
+On a 512-pixel row a new column is needed every sixteenth pixel.
+
+The slicer keeps the columns in a ring of D slots and fetches ahead in raster
+order, including the first columns of the next pixel row. Two slots hold the
+cell in use. When the pixel leaves a cell, the slot of its west column frees
+and the column D places after it is fetched. That column is first needed when
+the pixel reaches the cell D - 2 places ahead, which is 2 (D - 2) cycles later
+on a 64-pixel row. With R the round trip of a column read in cycles, from the
+request register of the top through the slice to the ring, the ring must hold
+
+    D >= 2 + R / 2
+
+columns. A ring of four columns covers a round trip of only 4 cycles. The
+slice answers a column read within 8 cycles, and the request and capture
+registers of the top add two, so R is at most 10 and a ring of 7 columns
+always suffices. The slicer RTL records the ring size that it uses and the
+round trip that sets it. The figure ``slice_cycles_per_pixel`` of the
+sustained run checks the rate.
+
+4.3 Configuration and frame start
+---------------------------------
+
+Configuration words write the shadow registers. A frame starts at the first
+match or end-of-matches beat that the decoder reads after reset or after the
+previous frame. The decoder copies the shadow registers into the working
+registers before that beat is processed, so words read before it apply to
+this frame and words read after it apply to the next. From the end of matches
+until the slicer has written the last depth beat of the frame into the output
+FIFO, the decoder reads nothing, so later configuration words wait in the
+match FIFO and at the port.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The clocks are given in the table below. The two functional clocks are
+asynchronous and cross only at the three FIFOs and the reset and clear
+synchronizers of the top.
+
+==============  ===========  ==========  ====================================================
+Clock           Period       Mode        Drives
+==============  ===========  ==========  ====================================================
+``clk_core``    1.000 ns     func        slices, all top logic except the stream side
+``clk_stream``  1.667 ns     func        stream side of the FIFOs, port registers, packet
+                                         tracker
+both            10 ns        shift       scan chains of the same domain
+==============  ===========  ==========  ====================================================
+
+5.2 Resets
+----------
+
+Functional registers use synchronous resets, because no scan flop of the kit
+has an asynchronous reset. Each reset port reaches the registers of its
+domain through ``bgs_reset_sync``, whose two flops have asynchronous resets.
+They are not scanned, and ``test_mode`` bypasses them. The reset paths are
+given in the table below.
+
+================  ==============  ===========================  ======================================
+Reset             Into            Assertion                    Reaches
+================  ==============  ===========================  ======================================
+``rst_core_n``    ``clk_core``    asynchronous, taken by the   engine, configuration, core side of
+                                  registers at the next edge   the FIFOs, ``rst_n`` of the slices
+``rst_core_n``    ``clk_stream``  at a ``clk_stream`` edge,    input ``tready`` registers and FIFO
+                                  within three edges           write enables, clear handshake
+``rst_stream_n``  ``clk_stream``  asynchronous                 port registers, stream side of the
+                                                               FIFOs, packet tracker, handshake
+                                                               outputs (at once)
+``rst_stream_n``  ``clk_core``    at a ``clk_core`` edge,      frame state, clear handshake
+                                  through a synchronizer       (the configuration is kept)
+================  ==============  ===========================  ======================================
+
+A stream reset reaches the core through a synchronizer that asserts on a
+``clk_core`` edge. All core registers then take it at the same edge, and none
+can act on a half-reset state. This matters because the configuration
+survives the stream reset. A core reset may assert asynchronously, because a
+register that takes it one cycle late is reset a cycle later anyway.
+
+The handshake outputs ``s_match_tready``, ``s_guide_tready`` and
+``m_depth_tvalid`` are each the AND of a register and the stream reset
+state, which is the output of the stream reset synchronizer. A stream
+reset therefore closes all three ports at once. A core reset closes the input
+ports from the stream registers that also drive the FIFO write enables, so
+the fabric and the FIFO agree on each beat, and at most three ``clk_stream``
+edges can still complete a transfer.
+
+5.3 FIFO clear
+--------------
+
+Each FIFO side publishes a Gray pointer that the other side synchronizes. A
+pointer that jumps to zero from any value except one changes in more than one
+bit (5 to 0 changes three), and a side that sampled it during the jump could
+see entries that do not exist. A FIFO is therefore cleared only through a
+handshake between the domains, whichever reset starts it.
+
+#. The core side raises a clear request. A core reset raises it as it
+   asserts, straight from the reset synchronizer, and a stream reset raises
+   it at the ``clk_core`` edge where the synchronized reset arrives. From
+   then on the core side reads no input FIFO, writes no depth FIFO and
+   ignores the stream pointers.
+#. The stream side samples the request through ``bgs_sync`` and closes the
+   input ports at the next ``clk_stream`` edge, unless the stream reset has
+   closed them already. It then ignores the core pointers, clears the stream
+   pointers and raises the acknowledge. Until it has seen the request it
+   holds the pointers that it publishes, even while the stream reset is
+   asserted.
+#. The core side sees the acknowledge and clears the core pointers. Both
+   sides are now cleared.
+#. When the core reset and the synchronized stream reset have both ended, the
+   core side drops the request. The stream side opens its ports once the
+   stream reset has ended and the core pointers read zero through the
+   synchronizer, and then drops the acknowledge. The core side resumes when
+   it sees the acknowledge low and the stream pointers read zero.
+
+No slot is read while a clear is in progress, and neither side is released
+before both are cleared. The request passes two synchronizer flops and the
+port register, which is why at most three ``clk_stream`` edges can complete
+an input transfer after ``rst_core_n`` falls. A pending depth beat is held in
+the output port register, outside the FIFO, so a core reset does not lose it.
+The clear needs both clocks running, and the ports stay closed until it
+completes.
+
+5.4 Packet tracker
+------------------
+
+After a core reset the two inputs must resume at the same frame, or the
+matches of one frame would be paired with the guide of another. The stream
+side keeps, for each input, the number of packets begun (first beat taken)
+and the number ended (``tlast`` taken), both cleared only by the stream
+reset. When the clear of a core reset completes, the latest packet number F
+begun on either input is taken, and each input discards beats with ``tready``
+high until it has ended its packet F (Kaunas-BGS interface, section 6.3).
+An input that has already ended packet F discards nothing, so a reset between
+frames or before the first beat loses nothing.
+
+The engine reads no match of the next frame before the guide of the current
+frame has ended, and a match packet has at least one beat. The match input can
+therefore be ahead by no more packets than the beats that it holds (16 FIFO
+entries and the port register), and the guide input by one, because a guide
+packet is longer than its FIFO. Packet numbers of 6 bits compared modulo 64
+are therefore unambiguous.
+
+After a core reset the stream side also closes a cut depth packet. Once the
+pending beat has been taken, one beat with ``m_depth_tlast`` and
+``m_depth_tuser`` high and zero data is sent if the last beat taken had no
+``tlast``.
+
+6 Test
+======
+
+The design has full scan. Flip-flops are replaced by scan flip-flops after
+the floorplan and stitched by location after a first global placement. Chains
+do not mix clock domains, so no lockup latches are needed, and no chain ends
+on the first stage of a synchronizer. The scan flop of the kit has only an
+inverted output, so scan data inverts at every stage. The chains are given in
+the table below.
+
+=========  ==================  ==============  ========================
+Chains     Level               Clock           Ports
+=========  ==================  ==============  ========================
+2k, 2k+1   ``u_slice_k``       ``clk_core``    ``scan_in[2k+1:2k]``,
+                                               ``scan_out[2k+1:2k]``
+16, 17     top                 ``clk_core``    ``scan_in[17:16]``,
+                                               ``scan_out[17:16]``
+18         top                 ``clk_stream``  ``scan_in[18]``,
+                                               ``scan_out[18]``
+=========  ==================  ==============  ========================
+
+Shift runs at 100 MHz on both clock ports with ``scan_en`` high. Clock gates
+are the kit ICG cell behind ``bgs_clock_gate``, with the test enable on
+``scan_en``. ``test_mode`` makes both reset ports act directly on their
+registers. The RTL declares the scan ports and ties ``scan_out`` low, and the
+chains exist only in the layout.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice outline is fixed at RTL freeze from 54% utilization, counted as
+standard cells plus macros over the core. Its aspect is about 0.9, and its
+size is a whole number of sites (0.054 um) and rows (0.270 um). The area
+budget is given in the table below.
+
+======================================  =================================
+Item                                    Value
+======================================  =================================
+outline                                 119.988 x 132.030 um = 15,842 um2
+cells and macros at 54%                 8,555 um2
+macros, 8 x 16.72 x 42.00 um            5,618 um2
+standard cells                          2,937 um2
+average cell area at 26,000 cells       0.113 um2 (estimate)
+======================================  =================================
+
+The average cell area is the estimate that the outline rests on. The outline
+is set again from the synthesized cell area when the RTL is frozen.
+
+All 139 signal pins of ``fakeram_256x64`` are on its west long side (42 um,
+M4, 0.288 um pitch). The eight macros stand in two rows of four across the
+north part of the slice, in facing pairs. In each pair an MY macro with its
+pins to the east and an R0 macro with its pins to the west face a vertical
+channel of 18 um. Along each pair the channel holds the read-data registers
+and the hold buffers of the 148 inputs of the two macros, and it runs down
+through both rows to the datapath band in the south part. The widths across the slice add up as
+
+    4 x 16.72 + 2 x 18.00 = 102.88 um of 119.99 um,
+
+which leaves 17.1 um for the two edge margins and the gap between the backs
+of the pairs. The two macro rows take 84 um of the height, which leaves about
+45 um for the datapath band once the margins are taken.
+
+The pins of the slice are placed as in the table below.
+
+==========  ==========================================================  =====
+Edge        Ports                                                       Pins
+==========  ==========================================================  =====
+south       ``clk_core``, ``rst_n``, ``scan_*``, ``test_mode``,          172
+            ``ctl_*``, ``splat_*``, ``res_*``
+west        ``halo_lo_*``, next to the datapath band                     33
+east        ``halo_hi_*``, next to the datapath band                     33
+==========  ==========================================================  =====
+
+The slice routes signals on M1 to M6, and its supply pins are its M6 straps.
+
+7.2 Top
+-------
+
+The slices stand in two rows of four, and the slice chain bends around the
+keep-out in an arch. The positions are given in the table below, west to
+east.
+
+===============  =============  =============  ==============  =============  =============
+Row              Position 0     Position 1     Middle          Position 2     Position 3
+===============  =============  =============  ==============  =============  =============
+north, R0        north-west     ``u_slice_2``  ``u_slice_3``   ``u_slice_4``  ``u_slice_5``
+                 pocket
+south, R180      ``u_slice_1``  ``u_slice_0``  keep-out        ``u_slice_7``  ``u_slice_6``
+===============  =============  =============  ==============  =============  =============
+
+The north row is R0 and the south row R180, so the south edge of each slice,
+with its datapath and top-facing ports, faces the horizontal channel between
+the rows, where the top buses and the clock trunk run. In the north row the
+halo output of each slice meets the halo input of the next across a vertical
+channel. In the south row the rotation puts ``halo_hi_*`` on the west edge,
+so ``u_slice_0`` meets ``u_slice_1`` and ``u_slice_6`` meets ``u_slice_7``.
+The link from ``u_slice_1`` to ``u_slice_2`` runs up the west side, and the
+link from ``u_slice_5`` to ``u_slice_6`` down the east side. The ends of the
+chain, ``u_slice_0`` and ``u_slice_7``, stand beside the keep-out.
+
+The die size follows from the slice size, the channels and the keep-out. The
+sums of widths and heights are given in the table below.
+
+================  ============================================================  =======
+Direction         Sum, um                                                       Total
+================  ============================================================  =======
+width, south row  8 + 120 + 12 + 120 + (6 + 80 + 6) + 120 + 12 + 120 + 8         612 um
+width, north row  8 + 80 (pocket) + 120 + 12 + 120 + 12 + 120 + 12 + 120 + 8    612 um
+height            8 + 132 + 12 + 132 + 8                                        292 um
+================  ============================================================  =======
+
+The die is about 612 x 292 um, 2.1 times as wide as tall. The margins of 8 um
+at the die edges hold the pin access and the edge rows. The channels between
+slices and between the rows are 12 um, the largest that the specification
+allows. The north row is 80 um shorter than the south row, and that space is
+the north-west pocket (80 x 132 um) under the stream pins. It holds the three
+FIFOs and the configuration decoder, so the stream port registers stay close
+to their pins and on one clock branch.
+
+The 80 x 80 um keep-out sits at the middle of the south edge, from x = 266 um
+to 346 um and from y = 0 to 80 um, with a 6 um margin on its three inner
+sides. It takes no cells and no routing below M8. The centre pocket above it,
+92 x 54 um between ``u_slice_0`` and ``u_slice_7``, holds the solver control,
+reductions, divider, splat distributor and slicer, next to the ``res_*``
+buses that they read.
+
+The pins of the top are placed as in the table below.
+
+==========  ==================================================================  =====
+Edge        Ports                                                               Pins
+==========  ==================================================================  =====
+north       ``s_match_*``, ``s_guide_*``, ``m_depth_*``, ``clk_stream``,          177
+            ``rst_stream_n`` over the north-west pocket, ``clk_core``,
+            ``rst_core_n``, ``stat_phase``
+west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                 40
+==========  ==================================================================  =====
+
+The top routes signals on M1 to M7. M8 and M9 carry only power.
+
+7.3 Channel between the rows
+----------------------------
+
+The slices take M1 to M6 over their whole area, and M7 runs north to south,
+so all east-west signals of the top run in the 12 um channel between the
+rows. Its busiest point is between the two pockets, at about x = 200 um. The
+signals that cross it are estimated in the table below.
+
+=====================================================================  =======
+Group                                                                  Signals
+=====================================================================  =======
+decoded matches, decoder to splat distributor                          51
+working configuration, decoder to centre pocket                        68
+guide words, FIFO to slicer                                            34
+depth words, slicer to FIFO                                            68
+frame control                                                          4
+commands and splat bus, broadcast to the west slices                   97
+splat valid and ready, ``res_*``, for about 2.5 slices                 168
+total                                                                  490
+=====================================================================  =======
+
+The channel offers about 770 horizontal tracks on M2, M4 and M6 together
+(333, 250 and 187) before rails and straps. The estimate fills 64% of them,
+and M4 and M6 alone (437 tracks) cannot carry it. This is the main routing
+risk of the top, and global routing overflow in this channel is the figure
+to watch.
+
+8 Power grid
+============
+
+8.1 Bumps
+---------
+
+VDD and VSS bumps alternate on a 50 um staggered array over the die, at sites
+(25 + 50i, 25 + 50j) um, VDD where i + j is even. Each bump is taken as a
+20 um square pad. The die holds 12 x 6 = 72 sites. The four sites whose pads
+touch the keep-out, (275, 25), (275, 75), (325, 25) and (325, 75), belong to
+the thermal sensor, which leaves 68 bumps, 34 of each net. The bumps are the
+only supply entry.
+
+8.2 Straps
+----------
+
+The grid layers are given in the table below. The widths and pitches chosen,
+and the margin of each slice, are recorded in the grid note.
+
+=========  ===========  =========  ==================================================================
+Layer      Direction    Level      Role
+=========  ===========  =========  ==================================================================
+M1, M2     rails        both       cell rails
+M5         vertical     slice      straps joining the rails and the SRAM supply bars on M4
+M6         horizontal   slice      straps, the supply pins of the slice, placed symmetrically about
+                                   its horizontal centre line
+M7         vertical     top        straps at a fixed pitch relative to each slice, landing on its
+                                   M6 straps, and straps over the cells of the top
+M8         horizontal   top        VDD and VSS interleaved, may cross the keep-out
+M9         vertical     top        VDD and VSS interleaved, several straps of each net under every
+                                   pad, not over the keep-out
+=========  ===========  =========  ==================================================================
+
+With VDD and VSS straps repeating every 5 um on M8 and M9, every 20 um pad
+covers four straps of the net it carries. M9 stays off the keep-out because
+the bump sites over it are not ours. The M7 straps over a slice have the same
+positions relative to the slice under R0 and R180, and the M6 pattern of the
+slice is symmetric about its horizontal centre line, so each M7 strap lands
+on the same net in both orientations.
+
+8.3 IR budget
+-------------
+
+Static IR drop must stay within 3% per rail at 1.25 times peak power. Static
+drop is proportional to current, so at the measured peak power the budget is
+3% / 1.25 = 2.4%. The drops of the two levels add, and the budget is divided
+as in the table below, at the typical corner (0.70 V).
+
+=============================================  ======  =======
+Share                                          Drop    At 0.70 V
+=============================================  ======  =======
+top, bump to the M7 landings on a slice        1.8%    12.6 mV
+slice, M7 landing to cell                      0.6%    4.2 mV
+sum at peak power                              2.4%    16.8 mV
+sum at 1.25 times peak power                   3.0%    21.0 mV
+=============================================  ======  =======
+
+The top takes three quarters because its path is the long one. Current reaches
+a slice from bumps 50 um apart through M9, M8 and M7, and the slices beside
+the keep-out draw from bumps farther away, since the four sites over the
+keep-out are lost. Inside a slice the current has at most half the M7 pitch to
+travel along M6 before it drops through M5 to the rails. The drop along a
+strap fed at both ends grows with the square of the feed distance. At a
+landing pitch of 40 um the M6 drop alone was estimated at about 0.9% over the
+macros, so at 20 um it is about 0.23%, which leaves about 0.37% of the slice
+share for M5, the rails and the vias. The M7 pitch over the slices is
+therefore at most 20 um.
+
+The slice is signed off with the landing points of the M7 straps on its M6
+straps as its sources, so the drop along M6 between landings counts in its
+share. The top is signed off from its bumps, with each slice as a macro. A
+script of the project computes the drop of each slice instance on the joined
+top and slice grids, which gives the margin of each slice for the grid note.
+
+8.4 Peak power
+--------------
+
+Peak power is the iterate phase of the sustained run, from ``solve_start_ns``
+to ``solve_end_ns``, with all 64 macros accessed every cycle. Each macro
+counts as 2.5 mW at that rate, 160 mW for the 64. The typical-only kit Liberty
+gives each ``fakeram_256x64`` about 2.7 mW at 1 GHz from its clock pin alone
+(1.345 pJ on each edge), which covers the 2.5 mW. Power and IR figures that
+include the macros are therefore estimates. The power of the cells comes from
+the activity of the same run.
+
+9 Timing budget
+===============
+
+9.1 Corners
+-----------
+
+Timing is signed off at the corners in the table below, with 5% on-chip
+variation, early and late, on cells and nets.
+
+==================================  =====================  ================
+Corner                              Checks                 Uncertainty
+==================================  =====================  ================
+SS, 0.63 V, 100 C                   setup and hold         setup 30 ps on
+                                                           ``clk_core``,
+                                                           50 ps on
+                                                           ``clk_stream``,
+                                                           hold 10 ps
+FF                                  hold                   hold 10 ps
+TT, 0.70 V, 25 C                    power and IR drop      none
+==================================  =====================  ================
+
+9.2 Register to register
+------------------------
+
+The logic budget between two core registers at SS is derived in the table
+below. The flop figures are those of the kit scan flop at about 5 fF of load.
+
+==================================================  =======
+Item                                                ps
+==================================================  =======
+clock period                                        1,000
+setup uncertainty                                   -30
+clock to output of the launching flop               -114
+setup of the capturing flop                         -36
+left for logic and wire, late derate included       820
+logic and wire at SS without derate (820 / 1.05)    about 780
+==================================================  =======
+
+The derate also stretches the launch clock path and shortens the capture
+clock path by 5% of the tree latency each, and that skew comes out of the
+same 780 ps. The RTL is pipelined for this budget, about 800 ps of logic a
+stage in round figures.
+
+9.3 SRAM paths
+--------------
+
+The SRAM view of the kit is typical only (0.70 V, 25 C). Its instances are
+derated by 10%, so the clock-to-output of 218 ps counts as 240 ps at SS. The
+10% is a rule of the sign-off and not a characterization, and a real SRAM can
+slow down by more than that at the slow corner. The figure is therefore an
+estimate, and so is each figure that rests on it. The read data goes only to
+the read-data register in the pin channel, and this short path keeps the
+estimate safe. Its budget is given in the table below.
+
+==================================================  =======
+Item                                                ps
+==================================================  =======
+clock period less setup uncertainty                 970
+SRAM clock to output, derated (estimate)            -240
+wire in the pin channel and setup of the register   -60
+margin (estimate)                                   670
+==================================================  =======
+
+The read path would still close if the real access time were twice the
+derated figure. The SRAM inputs need 50 ps of setup and 50 ps of hold (55 ps
+derated). The address, data and enable registers of ``bgs_bank`` drive the
+pins from the channel, so setup is easy, while hold needs delay cells,
+because the clock to output of a flop at FF is about 44 ps. The sizing rule
+of section 1.2 allows five buffers an input for this.
+
+9.4 Stream ports
+----------------
+
+The stream ports have 750 ps input delay and 830 ps output delay against
+``clk_stream``, counted from the mean clock arrival at the port registers.
+The budgets left inside the block are given in the table below.
+
+===========  ====================================================  =========
+Direction    Budget                                                Inside
+===========  ====================================================  =========
+input        1,667 - 750 - 50 (setup uncertainty)                  867 ps
+output       1,667 - 830 - 50                                      787 ps
+===========  ====================================================  =========
+
+Each stream port is registered right at the pin, in the north-west pocket,
+so the inside paths are a buffer and a short wire, and the margin is large.
+With an input delay of 0 ps at hold, the path from pin to register must
+exceed the hold time of the register plus 10 ps, which may need a delay cell.
+The port registers must sit on one local clock branch, because the sign-off
+measures their spread around the mean arrival.
+
+9.5 Slice ports and crossings
+-----------------------------
+
+Each slice port is driven by a register or captured by a register next to
+the port, so a path between a slice and the top is one register, a wire of
+at most about 300 um, and the register at the other end. The longest such
+wires are the ``res_*`` buses of ``u_slice_1``, ``u_slice_2``, ``u_slice_5``
+and ``u_slice_6`` to the centre pocket, and the halo links from ``u_slice_1``
+to ``u_slice_2`` and from ``u_slice_5`` to ``u_slice_6``.
+
+Paths between ``clk_core`` and ``clk_stream``, and from the reset ports, are
+bounded to 1.0 ns without clock latency. The bits of a Gray pointer therefore
+reach the first synchronizer stage within one core cycle of each other, and a
+reset reaches all registers of its domain within one cycle.
+
+10 Sign-off
+===========
+
+Two levels are signed off, ``bgs_slice`` first and then ``kaunas_bgs``. The
+slice is tested where it stands, by the top-level testbench, and the top reads
+the slice as a macro from its LEF, GDS and one Liberty view a corner. Scripts
+of the project check what the sign-off command does not measure, which is flat
+timing of the whole engine, the scan shift simulation through every chain, the
+four-state reset simulation, utilization, channel widths and pin sides, the
+SLVT share of each level (at most 35% of cells), and the IR drop of each slice
+instance.
