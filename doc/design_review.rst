@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the Kaunas-BGS plan
+.. ===========================================================================
+
+==========================
+Kaunas-BGS design review
+==========================
+
+The plan of Kaunas-BGS was reviewed before design work began. Each finding
+is a fault shown by a concrete case worked through the plan, and the plan or
+the Kaunas-BGS interface was changed as the fix column says. Findings R1 to
+R9 came from the review of the first plan, and R10 to R16 were found in the
+revised plan. A serious fault breaks a requirement or loses data. A moderate
+fault gives a wrong rule or figure without that effect.
+
+1 Findings
+==========
+
+The findings are listed in the table below. The last column names the
+testbench run, sign-off check or script that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Slicer rate. A cache of one grid cell, filled at two values a slice a
+       cycle, needs a new 32-value column every second pixel of a 64-pixel
+       row. The bus is then fully used and the next column cannot land while
+       the cell is still read, so a 64 x 64 map slices at about 0.66 pixel a
+       cycle (6,200 cycles for 4,096 pixels).
+     - serious
+     - A ring of columns fetched ahead in raster order. ``res_*`` is 64 bits
+       wide, so a slice returns the four values of a column in one read.
+       Maps are 64 to 512 pixels wide. Plan, section 4.2.
+     - goal ``slice_cycles_per_pixel`` at most 1.02 in ``test=workload``,
+       and ``test=wide``
+   * - R2
+     - Jacobi reciprocal. The vertex word held 1/w, but the preconditioner
+       needs 1/(w + lambda deg). Most vertices get no match, so w = 0 gives
+       a division by zero, and with z = 0 there the holes are never filled.
+     - serious
+     - The 8-bit code holds the reciprocal of w + lambda deg, computed in
+       prepare from w, lambda and the neighbours that exist. Interface,
+       section 5.3.
+     - ``test=sparse``
+   * - R3
+     - Splat overflow. An 8-bit w and a 16-bit r clip after two or three
+       matches (four matches of confidence 200 give 800 on the 64 x 64 run,
+       and about 270 matches reach one vertex at 512 x 512). The ratio r / w
+       then gives a wrong disparity.
+     - serious
+     - Splats accumulate 24-bit and 40-bit sums over the whole word, and
+       prepare turns them into w and r with the mean disparity kept.
+       Interface, sections 5.2 and 5.3.
+     - ``test=pileup``
+   * - R4
+     - Handshakes in reset. With synchronous resets and one synchronizer a
+       domain, ``tready`` stayed high for two or three stream edges after
+       ``rst_core_n`` fell, so beats were taken by an engine in reset. After
+       ``rst_stream_n`` alone the core popped stale FIFO entries for a few
+       cycles.
+     - serious
+     - Reset synchronizers assert asynchronously, the handshake outputs are
+       gated by the reset state, and a stream reset also clears the core
+       sides of the FIFOs. R12 to R14 refine this. Plan, section 5.2.
+     - ``test=stream_reset`` and ``test=core_reset`` with their assertions,
+       and the four-state reset simulation
+   * - R5
+     - Framing after a core reset. The FIFOs were emptied and
+       ``m_depth_tvalid`` fell without a handshake while the interface was
+       not in reset. The fabric then resumed in mid-frame, and all later
+       frames were misaligned.
+     - serious
+     - A pending depth beat is kept until taken, a cut packet is closed by a
+       ``tlast`` beat flagged by ``m_depth_tuser``, and the inputs are
+       resynchronized to frame boundaries, by the rule of R11. Interface,
+       section 2.2.
+     - ``test=slice_reset``
+   * - R6
+     - Configuration during a solve. A decoder without state read the
+       configuration words of the next frame from the match FIFO during the
+       current solve, so the current frame ran with the next iteration count
+       and map size.
+     - moderate
+     - Shadow registers, copied to the working set when a frame starts. The
+       match stream is not read from the end of matches until the last
+       depth beat of the frame. Plan, section 4.3.
+     - ``test=frames``
+   * - R7
+     - IR budget gap. The slice sign-off fed its M6 straps everywhere and the
+       top stopped at the M7 landings, so the drop along M6 between landings
+       (about 0.9% at a 40 um landing pitch over the macros) fell in neither
+       share.
+     - serious
+     - M7 straps at a fixed pitch of at most 20 um over each slice, the same
+       under R0 and R180. The slice sign-off takes the landing points as
+       sources, and a script computes the drop of each slice instance on the
+       joined grids. Plan, section 8.3.
+     - slice sign-off ``ir`` with landing-point sources, the per-instance IR
+       script, and the grid note
+   * - R8
+     - Macro pin side. The plan put the SRAM pins on a short side, but the
+       LEF has all 139 on the 42 um west side. That side sets the channel
+       width, the access tracks and the room for hold buffers.
+     - moderate
+     - Macros in facing R0 and MY pairs around vertical channels of 18 um.
+       Plan, section 7.1.
+     - floorplan check script in CI (orientation, pins facing their channel)
+   * - R9
+     - Sizing rule. The choice between six and eight slices compared
+       synthesized cells with a placed-cell target, and left out about 2,960
+       SRAM hold buffers a slice (11% at the top level).
+     - moderate
+     - The choice is made on placed cells after the first placement, plus the
+       hold-buffer allowance. The crossover is 29,714 cells a slice. Plan,
+       section 1.2.
+     - cell counts of the first synthesis and placement in the run table,
+       with the decision
+   * - R10
+     - Slicer ring depth. A column read takes about 6 to 8 cycles there and
+       back, but with a ring of four columns on a 64-pixel map, a column
+       fetched when a slot frees is needed 4 cycles later. Slicing then
+       stalls on every second column.
+     - serious
+     - The ring depth D follows from the round trip R as D >= 2 + R / 2, and
+       the top RTL records the size it uses. Plan, section 4.2.
+     - goal ``slice_cycles_per_pixel`` in ``test=workload``
+   * - R11
+     - Pairing after a core reset. The guide FIFO holds the first beats of
+       guide N, and all matches of frame N have been taken. A core reset then
+       made the match input discard through the ``tlast`` of packet N + 1
+       and the guide input only through the end of N, so matches and guide
+       stayed one frame apart for good. A reset between frames, or a power-up
+       that released the core last, discarded a whole frame and hung the
+       host.
+     - serious
+     - Packet numbers for each input in the stream domain, cleared by the
+       stream reset. After a core reset both inputs discard through the
+       latest packet begun on either, and nothing beyond it. Interface,
+       section 6.3, and plan, section 5.4.
+     - ``test=slice_reset`` and ``test=core_reset``
+   * - R12
+     - One-sided FIFO clear. With both pointers of a FIFO at 5, a core reset
+       set the write pointer to 0 and left the other side at 5, which then
+       saw 27 entries. On its way from 5 to 0 the Gray pointer also changes
+       in three bits, which a synchronizer cannot carry reliably.
+     - serious
+     - Both sides are cleared while the ports are closed, through a request
+       and acknowledge between the domains, and neither side is released
+       until both are cleared. A pending depth beat is held in its port
+       register. Plan, section 5.3.
+     - ``test=core_reset``, with the reset taken while the pointers are away
+       from 0
+   * - R13
+     - ``tready`` at a core reset. The core reset dropped ``tready``
+       asynchronously to the running ``clk_stream``, so the fabric could
+       complete a transfer at an edge where the FIFO write enable did not,
+       and a beat (a ``tlast``) was lost.
+     - serious
+     - The reset request is synchronized into ``clk_stream``, and ``tready``
+       and the FIFO write enables follow the same stream registers. Plan,
+       section 5.2.
+     - ``test=core_reset`` and its assertions
+   * - R14
+     - Stream reset in the core. Asserted asynchronously into core registers
+       with synchronous resets, the stream reset reached some registers a
+       cycle before others. The decoder could then read a stale FIFO slot
+       for one cycle and overwrite the kept configuration (a lambda of 8
+       replaced by an old word that set 2).
+     - serious
+     - The core side of the stream reset asserts at a ``clk_core`` edge, and
+       no FIFO slot is read during the clear. Plan, sections 5.2 and 5.3.
+     - ``test=stream_reset`` (configuration kept), and the crossing check
+   * - R15
+     - Frame start. The point where new configuration applies was not
+       defined, so configuration for 128 x 128 followed by its matches could
+       be taken as 64 x 64.
+     - serious
+     - A frame starts at its first match or end-of-matches beat. The shadow
+       registers are copied before that beat is processed, and later words
+       apply to the next frame. Interface, section 4.2, and plan,
+       section 4.3.
+     - ``test=frames``
+   * - R16
+     - Bank count. The plan said that passes A and B read seven banks, but
+       one of the two z neighbours is always in the adjacent slice, so they
+       read six.
+     - moderate
+     - None needed in the design, because bank(t) + 4 stays free either way.
+       The count is corrected in the plan, section 3.1.
+     - the bank schedule enumeration (plan, section 3.2), which counts the
+       banks read
