@@ -1,0 +1,355 @@
+# ============================================================================
+# floorplan.tcl : kaunas_bgs die, slice arch, keep-out and pins
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/kaunas_bgs/settings.tcl
+source flow/kaunas_bgs/views.tcl
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_kit_liberty {ss}
+read_slice_liberty {ss}
+read_kit_lef
+read_lef $::env(SLICE_LEF)
+read_verilog $build_dir/synth.v
+link_design kaunas_bgs
+read_timing
+
+# Registers become scan cells before the pockets take their units, so the
+# groups hold the new cells.
+source flow/common/scan_swap.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Die and rows
+# ----------------------------------------------------------------------------
+initialize_floorplan -site $kit_site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+set core     [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set site_w   [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bgs_slice"} {
+        regexp {([0-9]+)} [$inst getName] -> index
+        dict set slices $index $inst
+    }
+}
+if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+    error "the arch needs slices 0 to 7, the netlist has [lsort -integer [dict keys $slices]]"
+}
+
+set slice_master [[dict get $slices 0] getMaster]
+set slice_w [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_h [expr {[$slice_master getHeight] / double($dbu)}]
+
+# Both rows span the same width: the bottom row has the keep-out and its
+# margins between its second and third slice, the top row a pocket at its
+# west end and a channel in place of the keep-out.
+set keepout_gap  [expr {$keepout_size + 2 * $keepout_margin}]
+set row_span     [expr {4 * $slice_w + 2 * $channel_width + $keepout_gap}]
+set pocket_width [expr {$row_span - 4 * $slice_w - 3 * $channel_width}]
+set edge_x       [expr {($die_width - $row_span) / 2.0}]
+set edge_y       [expr {($die_height - 2 * $slice_h - $channel_width) / 2.0}]
+puts [format "arch: slice %.3f x %.3f um, row span %.3f um, pocket %.3f um, edges %.3f um (x) and %.3f um (y)" \
+          $slice_w $slice_h $row_span $pocket_width $edge_x $edge_y]
+if {$edge_x < $core_margin + [lindex $slice_halo 0] || $edge_y < $core_margin + [lindex $slice_halo 1]} {
+    error "the arch does not fit the die: it needs [expr {$row_span + 2 * $core_margin}] x\
+           [expr {2 * $slice_h + $channel_width + 2 * $core_margin}] um"
+}
+
+# Snap a coordinate to a grid, rounding up or down
+proc snap {value origin step direction} {
+    set steps [expr {($value - $origin) / $step}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$origin + $steps * $step}]
+}
+
+# First signal pin of the master on a layer of the given direction
+proc reference_pin {master direction} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getDirection] eq $direction} {
+                    return [list [$mterm getName] [$layer getName]]
+                }
+            }
+        }
+    }
+    error "[$master getName] has no signal pin on a [string tolower $direction] layer"
+}
+
+# Whether a pin's centre lies on a routing track of its layer, across the
+# track (x for vertical layers, y for horizontal ones)
+proc on_track {iterm layer_name} {
+    global block
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    set box   [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set tracks [$grid getGridX]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        set tracks [$grid getGridY]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set origin [lindex $tracks 0]
+    set step   [expr {[lindex $tracks 1] - $origin}]
+    return [expr {($centre - $origin) % $step == 0}]
+}
+
+# Place a slice on the site and row grid, then step along the grid until its
+# pins sit on the top's tracks. Under R180 the pin offsets are mirrored, so the
+# step count differs from R0.
+set pin_v [reference_pin $slice_master VERTICAL]
+set pin_h [reference_pin $slice_master HORIZONTAL]
+proc place_slice {inst orient x y x_direction y_direction} {
+    global core_llx core_lly site_w kit_row_h dbu pin_v pin_h
+    $inst setOrient $orient
+    set x [snap $x $core_llx $site_w $x_direction]
+    set y [snap $y $core_lly $kit_row_h $y_direction]
+    set x_step [expr {$x_direction eq "up" ? $site_w : -$site_w}]
+    set y_step [expr {$y_direction eq "up" ? $kit_row_h : -$kit_row_h}]
+    for {set i 0} {$i < 64} {incr i} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        if {[on_track [$inst findITerm [lindex $pin_v 0]] [lindex $pin_v 1]]} {
+            break
+        }
+        set x [expr {$x + $x_step}]
+    }
+    for {set i 0} {$i < 64} {incr i} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        if {[on_track [$inst findITerm [lindex $pin_h 0]] [lindex $pin_h 1]]} {
+            break
+        }
+        set y [expr {$y + $y_step}]
+    }
+    $inst setPlacementStatus FIRM
+    return [list $x $y]
+}
+
+# Rows are placed from the west. The first slice of each run is snapped away
+# from what lies west of it and the next ones towards their neighbour, so no
+# channel grows past its width.
+foreach {index row column} $slice_arch {
+    dict set arch_position $row $column $index
+}
+foreach row {bottom top} {
+    if {$row eq "bottom"} {
+        set orient R180
+        set x $edge_x
+        set y $edge_y
+        set y_direction up
+    } else {
+        set orient R0
+        set x [expr {$edge_x + $pocket_width}]
+        set y [expr {$bottom_y + $slice_h + $channel_width}]
+        set y_direction down
+    }
+    set x_direction up
+    foreach column {0 1 2 3} {
+        if {$row eq "bottom" && $column == 2} {
+            set x [expr {$keepout_llx + $keepout_size + $keepout_margin}]
+            set x_direction up
+        }
+        set inst [dict get $slices [dict get $arch_position $row $column]]
+        lassign [place_slice $inst $orient $x $y $x_direction $y_direction] x y
+        set x [expr {$x + $slice_w + $channel_width}]
+        set x_direction down
+    }
+    set ${row}_y $y
+}
+
+# Channels and pins on track
+set boxes {}
+foreach {index row column} $slice_arch {
+    set box [[dict get $slices $index] getBBox]
+    dict set boxes $row $column [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                                      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    puts [format "slice %d: %-6s row, column %d, %-4s at (%.3f, %.3f)" $index $row $column \
+              [[dict get $slices $index] getOrient] {*}[lrange [dict get $boxes $row $column] 0 1]]
+}
+set widest 0.0
+foreach row {bottom top} {
+    foreach column {0 1 2} {
+        if {$row eq "bottom" && $column == 1} {
+            continue
+        }
+        set gap [expr {[lindex [dict get $boxes $row [expr {$column + 1}]] 0] - [lindex [dict get $boxes $row $column] 2]}]
+        set widest [expr {max($widest, $gap)}]
+        puts [format "channel %s %d-%d: %.3f um" $row $column [expr {$column + 1}] $gap]
+    }
+}
+set gap [expr {$top_y - [lindex [dict get $boxes bottom 0] 3]}]
+set widest [expr {max($widest, $gap)}]
+puts [format "channel between rows: %.3f um" $gap]
+if {$widest > $channel_width + 1e-6} {
+    error "a channel is $widest um wide, more than $channel_width um"
+}
+
+set off_track 0
+dict for {index inst} $slices {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        if {![on_track $iterm [$layer getName]]} {
+            incr off_track
+        }
+    }
+}
+puts "slice pins off the top's tracks: $off_track"
+if {$off_track > 0} {
+    error "$off_track slice pins are off the top's routing tracks"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# No cells and no wires below M8 in the square and its margin. M9 and the
+# V8 cuts are kept out too, so the M9 straps stop at its edge while the M8
+# straps cross it.
+set keepout_box [list [expr {$keepout_llx - $keepout_margin}] $keepout_lly \
+                      [expr {$keepout_llx + $keepout_size + $keepout_margin}] \
+                      [expr {$keepout_lly + $keepout_size + $keepout_margin}]]
+create_blockage -region $keepout_box
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 V8 M9} {
+    create_obstruction -region $keepout_box -layer $layer
+}
+
+# Rows are split around the keep-out, since tapcell would otherwise put taps
+# and end caps inside it.
+lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] cut_x0 cut_y0 cut_x1 cut_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
+        continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set count  [$row getSiteCount]
+    set step   [$site getWidth]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+
+    set west_sites [expr {($cut_x0 - $x) / $step}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_first [expr {($cut_x1 - $x + $step - 1) / $step}]
+    if {$east_first < $count} {
+        odb::dbRow_create $block ${name}_east $site [expr {$x + $east_first * $step}] $y $orient \
+            HORIZONTAL [expr {$count - $east_first}] $step
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pockets
+# ----------------------------------------------------------------------------
+# The stream FIFOs and the decoder sit in the north-west pocket under the
+# stream pins. The solver control, reductions, divider, splat distributor and
+# slicer sit in the centre pocket above the keep-out. Other cells may use both
+# pockets too, so the stream port registers can join the FIFOs.
+set halo_x [lindex $slice_halo 0]
+set halo_y [lindex $slice_halo 1]
+set north_west_box [list $core_llx [expr {$top_y - $halo_y}] \
+                         [expr {[lindex [dict get $boxes top 0] 0] - $halo_x}] $core_ury]
+set centre_box     [list [expr {[lindex [dict get $boxes bottom 1] 2] + $halo_x}] [lindex $keepout_box 3] \
+                         [expr {[lindex [dict get $boxes bottom 2] 0] - $halo_x}] \
+                         [expr {[lindex [dict get $boxes bottom 1] 3] + $channel_width / 2.0}]]
+
+proc guide_units {name box patterns} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $name]
+
+    set area 0.0
+    set matched {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^([^./]+)[./]} [$inst getName] -> unit]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $unit]} {
+                $group addInst $inst
+                dict incr matched $pattern
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                break
+            }
+        }
+    }
+    foreach pattern $patterns {
+        if {![dict exists $matched $pattern]} {
+            error "no cell of the $name pocket matches $pattern"
+        }
+    }
+    lassign $box llx lly urx ury
+    set room [expr {($urx - $llx) * ($ury - $lly)}]
+    puts [format "pocket %s: %.1f x %.1f um, %d cells, %.0f um2 of cells, %.0f%% full" $name \
+              [expr {$urx - $llx}] [expr {$ury - $lly}] [llength [$group getInsts]] $area [expr {100.0 * $area / $room}]]
+}
+guide_units north_west $north_west_box $pocket_north_west_units
+guide_units centre     $centre_box     $pocket_centre_units
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Stream ports face the fabric above the north-west pocket. The core clock,
+# its reset and the phase enter above the channel between slices 3 and 4,
+# which leads straight down to the centre pocket. Test ports sit on the west
+# edge at the channel between the rows, where the scan chains run.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set ports [get_ports -quiet $pattern]
+        if {[llength $ports] == 0} {
+            error "no port matches $pattern"
+        }
+        foreach port $ports {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+set stream_x0 [expr {ceil($core_llx)}]
+set stream_x1 [expr {floor([lindex [dict get $boxes top 0] 0])}]
+set core_x0   [expr {ceil([lindex [dict get $boxes top 1] 2])}]
+set core_x1   [expr {floor([lindex [dict get $boxes top 2] 0])}]
+set test_y0   [expr {ceil([lindex [dict get $boxes bottom 0] 3])}]
+set test_y1   [expr {floor($top_y)}]
+set_io_pin_constraint -pin_names [port_names $stream_ports] -region top:${stream_x0}-${stream_x1}
+set_io_pin_constraint -pin_names [port_names $core_ports]   -region top:${core_x0}-${core_x1}
+set_io_pin_constraint -pin_names [port_names $test_ports]   -region left:${test_y0}-${test_y1}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+save_stage floorplan

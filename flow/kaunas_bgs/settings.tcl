@@ -1,0 +1,93 @@
+# ============================================================================
+# settings.tcl : kaunas_bgs outline, grid and placement settings
+# ============================================================================
+# The grid stage and the bump source generator read the same numbers, so the
+# sign-off sources always fall on the straps that were built.
+
+# ----------------------------------------------------------------------------
+# Die and slice array
+# ----------------------------------------------------------------------------
+set die_width       612.0
+set die_height      292.0
+set core_margin       1.08
+set channel_width    12.0
+
+# Slice arch: instance index, row, column from the west. The bottom row is
+# turned R180, so its south-edge ports face the channel between the rows and
+# its halo ports meet the chain neighbours.
+set slice_arch {
+    2  top     0
+    3  top     1
+    4  top     2
+    5  top     3
+    1  bottom  0
+    0  bottom  1
+    7  bottom  2
+    6  bottom  3
+}
+
+# Rows stop this far from a slice (x, y)
+set slice_halo        {1.08 1.08}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# The sensor square touches the south edge at the middle of the die. The
+# margin ring around its three inner sides is blocked like the square itself.
+set keepout_size     80.0
+set keepout_margin    6.0
+set keepout_llx      [expr {($die_width - $keepout_size) / 2.0}]
+set keepout_lly       0.0
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Sites at (25 + 50i, 25 + 50j), VDD where i + j is even
+set bump_first       25.0
+set bump_pitch       50.0
+set bump_pad         20.0
+
+# ----------------------------------------------------------------------------
+# Upper grid
+# ----------------------------------------------------------------------------
+# M9 runs vertically and M8 horizontally. A VDD and a VSS strap repeat every
+# 5 um, centred 1.25 and 3.75 um into each period, so every 20 um pad at a
+# bump site covers four straps of each net. Straps of 1 um and wider need
+# 1 um of spacing on these layers, which sets the width.
+set upper_width       1.5
+set upper_pitch       5.0
+set upper_vdd_centre  1.25
+set upper_vss_centre  3.75
+
+# M7 straps over the top's own cells, in the channels and pockets
+set m7_core_width     0.544
+set m7_core_pitch    10.0
+
+# ----------------------------------------------------------------------------
+# Pockets
+# ----------------------------------------------------------------------------
+# Units are matched on the first level of their instance names.
+set pocket_north_west_units {u_*fifo* u_cfg_decoder*}
+set pocket_centre_units     {u_solver_ctrl* u_reduce* u_divider* u_splat_dist* u_slicer*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set stream_ports {s_match_* s_guide_* m_depth_* clk_stream rst_stream_n}
+set core_ports   {clk_core rst_core_n stat_phase*}
+set test_ports   {scan_en test_mode scan_in* scan_out*}
+set pin_layer_h  M4
+set pin_layer_v  M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.60
+set tap_distance    25
+set scan_chains {
+    {scan_in[16] scan_out[16] clk_core}
+    {scan_in[17] scan_out[17] clk_core}
+    {scan_in[18] scan_out[18] clk_stream}
+}
