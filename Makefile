@@ -1,0 +1,153 @@
+# ============================================================================
+# Makefile : synthesis and layout stages of both levels
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD  := build
+LEVELS := bgs_slice kaunas_bgs
+
+include tools/tools.mk
+-include flow/kaunas_bgs/rules.mk
+
+.PHONY: all ci FORCE
+all: place-bgs_slice
+
+# The open layout viewer reads the DEF of a stage
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# Each level's RTL list is the one that sign-off reads from its design file.
+DESIGN_bgs_slice   ?= designs/bgs_slice.json
+DESIGN_kaunas_bgs  ?= design.json
+SDC_bgs_slice      ?= constraints/bgs_slice.sdc
+SDC_kaunas_bgs     ?= constraints/kaunas_bgs.sdc
+STAGES_bgs_slice   ?= floorplan macros pdn pins place
+STAGES_kaunas_bgs  ?= floorplan macros pdn pins place
+
+RESETS_bgs_slice   ?= rst_n
+RESETS_kaunas_bgs  ?= rst_core_n rst_stream_n
+
+# The top reads the slice as a hardened block, with its slow timing view in
+# LIBS_kaunas_bgs once the slice has one
+BLACKBOX_kaunas_bgs ?= bgs_slice
+LIBS_kaunas_bgs     ?=
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_bgs_slice  ?= $(call design_files,$(DESIGN_bgs_slice))
+RTL_kaunas_bgs ?= $(call design_files,$(DESIGN_kaunas_bgs))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on a stamp that holds the sha256 of its inputs and the tool
+# settings. The stamp is rewritten only when that content changes, so a new
+# date alone redoes nothing.
+# $(call write_stamp,stamp,inputs,settings)
+define write_stamp
+	mkdir -p $(dir $(1))
+	{ sha256sum $(2); echo '$(3)' | sha256sum; } > $(1).new
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+define synth_rules
+$(BUILD)/$(1)/synth.stamp: $$(RTL_$(1)) $$(SDC_$(1)) $$(LIBS_$(1)) tools/synth.tcl $(FLOW_COMMON) FORCE
+	@test -n '$$(RTL_$(1))' || { echo "no RTL files for $(1): $$(DESIGN_$(1)) missing or empty"; exit 1; }
+	@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_SETTINGS) $$(RESETS_$(1)) $$(BLACKBOX_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	$$(call synthesize,$(1),$(1),$$(SDC_$(1)),$$(RTL_$(1)),$$(RESETS_$(1)),$$(BLACKBOX_$(1)),$$(LIBS_$(1)))
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the stage before it (the first reads the
+# netlist) and writes its own .odb and .def under build/LEVEL/.
+# $(call stage_rules,level,stage,previous result)
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(3) $$(SDC_$(1)) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) FORCE
+	@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_SETTINGS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call layout_stage,$(1),$(2),$$(SDC_$(1)))
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+
+# $(call stage_before,stage,before,remaining stages)
+stage_before = $(if $(3),$(if $(filter $(1),$(firstword $(3))),$(2),$(call stage_before,$(1),$(firstword $(3)),$(wordlist 2,$(words $(3)),$(3)))))
+previous_result = $(if $(filter synth,$(1)),$(BUILD)/$(2)/synth.v,$(BUILD)/$(2)/$(1).odb)
+
+$(foreach level,$(LEVELS),\
+  $(foreach stage,$(STAGES_$(level)),\
+    $(eval $(call stage_rules,$(level),$(stage),$(call previous_result,$(call stage_before,$(stage),synth,$(STAGES_$(level))),$(level))))))
+
+# ----------------------------------------------------------------------------
+# Floorplan check of the last stage, and the slice picture
+# ----------------------------------------------------------------------------
+last_result = $(BUILD)/$(1)/$(lastword $(STAGES_$(1)))
+
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(call last_result,$(1)).odb
+	mkdir -p $(BUILD)/$(1)/reports
+	CHECK_LEVEL=$(1) CHECK_DEF=$(call last_result,$(1)).def CHECK_NETLIST=$(BUILD)/$(1)/synth.v \
+	    $(VIEWER) checks/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.txt 2>&1 \
+	    || { grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)/reports/floorplan_check.txt; exit 1; }
+	grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)/reports/floorplan_check.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+.PHONY: picture-bgs_slice
+picture-bgs_slice: $(BUILD)/bgs_slice/place.png
+
+$(BUILD)/bgs_slice/place.png: $(BUILD)/bgs_slice/place.odb flow/common/picture.tcl
+	PICTURE_DEF=$(BUILD)/bgs_slice/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice/logs/picture.log 2>&1
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Committed results
+# ----------------------------------------------------------------------------
+# Each is made again by its own target and compared with the committed copy
+# by check-generated.
+.PHONY: figures power-sources check-generated
+figures: $(BUILD)/bgs_slice/place.odb
+	mkdir -p doc/figures
+	PICTURE_DEF=$(BUILD)/bgs_slice/place.def PICTURE_PNG=doc/figures/bgs_slice_placed.png PICTURE_WIDTH=480 \
+	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice/logs/figures.log 2>&1
+
+$(BUILD)/bgs_slice/power_sources.toml: $(BUILD)/bgs_slice/place.odb flow/bgs_slice/ir_sources.tcl flow/common/grid.tcl
+	SOURCES_DEF=$(BUILD)/bgs_slice/place.def SOURCES_OUT=$@ \
+	    $(VIEWER) flow/bgs_slice/ir_sources.tcl > $(BUILD)/bgs_slice/logs/ir_sources.log 2>&1
+	test -s $@
+
+power-sources: $(BUILD)/bgs_slice/power_sources.toml
+	cp $< flow/bgs_slice/power_sources.toml
+
+check-generated: $(BUILD)/bgs_slice/power_sources.toml
+	diff -q $< flow/bgs_slice/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_TARGETS += check-floorplan-bgs_slice check-generated
+ci: $(CI_TARGETS)
+
+FORCE:

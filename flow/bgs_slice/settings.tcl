@@ -1,0 +1,56 @@
+# ============================================================================
+# settings.tcl : bgs_slice outline, grid and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 54% of the core is standard cells plus the eight SRAMs, with an aspect of
+# about 0.9. Width is whole sites (0.054 um), height whole rows (0.270 um).
+set slice_width        119.988
+set slice_height       132.030
+
+# Pin channel between the two SRAMs of a facing pair
+set slice_channel      18.0
+
+# Rows stop this far from an SRAM (x, y)
+set slice_macro_halo   {1.08 1.08}
+
+# Soft blockage over the mouth of each pin channel, as a height above the
+# lower SRAM row, to keep the datapath from filling it
+set slice_mouth_height 4.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set slice_pin_sides {
+    bottom {clk_core rst_n scan_* test_mode ctl_* splat_* res_*}
+    left   {halo_lo_*}
+    right  {halo_hi_*}
+}
+set slice_pin_layer_h M4
+set slice_pin_layer_v M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M6 straps are the slice's supply pins. VDD and VSS alternate at half the
+# pitch, and the pattern is symmetric about the horizontal centre line, so
+# the top's M7 straps land on the same nets under R0 and R180.
+set slice_m5_width     0.12
+set slice_m5_spacing   0.072
+set slice_m5_pitch     5.4
+set slice_m5_offset    0.3
+set slice_m6_width     0.288
+set slice_m6_pitch     5.4
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set slice_signal_layers M2-M6
+set slice_clock_layers  M4-M6
+set slice_density       0.60
+set slice_scan_chains {
+    {scan_in[0] scan_out[0] clk_core}
+    {scan_in[1] scan_out[1] clk_core}
+}
