@@ -123,6 +123,30 @@ $(BUILD)/bgs_slice/place.png: $(BUILD)/bgs_slice/place.odb flow/common/picture.t
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# Written from the placed slice until it is routed. The LEF comes with the
+# slow view.
+VIEW_STAGE_bgs_slice ?= place
+
+$(BUILD)/bgs_slice/views/bgs_slice_%.lib: $(BUILD)/bgs_slice/$(VIEW_STAGE_bgs_slice).odb flow/bgs_slice/views.tcl
+	mkdir -p $(BUILD)/bgs_slice/logs
+	LEVEL=bgs_slice BUILD_DIR=$(BUILD)/bgs_slice SDC='$(SDC_bgs_slice)' SDC_NO_DRIVERS=1 \
+	VIEW_STAGE=$(VIEW_STAGE_bgs_slice) VIEW_CORNER=$* \
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/bgs_slice/views.tcl \
+	    > $(BUILD)/bgs_slice/logs/views_$*.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/bgs_slice/logs/views_$*.log; exit 1; }
+	test -s $@
+
+$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_ss.lib
+	test -s $@
+
+.PHONY: views-bgs_slice
+views-bgs_slice: $(BUILD)/bgs_slice/views/bgs_slice.lef \
+                 $(BUILD)/bgs_slice/views/bgs_slice_tt.lib \
+                 $(BUILD)/bgs_slice/views/bgs_slice_ff.lib
+
+# ----------------------------------------------------------------------------
 # Committed results
 # ----------------------------------------------------------------------------
 # Each is made again by its own target and compared with the committed copy

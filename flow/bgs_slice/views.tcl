@@ -1,0 +1,25 @@
+# ============================================================================
+# views.tcl : bgs_slice LEF abstract and timing view of one corner
+# ============================================================================
+# VIEW_STAGE names the stage read, VIEW_CORNER the corner written. Each corner
+# is written alone, because with several corners loaded every view would get
+# the slow clock to output and hide hold misses at the top.
+
+source flow/common/stage.tcl
+
+set corner $::env(VIEW_CORNER)
+open_stage $::env(VIEW_STAGE) $corner
+
+set views $build_dir/views
+file mkdir $views
+
+# The SDC is read with SDC_NO_DRIVERS set, since a driver on clk_core would
+# be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    error "views need SDC_NO_DRIVERS"
+}
+
+write_timing_model -corner $corner -library_name bgs_slice_$corner $views/bgs_slice_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef $views/bgs_slice.lef
+}
