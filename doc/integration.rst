@@ -51,8 +51,8 @@ Clock           func       shift        Domain
 
 Both resets are active low and may be asserted at any time, asynchronously to
 either clock. Each can be used alone, and the block needs no order of release.
-What each reset alone does is given in short in the table below. The Kaunas-
-BGS interface, sections 2.2 and 6.3, gives the full rules.
+What each reset alone does is given in short in the table below. The
+Kaunas-BGS interface, sections 2.2 and 6.3, gives the full rules.
 
 ==================  =========================================================================
 Reset               Effect
