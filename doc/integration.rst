@@ -92,9 +92,10 @@ Port group      Direction  Bits   Content
 
 Beat formats are given in the Kaunas-BGS interface, section 3, and
 back-pressure in section 6.1. The block reads no match of the next frame
-until the last depth beat of the current frame has entered its output FIFO,
-so the match input stalls between frames while the depth map drains. The
-fabric may stall the depth output at any time without loss.
+until the last depth beat of the current frame has entered its output FIFO.
+Once the match FIFO has filled, the match input therefore stalls from the end
+of the matches of a frame until that frame has been sliced. The fabric may
+stall the depth output at any time without loss.
 
 The port timing that the block is signed off with is given in the table
 below, against ``clk_stream`` at the port registers. The SoC must meet the
