@@ -433,9 +433,9 @@ edges can still complete a transfer.
 --------------
 
 Each FIFO side publishes a Gray pointer that the other side synchronizes. A
-pointer that jumps to zero from any value except one changes in more than one
-bit (5 to 0 changes three), and a side that sampled it during the jump could
-see entries that do not exist. A FIFO is therefore cleared only through a
+pointer that jumps to zero changes in several bits from most values (from 5
+it changes three), and a side that sampled it during the jump could see
+entries that do not exist. A FIFO is therefore cleared only through a
 handshake between the domains, whichever reset starts it.
 
 #. The core side raises a clear request. A core reset raises it as it
