@@ -17,7 +17,10 @@ with the arithmetic in enough detail to build a bit-exact reference model.
 =================
 
 The ports of ``kaunas_bgs`` are listed in the table below. Stream ports
-follow AXI4-Stream. All outputs are driven by registers.
+follow AXI4-Stream. All outputs are driven by registers. The three
+handshake outputs (``s_match_tready``, ``s_guide_tready`` and
+``m_depth_tvalid``) are in addition forced low while ``rst_stream_n`` is
+low.
 
 =====================  =====  =====  ============  =========================================
 Port                   Dir    Width  Clock         Function
@@ -77,7 +80,9 @@ Event                  Effect
                        both sides. The core side sees the reset through a synchronizer that
                        asserts on a ``clk_core`` edge, so every core register takes it at
                        the same edge. The engine abandons its frame and returns to idle.
-                       The configuration (working and shadow registers) is kept. After the
+                       The configuration (working and shadow registers) is kept. A
+                       configuration word that the decoder read before the reset reached
+                       the core is applied, and one still in the FIFO is lost. After the
                        reset the next beat on each input starts a new packet.
 ``rst_core_n`` low     Core reset. The engine, the configuration and the FIFOs are reset.
                        ``s_match_tready`` and ``s_guide_tready`` fall at a ``clk_stream``
