@@ -214,6 +214,24 @@ if {[catch {
     # ------------------------------------------------------------------------
     # Each macro's signal pins must face the channel that it shares with the
     # other macro of its pair.
+    set illegal 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] ||
+            [$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            incr illegal
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $macro && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] &&
+                [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+                incr illegal
+            }
+        }
+    }
+    expect {$illegal == 0} "[llength $macros] macros fixed inside the die without overlap ($illegal faults)"
+
     set facing {}
     foreach macro $macros {
         set name [$macro getName]

@@ -25,12 +25,38 @@ proc read_kit_lef {} {
     read_lef $kit_sram_lef
 }
 
-# Constraints and parasitics of the level, after the design is read. The SDC
-# holds scan_en and test_mode by case analysis in each mode. The layout frees
-# them again, so that one pass of repair sees the shift paths (SI to D) as
-# well as the functional ones and pads their hold.
+# Constraints and parasitics of the level, after the design is read. A
+# constraint that names nothing, or an endpoint that no constraint reaches,
+# stops the stage. The SDC holds scan_en and test_mode by case analysis in
+# each mode. The layout frees them after that check, so that one pass of
+# repair sees the shift paths (SI to D) as well as the functional ones.
 proc read_timing {} {
-    read_sdc $::env(SDC)
+    global build_dir
+    tee -variable sdc_log "read_sdc $::env(SDC)"
+    if {[regexp {\[(WARNING|ERROR) } $sdc_log]} {
+        error "the constraints name objects that do not exist or do nothing"
+    }
+    file mkdir $build_dir/reports
+    set report $build_dir/reports/unconstrained.txt
+    check_setup -unconstrained_endpoints -verbose > $report
+
+    # Scan inputs stay open from the swap to the stitching and count as none
+    set channel [open $report]
+    set unconstrained 0
+    foreach line [split [read $channel] "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match Warning:* $pin]} {
+            continue
+        }
+        if {[string match */SI $pin] && [[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} {
+            continue
+        }
+        incr unconstrained
+    }
+    close $channel
+    if {$unconstrained > 0} {
+        error "$unconstrained unconstrained endpoints, listed in $report"
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
     source flow/common/rc.tcl
 }
@@ -43,10 +69,26 @@ proc open_stage {previous corners} {
     read_timing
 }
 
-# The .def is for the picture, the checks and sign-off, which cannot read the
-# router's database.
+# Cells added since the grid was built get their supply pins here, and a
+# supply pin left open stops the stage. The .def is for the picture, the
+# checks and sign-off, which cannot read the router's database.
 proc save_stage {stage} {
     global build_dir
+    set block [ord::get_db_block]
+    if {[$block findNet VDD] ne "NULL"} {
+        global_connect
+        set open 0
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                    incr open
+                }
+            }
+        }
+        if {$open > 0} {
+            error "$open supply pins unconnected"
+        }
+    }
     write_db  $build_dir/$stage.odb
     write_def $build_dir/$stage.def
 }
