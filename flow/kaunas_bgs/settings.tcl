@@ -59,9 +59,14 @@ set upper_pitch       5.0
 set upper_vdd_centre  1.25
 set upper_vss_centre  3.75
 
+# Power of one slice for the drop estimate at placement: its eight SRAMs at
+# the specification's 2.5 mW and as much again for its logic, until the
+# slice's own power run gives the figure
+set slice_power_estimate 0.040
+
 # M7 straps over the top's own cells, in the channels and pockets
 set m7_core_width     0.544
-set m7_core_pitch    10.0
+set m7_core_pitch    10.8
 
 # ----------------------------------------------------------------------------
 # Pockets
@@ -86,6 +91,7 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.60
 set tap_distance    25
+set async_ports     {rst_core_n rst_stream_n}
 set scan_chains {
     {scan_in[16] scan_out[16] clk_core}
     {scan_in[17] scan_out[17] clk_core}
