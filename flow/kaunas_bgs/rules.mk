@@ -1,0 +1,43 @@
+# ============================================================================
+# rules.mk : kaunas_bgs stages, slice views, sources and picture
+# ============================================================================
+
+STAGES_kaunas_bgs := floorplan pdn place
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# LEF abstract and slow-corner Liberty of the hardened slice, as the slice
+# flow writes them after its placement. SLICE_VIEWS can point elsewhere.
+SLICE_VIEWS  ?= $(BUILD)/bgs_slice/views
+SLICE_LEF    ?= $(SLICE_VIEWS)/bgs_slice.lef
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/bgs_slice_ss.lib
+export SLICE_LEF SLICE_LIB_SS
+
+LIBS_kaunas_bgs ?= $(SLICE_LIB_SS)
+
+$(BUILD)/kaunas_bgs/synth.stamp: $(SLICE_LIB_SS)
+$(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
+    flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SS)
+
+# ----------------------------------------------------------------------------
+# Supply sources for sign-off
+# ----------------------------------------------------------------------------
+signoff/kaunas_bgs.sources.toml: flow/kaunas_bgs/bump_sources.tcl flow/kaunas_bgs/settings.tcl
+	tclsh flow/kaunas_bgs/bump_sources.tcl $@
+
+.PHONY: sources-kaunas_bgs
+sources-kaunas_bgs: signoff/kaunas_bgs.sources.toml
+
+# ----------------------------------------------------------------------------
+# Picture of the placed top
+# ----------------------------------------------------------------------------
+doc/figures/kaunas_bgs_placed.png: $(BUILD)/kaunas_bgs/place.odb flow/kaunas_bgs/picture.tcl
+	mkdir -p doc/figures $(BUILD)/kaunas_bgs/logs
+	LEVEL=kaunas_bgs BUILD_DIR=$(BUILD)/kaunas_bgs PICTURE_STAGE=place PICTURE_OUT=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/kaunas_bgs/picture.tcl \
+	    > $(BUILD)/kaunas_bgs/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/kaunas_bgs/logs/picture.log; exit 1; }
+
+.PHONY: picture-kaunas_bgs
+picture-kaunas_bgs: doc/figures/kaunas_bgs_placed.png
