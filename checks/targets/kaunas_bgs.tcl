@@ -1,0 +1,70 @@
+# ============================================================================
+# kaunas_bgs.tcl : floorplan and scan targets of the top
+# ============================================================================
+
+set target_extra_lefs [list $::env(SLICE_LEF)]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+# The eight slices take 126,720 um2 of the 176,672 um2 core (71.7%) and the
+# top's own 16,000 cells about 3,200 um2 (1.8%).
+set target_utilization        {73.5 2.0}
+set target_placed_utilization 80.0
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+set target_macro_orients {R0 R180}
+set target_macro_pairs   0
+set target_macro_halo    1.0
+set target_mouth_blocks  0
+
+# Orientation of each slice by its index, and the widest channel between
+# neighbouring slices and between the rows
+set target_block_orients {
+    0 R180  1 R180  6 R180  7 R180
+    2 R0    3 R0    4 R0    5 R0
+}
+set target_channel_max 12.0
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# The 80 um sensor square at the middle of the south edge and its 6 um
+# margin hold no cell, and no wire or via below M8.
+set target_keepouts         {{260.0 0.0 352.0 86.0}}
+set target_routing_keepouts {{260.0 0.0 352.0 86.0}}
+set target_keepout_top      M8
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# edge, port patterns and the span along the edge
+set target_pin_sides {
+    top  {s_match_* s_guide_* m_depth_* clk_stream rst_stream_n} all
+    top  {clk_core rst_core_n stat_phase*}                        all
+    left {scan_en test_mode scan_in* scan_out*}                   all
+}
+
+# ----------------------------------------------------------------------------
+# Layers and supply
+# ----------------------------------------------------------------------------
+# The bumps are the only supply entry, so the top has no supply pins.
+set target_top_layer        M7
+set target_supply_layer     M9
+set target_supply_pins      0
+set target_supply_symmetric 0
+set target_settings         flow/kaunas_bgs/settings.tcl
+set target_settings_layers  {signal_layers clock_layers}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 15 pass through the slices and are checked there.
+set target_scan_chains {
+    {scan_in[16] scan_out[16] clk_core}
+    {scan_in[17] scan_out[17] clk_core}
+    {scan_in[18] scan_out[18] clk_stream}
+}
+set target_scan_fanout 32
