@@ -6,9 +6,11 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 # 54% of the core is standard cells plus the eight SRAMs, with an aspect of
-# about 0.9. Width is whole sites (0.054 um), height whole rows (0.270 um).
-set slice_width        119.988
-set slice_height       132.030
+# about 0.9. The first synthesis gave 7,682 um2 (2,064 of cells and 5,618 of
+# SRAMs), so the core is 14,226 um2, or 113.1 x 125.7 um, rounded to whole
+# sites (0.054 um) and rows (0.270 um).
+set slice_width        113.130
+set slice_height       125.820
 
 # Pin channel between the two SRAMs of a facing pair
 set slice_channel      18.0
