@@ -266,10 +266,10 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Pockets
 # ----------------------------------------------------------------------------
-# The stream FIFOs and the decoder sit in the north-west pocket under the
-# stream pins. The solver control, reductions, divider, splat distributor and
-# slicer sit in the centre pocket above the keep-out. Other cells may use both
-# pockets too, so the stream port registers can join the FIFOs.
+# The stream port registers and FIFOs sit in the north-west pocket under the
+# stream pins. The decoder, solver control, reductions, divider, splat
+# distributor and slicer sit in the centre pocket above the keep-out. Other
+# cells may use both pockets too.
 set halo_x [lindex $slice_halo 0]
 set halo_y [lindex $slice_halo 1]
 set north_west_box [list $core_llx [expr {$top_y - $halo_y}] \
@@ -278,41 +278,123 @@ set centre_box     [list [expr {[lindex [dict get $boxes bottom 1] 2] + $halo_x}
                          [expr {[lindex [dict get $boxes bottom 2] 0] - $halo_x}] \
                          [expr {[lindex [dict get $boxes bottom 1] 3] + $channel_width / 2.0}]]
 
-proc guide_units {name box patterns} {
-    global block dbu
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    set group [odb::dbGroup_create $region $name]
-
-    set area 0.0
-    set matched {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^([^./]+)[./]} [$inst getName] -> unit]} {
-            continue
-        }
+# Registers and clock gates keep their unit in their names, logic cells do
+# not. A logic cell joins a pocket when every register, block or port that
+# it feeds belongs to that pocket's units.
+proc unit_of {inst} {
+    global pockets
+    if {![regexp {^([^./]+)[./]} [$inst getName] -> unit]} {
+        return ""
+    }
+    foreach {pocket box patterns} $pockets {
         foreach pattern $patterns {
             if {[string match $pattern $unit]} {
-                $group addInst $inst
-                dict incr matched $pattern
-                set master [$inst getMaster]
-                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-                break
+                return $pocket
             }
         }
     }
-    foreach pattern $patterns {
-        if {![dict exists $matched $pattern]} {
-            error "no cell of the $name pocket matches $pattern"
+    return ""
+}
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL"}]
+}
+
+# Mark with a label every logic cell in the cones that drive the given nets
+proc mark_cones {label nets} {
+    global marks
+    set pending $nets
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || ![is_logic $inst] || [dict exists $marks $inst $label]} {
+                continue
+            }
+            dict set marks $inst $label 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
         }
     }
-    lassign $box llx lly urx ury
-    set room [expr {($urx - $llx) * ($ury - $lly)}]
-    puts [format "pocket %s: %.1f x %.1f um, %d cells, %.0f um2 of cells, %.0f%% full" $name \
-              [expr {$urx - $llx}] [expr {$ury - $lly}] [llength [$group getInsts]] $area [expr {100.0 * $area / $room}]]
 }
-guide_units north_west $north_west_box $pocket_north_west_units
-guide_units centre     $centre_box     $pocket_centre_units
+
+set pockets [list \
+    north_west $north_west_box $pocket_north_west_units \
+    centre     $centre_box     $pocket_centre_units]
+
+set marks   {}
+set members {}
+set others  {}
+foreach inst [$block getInsts] {
+    if {[is_logic $inst]} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    set pocket [unit_of $inst]
+    if {$pocket eq ""} {
+        lappend others {*}$inputs
+    } else {
+        dict lappend members $pocket $inst
+        mark_cones $pocket $inputs
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+        lappend others [$bterm getNet]
+    }
+}
+mark_cones other $others
+dict for {inst labels} $marks {
+    if {[dict size $labels] == 1 && ![dict exists $labels other]} {
+        dict lappend members [lindex [dict keys $labels] 0] $inst
+    }
+}
+
+foreach {pocket box patterns} $pockets {
+    if {![dict exists $members $pocket]} {
+        error "no cell belongs to the $pocket pocket ($patterns)"
+    }
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [dict get $members $pocket] {
+            if {[regexp {^([^./]+)[./]} [$inst getName] -> unit] && [string match $pattern $unit]} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            error "no cell of the $pocket pocket matches $pattern"
+        }
+    }
+
+    set region [odb::dbRegion_create $block $pocket]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $pocket]
+    set area 0.0
+    foreach inst [dict get $members $pocket] {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    lassign $box llx lly urx ury
+    puts [format "pocket %s: %.1f x %.1f um, %d cells, %.0f um2 of cells, %.0f%% full" $pocket \
+              [expr {$urx - $llx}] [expr {$ury - $lly}] [llength [dict get $members $pocket]] $area \
+              [expr {100.0 * $area / (($urx - $llx) * ($ury - $lly))}]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -71,9 +71,13 @@ set m7_core_pitch    10.8
 # ----------------------------------------------------------------------------
 # Pockets
 # ----------------------------------------------------------------------------
-# Units are matched on the first level of their instance names.
-set pocket_north_west_units {u_*fifo* u_cfg_decoder*}
-set pocket_centre_units     {u_solver_ctrl* u_reduce* u_divider* u_splat_dist* u_slicer*}
+# Units are matched on the first level of their instance names. The decoder
+# stands with its consumers in the centre pocket rather than under the stream
+# pins: its configuration registers feed the splat distributor's arithmetic
+# directly, and from the north-west pocket that path missed 1 GHz by 317 ps
+# at placement. The match FIFO's registered read port now spans the distance.
+set pocket_north_west_units {u_stream_port* u_*fifo*}
+set pocket_centre_units     {u_cfg_decoder* u_solver_ctrl* u_reduce* u_divider* u_splat_dist* u_slicer*}
 
 # ----------------------------------------------------------------------------
 # Pins
