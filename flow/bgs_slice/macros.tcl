@@ -84,4 +84,28 @@ foreach x $pair_x {
     create_blockage -region [list $channel_left $mouth_bottom $channel_right $mouth_top] -soft
 }
 
+# ----------------------------------------------------------------------------
+# Room for hold buffers
+# ----------------------------------------------------------------------------
+# The strip starts past the end caps of the cut rows, which are fixed cells
+# and may not lie under a blockage. Two cap widths cover the caps' snap to
+# the site grid.
+lassign $slice_pin_strip strip_width strip_density
+set cap_width [expr {double([[[ord::get_db] findMaster $kit_tap_cell] getWidth]) / $dbu}]
+set strip_gap [expr {$halo_x + 2 * $cap_width}]
+foreach entry $banks {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set y1 [expr {double([$box yMin]) / $dbu}]
+    set y2 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {double([$box xMax]) / $dbu + $strip_gap}]
+        set x2 [expr {$x1 + $strip_width}]
+    } else {
+        set x2 [expr {double([$box xMin]) / $dbu - $strip_gap}]
+        set x1 [expr {$x2 - $strip_width}]
+    }
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $strip_density
+}
+
 save_stage macros

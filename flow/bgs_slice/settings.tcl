@@ -18,9 +18,14 @@ set slice_channel      18.0
 # Rows stop this far from an SRAM (x, y)
 set slice_macro_halo   {1.08 1.08}
 
-# Soft blockage over the mouth of each pin channel, as a height above the
+# Soft blockage over the mouth of each pin channel, as a height below the
 # lower SRAM row, to keep the datapath from filling it
 set slice_mouth_height 4.0
+
+# Strip along the pin edge of each SRAM, beyond its halo, held at half
+# density for the hold buffers that come with the clock tree (about five
+# for each of its 74 inputs)
+set slice_pin_strip    {2.16 50}
 
 # ----------------------------------------------------------------------------
 # Pins
