@@ -40,7 +40,8 @@ set sram_h [expr {double([$master getHeight]) / $dbu}]
 # west edge of the die, the east pair on the east edge, and the room left
 # between their backs takes logic. Banks 0-3 fill the north row and banks
 # 4-7 the row below it, west to east.
-# Rows go down to whole M4 pitches, which puts the SRAM pins on M4 tracks.
+
+# Both SRAM rows sit on whole M4 pitches, which puts the pins on M4 tracks.
 set pitch_m4 [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set row_north [expr {floor(($slice_height - $sram_h) / $pitch_m4) * $pitch_m4}]
 set row_south [expr {floor(($row_north - $sram_h) / $pitch_m4) * $pitch_m4}]
