@@ -7,9 +7,10 @@ set target_extra_lefs [list $::env(SLICE_LEF)]
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# The eight slices take 126,720 um2 of the 176,672 um2 core (71.7%) and the
-# top's own 16,000 cells about 3,200 um2 (1.8%).
-set target_utilization        {73.5 2.0}
+# The eight slices of 113.13 x 125.82 um take 113,874 um2 of the 176,672 um2
+# core (64.5%), and the top's planned 16,000 cells at about 0.19 um2 each
+# (the first synthesis's average) take 3,040 um2 (1.7%).
+set target_utilization        {66.2 2.0}
 set target_placed_utilization 80.0
 
 # ----------------------------------------------------------------------------

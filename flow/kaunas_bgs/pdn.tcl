@@ -9,6 +9,7 @@ source flow/kaunas_bgs/views.tcl
 open_top_stage floorplan {ss}
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
@@ -81,9 +82,26 @@ foreach net_name {VDD VSS} {
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 
+# The slice abstract obstructs only where the slice has shapes, so the core
+# grid's M5 and M6 straps would run through its gaps. Obstructions over each
+# slice keep them out while pdngen runs.
+set slice_covers {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $slice_master} {
+        set box [$inst getBBox]
+        foreach layer {M5 M6} {
+            lappend slice_covers [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                                      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
 # The top has no supply pins, since its bumps are the only entry, so the
 # check takes the grid without terminals.
 pdngen
+foreach cover $slice_covers {
+    odb::dbObstruction_destroy $cover
+}
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
