@@ -369,9 +369,11 @@ The top sends a command to all slices in the same cycle and sends the next
 command only after every slice has answered. Each command ends with exactly
 one ``res_valid`` cycle, the response, whose ``res_data`` is the slice's
 partial reduction as a signed 64-bit value: rho for prepare, sigma for
-pass A, rho' for pass B and zero for clear and pass C. A slice accepts a
-new command in the cycle after its response. Writes of a pass that are
-still in flight when the next pass starts never meet that pass's reads.
+pass A, rho' for pass B and zero for clear and pass C. Codes 5 to 7 are
+reserved, and a slice answers them with zero without writing. A slice
+accepts a new command or column read in the cycle after its response, and
+no write-back of a command meets a read of anything sent after its
+response.
 
 Because all slices start in the same cycle, halo data needs no handshake.
 ``halo_hi_out`` of slice k feeds ``halo_lo_in`` of slice k + 1, and
