@@ -27,6 +27,7 @@ source flow/common/scan_stitch.tcl
 # A chain must not end on the first stage of a synchronizer, whose capture
 # from the other domain or a reset port would then reach scan_out. Such an
 # end is swapped with the last ordinary cell of the chain.
+
 # Names of the clocks that reach any pin of a register or hardened block
 proc cell_clocks {cell} {
     set names {}
@@ -62,6 +63,7 @@ proc first_stage {inst} {
     return [expr {$reset && !$local}]
 }
 
+# Scan cells of a chain in shift order, read before any repair buffers it
 proc chain_cells {scan_in} {
     global block
     set cells {}
