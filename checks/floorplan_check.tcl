@@ -414,14 +414,18 @@ if {[catch {
         }
     }
     expect {$supply_top <= [layer_level $target_supply_layer]} "supply wires at or below $target_supply_layer"
-    set off_layer 0
-    foreach pin $supply_pins {
-        if {[lindex $pin 1] ne $target_supply_layer} {
-            incr off_layer
+
+    # A level fed from bumps has no supply pins of its own
+    if {![info exists target_supply_pins] || $target_supply_pins} {
+        set off_layer 0
+        foreach pin $supply_pins {
+            if {[lindex $pin 1] ne $target_supply_layer} {
+                incr off_layer
+            }
         }
+        expect {[llength $supply_pins] > 0 && $off_layer == 0} \
+            "[llength $supply_pins] supply pin shapes, $off_layer off $target_supply_layer"
     }
-    expect {[llength $supply_pins] > 0 && $off_layer == 0} \
-        "[llength $supply_pins] supply pin shapes, $off_layer off $target_supply_layer"
 
     # A slice turned by 180 degrees must show the same supply pins, net for
     # net, so that the top's straps land on them in both orientations.
