@@ -65,6 +65,7 @@ proc centre {inst} {
 # bands of alternating direction, so a chain starts and ends near the south
 # edge where its ports are.
 proc loop_order {items} {
+    # Bands of ten rows
     set band 2.7
     set by_x [lsort -real -index 1 $items]
     set half [expr {[llength $by_x] / 2}]
