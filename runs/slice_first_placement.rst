@@ -2,9 +2,9 @@
 .. slice_first_placement.rst : first synthesis and placement of the slice
 .. ===========================================================================
 
-=================================
+===================================
 Slice first synthesis and placement
-=================================
+===================================
 
 The first full-size slice RTL was synthesized at 1.0 GHz with the slow corner
 Liberty and placed on the floorplan of the plan. The run decided the slice
