@@ -52,7 +52,12 @@ module bgs_stream_fifo #(
   logic [4:0] rd_ptr_next;
   logic [4:0] wr_ptr_gray_seen;
 
-  assign wr_ptr_next = wr_ptr + {4'd0, wr_push};
+  // Neither pointer moves while the other side's copy of it is held, which
+  // is the first cycle of a clear, before the users have seen their reset.
+  logic write;
+
+  assign write       = wr_push && !wr_hold;
+  assign wr_ptr_next = wr_ptr + {4'd0, write};
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
@@ -85,7 +90,7 @@ module bgs_stream_fifo #(
 
     bgs_clock_gate u_gate (
       .clk       (wr_clk),
-      .enable    (wr_push && wr_ptr[3:0] == row),
+      .enable    (write && wr_ptr[3:0] == row),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
@@ -101,7 +106,7 @@ module bgs_stream_fifo #(
   // Read side
   // ==========================================================================
 
-  assign rd_ptr_next = rd_ptr + {4'd0, rd_pop};
+  assign rd_ptr_next = rd_ptr + {4'd0, rd_pop && rd_valid};
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -122,7 +127,7 @@ module bgs_stream_fifo #(
     .q     (wr_ptr_gray_seen)
   );
 
-  assign rd_valid = rd_ptr_gray != wr_ptr_gray_seen;
+  assign rd_valid = !rd_hold && rd_ptr_gray != wr_ptr_gray_seen;
   assign rd_data  = rows[rd_ptr[3:0]];
 
 endmodule
