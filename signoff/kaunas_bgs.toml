@@ -92,7 +92,7 @@ reason = "each reset is released through the two stages of a bgs_reset_sync in t
 scheme = "other"
 from   = ["rst_core_n", "rst_stream_n"]
 modes  = ["func"]
-reason = "assertion without a clock: bgs_reset_sync ANDs the reset pin with its last stage, so a domain enters reset at once and leaves it only after two of its own edges"
+reason = "bgs_reset_sync ANDs the reset pin with its last stage, so a domain enters reset at once without a clock and leaves it only after two of its own edges"
 
 [[crossing]]
 scheme = "other"
