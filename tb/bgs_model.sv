@@ -96,11 +96,11 @@ package bgs_model_pkg;
     return beat;
   endfunction
 
-  function automatic logic [63:0] config_beat(logic [7:0] addr, logic [31:0] value);
+  function automatic logic [63:0] config_beat(logic [7:0] address, logic [31:0] value);
     logic [63:0] beat;
     beat = '0;
     beat[63:62] = KIND_CONFIG;
-    beat[39:32] = addr;
+    beat[39:32] = address;
     beat[31:0]  = value;
     return beat;
   endfunction

@@ -1,0 +1,1292 @@
+// ============================================================================
+// kaunas_bgs_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kaunas_bgs_tb;
+
+  import bgs_model_pkg::*;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_stream;
+  logic        rst_core_n;
+  logic        rst_stream_n;
+  logic        s_match_tvalid;
+  logic        s_match_tready;
+  logic [63:0] s_match_tdata;
+  logic        s_match_tlast;
+  logic        s_guide_tvalid;
+  logic        s_guide_tready;
+  logic [31:0] s_guide_tdata;
+  logic        s_guide_tlast;
+  logic        m_depth_tvalid;
+  logic        m_depth_tready;
+  logic [63:0] m_depth_tdata;
+  logic        m_depth_tlast;
+  logic        m_depth_tuser;
+  logic [2:0]  stat_phase;
+  logic        scan_en;
+  logic        test_mode;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  kaunas_bgs dut (
+    .clk_core       (clk_core),
+    .clk_stream     (clk_stream),
+    .rst_core_n     (rst_core_n),
+    .rst_stream_n   (rst_stream_n),
+    .s_match_tvalid (s_match_tvalid),
+    .s_match_tready (s_match_tready),
+    .s_match_tdata  (s_match_tdata),
+    .s_match_tlast  (s_match_tlast),
+    .s_guide_tvalid (s_guide_tvalid),
+    .s_guide_tready (s_guide_tready),
+    .s_guide_tdata  (s_guide_tdata),
+    .s_guide_tlast  (s_guide_tlast),
+    .m_depth_tvalid (m_depth_tvalid),
+    .m_depth_tready (m_depth_tready),
+    .m_depth_tdata  (m_depth_tdata),
+    .m_depth_tlast  (m_depth_tlast),
+    .m_depth_tuser  (m_depth_tuser),
+    .stat_phase     (stat_phase),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  localparam int PHASE_IDLE    = 0;
+  localparam int PHASE_CLEAR   = 1;
+  localparam int PHASE_SPLAT   = 2;
+  localparam int PHASE_PREPARE = 3;
+  localparam int PHASE_ITERATE = 4;
+  localparam int PHASE_SLICE   = 5;
+
+  localparam int FRAME_PENDING = 0;
+  localparam int FRAME_STARTED = 1;
+  localparam int FRAME_DONE    = 2;
+  localparam int FRAME_CUT     = 3;
+  localparam int FRAME_DEAD    = 4;
+
+  // Input beats that can be taken while the engine does not read the stream:
+  // the 16 FIFO entries and the port register in front of them.
+  localparam int INPUT_CAPACITY = 17;
+
+  // Depth beats that may still be presented after rst_core_n falls: the
+  // pending one and those of the three edges before the stream side sees it.
+  localparam int DEPTH_AFTER_CORE_RESET = 4;
+
+  localparam int MAX_ERRORS = 10;
+
+  string  test_name;
+  real    period_ns;
+  int     errors;
+  bit     checks_on;
+  bit     finishing;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+  end
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (errors == MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test=%s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // 1.667 ns with a phase that never lines up with the core clock for long
+  initial begin
+    clk_stream = 1'b0;
+    #0.3137;
+    forever begin
+      #0.833 clk_stream = 1'b1;
+      #0.834 clk_stream = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Frames and their state
+  // ==========================================================================
+
+  bgs_frame         frames[$];
+  int               frame_state[$];
+  bgs_engine_model  engine;
+  bgs_decoder_model build_decoder;
+  bgs_decoder_model run_decoder;
+
+  // Frame being written by a test
+  bgs_frame    building;
+  bit          building_started;
+
+  // Engine view from stat_phase
+  int          engine_frame;
+  int          next_start;
+  int          phase_seen;
+  bit          abort_allowed;
+  longint      phase_cycles[$];
+  longint      iterate_cycles[$];
+  longint      slice_cycles[$];
+  realtime     iterate_start_ns[$];
+  realtime     iterate_end_ns[$];
+
+  // Packets seen at the inputs, as frame numbers
+  int          match_begun;
+  int          match_ended;
+  int          guide_begun;
+  int          guide_ended;
+  longint      match_taken;
+  longint      match_end_taken[$];
+  int          guide_taken_of[$];
+  int          live_from;
+
+  // Depth checker
+  int          depth_queue[$];
+  int          depth_count;
+  bit          depth_closing;
+  int          depth_closing_left;
+  longint      depth_beats_total;
+
+  // Stream drivers
+  int          match_frame;
+  int          match_position;
+  bit          match_restart;
+  bit          match_pause;
+  int          match_gap_percent;
+  int          guide_frame;
+  int          guide_position;
+  bit          guide_restart;
+  bit          guide_pause;
+  int          guide_gap_percent;
+  int          depth_stall_percent;
+  bit          depth_hold;
+
+  // Reset tracking
+  int          core_low_edges;
+  int          core_high_edges;
+  int          core_low_cycles;
+  int          stream_low_cycles;
+  realtime     last_progress_ns;
+
+  function automatic void add_frame(bgs_frame frame);
+    frames.push_back(frame);
+    frame_state.push_back(FRAME_PENDING);
+    match_end_taken.push_back(-1);
+    guide_taken_of.push_back(0);
+    phase_cycles.push_back(0);
+    iterate_cycles.push_back(0);
+    slice_cycles.push_back(0);
+    iterate_start_ns.push_back(0.0);
+    iterate_end_ns.push_back(0.0);
+  endfunction
+
+  // ==========================================================================
+  // Frame building
+  // ==========================================================================
+
+  function automatic void frame_begin(string name);
+    building         = new(name);
+    building_started = 0;
+  endfunction
+
+  function automatic void frame_config(logic [7:0] address, logic [31:0] value);
+    logic [63:0] beat;
+    beat = config_beat(address, value);
+    building.match_beats.push_back(beat);
+    build_decoder.write(beat);
+  endfunction
+
+  function automatic void frame_header(int width, int height, int xstep, int ystep, int lambda, int iterations);
+    frame_config(ADDR_MAP_SIZE, map_size_word(width, height));
+    frame_config(ADDR_MAP_STEP, map_step_word(xstep, ystep));
+    frame_config(ADDR_SOLVE, solve_word(lambda, iterations));
+  endfunction
+
+  function automatic void frame_fixes_config();
+    if (!building_started) begin
+      building.cfg     = build_decoder.current();
+      building_started = 1;
+    end
+  endfunction
+
+  function automatic void frame_raw(logic [63:0] beat);
+    building.match_beats.push_back(beat);
+    if (beat[63:62] == KIND_CONFIG)
+      build_decoder.write(beat);
+  endfunction
+
+  function automatic void frame_match(int px, int py, int luma, int disparity, int confidence);
+    frame_fixes_config();
+    building.match_beats.push_back(match_beat(px, py, luma, disparity, confidence));
+  endfunction
+
+  // Synthetic scene: a tilted background and three boxes at other depths
+  function automatic int scene_box(int px, int py, int width, int height, int variant);
+    int u;
+    int v;
+    u = px * 64 / width;
+    v = py * 64 / height;
+    if (u >= 8 + variant % 5 && u < 26 + variant % 5 && v >= 10 && v < 30)
+      return 1;
+    if (u >= 36 && u < 58 && v >= 6 + variant % 7 && v < 22 + variant % 7)
+      return 2;
+    if (u >= 20 && u < 48 && v >= 40 && v < 58)
+      return 3;
+    return 0;
+  endfunction
+
+  function automatic int scene_luma(int px, int py, int width, int height, int variant);
+    int box;
+    box = scene_box(px, py, width, height, variant);
+    if (box != 0)
+      return (40 + 70 * box + ((px + py) & 7) + variant * 3) % 256;
+    return (16 + (px * 96) / width + (py * 64) / height + variant) % 256;
+  endfunction
+
+  function automatic int scene_disparity(int px, int py, int width, int height, int variant);
+    int box;
+    box = scene_box(px, py, width, height, variant);
+    if (box != 0)
+      return 16 * (20 + 12 * box + variant % 4);
+    return 16 * 4 + (py * 16 * 12) / height;
+  endfunction
+
+  // Variant -1 keeps each guide row on the luma bin of the vertices that
+  // the pileup run fills, so that every one of them reaches a depth pixel.
+  function automatic int guide_luma(int px, int py, int width, int height, int variant);
+    if (variant == -1)
+      return (py < 36) ? 96 : (py < 48) ? 160 : 32;
+    return scene_luma(px, py, width, height, variant);
+  endfunction
+
+  function automatic void frame_scene_matches(int count, int variant);
+    int px;
+    int py;
+    int luma;
+    int disparity;
+    int confidence;
+    bgs_config_t cfg;
+    frame_fixes_config();
+    cfg = building.cfg;
+    for (int i = 0; i < count; i++) begin
+      px         = $urandom_range(cfg.width - 1);
+      py         = $urandom_range(cfg.height - 1);
+      luma       = scene_luma(px, py, cfg.width, cfg.height, variant);
+      disparity  = scene_disparity(px, py, cfg.width, cfg.height, variant) + $urandom_range(24) - 12;
+      confidence = ($urandom_range(3) == 0) ? $urandom_range(40) : 40 + $urandom_range(215);
+      if (luma > 4 && $urandom_range(5) == 0)
+        luma = luma - $urandom_range(4);
+      frame_match(px, py, luma, disparity, confidence);
+    end
+  endfunction
+
+  function automatic int depth_above_zero(bgs_frame frame);
+    int count;
+    count = 0;
+    foreach (frame.depth_beats[i])
+      for (int k = 0; k < 4; k++)
+        if (frame.depth_beats[i][16 * k +: 16] != 16'd0)
+          count++;
+    return count;
+  endfunction
+
+  function automatic int depth_peak(bgs_frame frame);
+    int peak;
+    peak = 0;
+    foreach (frame.depth_beats[i])
+      for (int k = 0; k < 4; k++)
+        if (int'(frame.depth_beats[i][16 * k +: 16]) > peak)
+          peak = int'(frame.depth_beats[i][16 * k +: 16]);
+    return peak;
+  endfunction
+
+  function automatic void frame_end(int variant);
+    logic [31:0] beat;
+    bgs_config_t cfg;
+    frame_fixes_config();
+    building.match_beats.push_back(end_beat());
+    cfg = building.cfg;
+    for (int py = 0; py < cfg.height; py++)
+      for (int px = 0; px < cfg.width; px++) begin
+        beat[8 * (px % 4) +: 8] = 8'(guide_luma(px, py, cfg.width, cfg.height, variant));
+        if (px % 4 == 3)
+          building.guide_beats.push_back(beat);
+      end
+    building.expect_depth(engine);
+    $display("frame %0d %s: %s, %0d matches, %0d beats, depth above zero at %0d pixels, at most %0d",
+             frames.size(), building.name, config_text(cfg), building.match_count(), building.match_beats.size(),
+             depth_above_zero(building), depth_peak(building));
+    add_frame(building);
+  endfunction
+
+  // A frame of the scene with its own full header
+  task automatic scene_frame(string name, int width, int height, int lambda, int iterations, int count, int variant);
+    frame_begin(name);
+    frame_header(width, height, step_for(width), step_for(height), lambda, iterations);
+    frame_scene_matches(count, variant);
+    frame_end(variant);
+  endtask
+
+  // ==========================================================================
+  // Engine view: phases, frame start and end
+  // ==========================================================================
+
+  task automatic engine_starts_frame();
+    bgs_config_t cfg;
+    int j;
+
+    // A head left open by a core reset with no beat shown is closed now
+    if (depth_closing && depth_count == 0 && depth_queue.size() != 0) begin
+      frame_state[depth_queue[0]] = FRAME_DEAD;
+      void'(depth_queue.pop_front());
+      depth_closing = 0;
+    end
+
+    while (next_start < frames.size() && frame_state[next_start] == FRAME_DEAD)
+      next_start++;
+    j = next_start;
+    if (j >= frames.size()) begin
+      fail("the engine started a frame that was never sent");
+      return;
+    end
+    cfg = run_decoder.start_frame(frames[j].match_beats);
+    if (cfg != frames[j].cfg)
+      fail($sformatf("bench: frame %0d runs with %s but was built for %s", j, config_text(cfg),
+                     config_text(frames[j].cfg)));
+    run_decoder.finish_frame(frames[j].match_beats);
+    frames[j].started = 1;
+    frame_state[j]    = FRAME_STARTED;
+    engine_frame      = j;
+    next_start        = j + 1;
+    depth_queue.push_back(j);
+    abort_allowed     = 0;
+  endtask
+
+  task automatic engine_ends_frame();
+    int j;
+    j = engine_frame;
+    if (j < 0)
+      return;
+    if (guide_taken_of[j] != frames[j].guide_beats.size())
+      fail($sformatf("frame %0d left slicing after %0d of %0d guide beats", j, guide_taken_of[j],
+                     frames[j].guide_beats.size()));
+    $display("frame %0d %s: iterate %0d cycles, slice %0d cycles, %0d cycles in all", j, frames[j].name,
+             iterate_cycles[j], slice_cycles[j], phase_cycles[j]);
+    engine_frame = -1;
+  endtask
+
+  task automatic phase_changes(int from, int to);
+    bit legal;
+    int n;
+    n = (engine_frame >= 0) ? frames[engine_frame].cfg.iterations : -1;
+    legal = 0;
+    if (to == 0 && abort_allowed)
+      legal = 1;
+    else if (from == PHASE_IDLE && to == PHASE_CLEAR)
+      legal = 1;
+    else if (from == PHASE_CLEAR && to == PHASE_SPLAT)
+      legal = 1;
+    else if (from == PHASE_SPLAT && to == PHASE_PREPARE)
+      legal = 1;
+    else if (from == PHASE_PREPARE && to == PHASE_ITERATE && n != 0)
+      legal = 1;
+    else if (from == PHASE_PREPARE && to == PHASE_SLICE && n == 0)
+      legal = 1;
+    else if (from == PHASE_ITERATE && to == PHASE_SLICE)
+      legal = 1;
+    else if (from == PHASE_SLICE && to == PHASE_IDLE)
+      legal = 1;
+    if (!legal)
+      fail($sformatf("stat_phase went from %0d to %0d (frame %0d, %0d iterations)", from, to, engine_frame, n));
+
+    if (from == PHASE_IDLE && to == PHASE_CLEAR)
+      engine_starts_frame();
+    if (engine_frame < 0)
+      return;
+    if (from == PHASE_SPLAT && to == PHASE_PREPARE && match_end_taken[engine_frame] < 0)
+      fail($sformatf("frame %0d entered prepare before its end of matches was taken", engine_frame));
+    if (to == PHASE_ITERATE)
+      iterate_start_ns[engine_frame] = $realtime;
+    if (from == PHASE_ITERATE)
+      iterate_end_ns[engine_frame] = $realtime;
+    if (from == PHASE_SLICE && to == PHASE_IDLE)
+      engine_ends_frame();
+    if (to == PHASE_IDLE)
+      engine_frame = -1;
+  endtask
+
+  always @(posedge clk_core) begin : phase_monitor
+    int phase;
+    if (checks_on && !finishing) begin
+      if ($isunknown(stat_phase)) begin
+        fail("stat_phase is unknown");
+        phase = PHASE_IDLE;
+      end else begin
+        phase = int'(stat_phase);
+      end
+      if (phase > PHASE_SLICE)
+        fail($sformatf("stat_phase %0d is not a phase", phase));
+
+      // Engine idle under either reset
+      core_low_cycles   = rst_core_n ? 0 : core_low_cycles + 1;
+      stream_low_cycles = rst_stream_n ? 0 : stream_low_cycles + 1;
+      if (core_low_cycles > 4 && phase != PHASE_IDLE)
+        fail($sformatf("stat_phase %0d in core reset", phase));
+      if (stream_low_cycles > 6 && phase != PHASE_IDLE)
+        fail($sformatf("stat_phase %0d in stream reset", phase));
+
+      if (phase != phase_seen) begin
+        phase_changes(phase_seen, phase);
+        last_progress_ns = $realtime;
+      end
+      phase_seen = phase;
+
+      if (engine_frame >= 0) begin
+        phase_cycles[engine_frame]++;
+        if (phase == PHASE_ITERATE)
+          iterate_cycles[engine_frame]++;
+        if (phase == PHASE_SLICE)
+          slice_cycles[engine_frame]++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Depth checker
+  // ==========================================================================
+
+  task automatic depth_taken(logic [63:0] data, logic last, logic user);
+    int j;
+    int total;
+    logic [63:0] expected;
+
+    if (depth_queue.size() == 0) begin
+      fail($sformatf("unexpected depth beat %h (tlast %b, tuser %b)", data, last, user));
+      return;
+    end
+    j     = depth_queue[0];
+    total = frames[j].depth_beats.size();
+
+    // Abort beat that closes a packet cut by a core reset
+    if (user) begin
+      if (!depth_closing || depth_count == 0)
+        fail($sformatf("m_depth_tuser high on beat %0d of frame %0d without a core reset", depth_count, j));
+      if (!last || data != 64'd0)
+        fail($sformatf("abort beat of frame %0d has tlast %b and data %h", j, last, data));
+      frame_state[j] = FRAME_CUT;
+      $display("frame %0d %s: depth packet cut after %0d of %0d beats", j, frames[j].name, depth_count, total);
+      void'(depth_queue.pop_front());
+      depth_count   = 0;
+      depth_closing = 0;
+      return;
+    end
+
+    if (depth_closing) begin
+      if (depth_closing_left == 0) begin
+        fail($sformatf("frame %0d: depth beat %0d after a core reset instead of the abort beat", j, depth_count));
+        return;
+      end
+      depth_closing_left--;
+    end
+
+    expected = frames[j].depth_beats[depth_count];
+    if (data !== expected)
+      fail($sformatf("frame %0d depth beat %0d (pixel %0d, row %0d): got %h, model %h", j, depth_count,
+                     (depth_count * 4) % frames[j].cfg.width, (depth_count * 4) / frames[j].cfg.width,
+                     data, expected));
+    if (last !== (depth_count == total - 1))
+      fail($sformatf("frame %0d depth beat %0d of %0d has tlast %b", j, depth_count, total, last));
+    depth_count++;
+    depth_beats_total++;
+    if (depth_count == total) begin
+      frame_state[j] = FRAME_DONE;
+      void'(depth_queue.pop_front());
+      depth_count   = 0;
+      depth_closing = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Stream side: checks, monitors and drivers
+  // ==========================================================================
+
+  logic        last_depth_valid;
+  logic        last_depth_ready;
+  logic [63:0] last_depth_data;
+  logic        last_depth_last;
+  logic        last_depth_user;
+  bit          stream_reset_between;
+
+  function automatic bit core_blocks_inputs();
+    if (!rst_core_n)
+      return core_low_edges > 3;
+    return core_high_edges <= 1;
+  endfunction
+
+  task automatic stream_checks();
+    if ($isunknown(s_match_tready) || $isunknown(s_guide_tready) || $isunknown(m_depth_tvalid))
+      fail($sformatf("handshake output unknown: s_match_tready %b s_guide_tready %b m_depth_tvalid %b",
+                     s_match_tready, s_guide_tready, m_depth_tvalid));
+    if (m_depth_tvalid === 1'b1 && ($isunknown(m_depth_tdata) || $isunknown(m_depth_tlast) ||
+                                    $isunknown(m_depth_tuser)))
+      fail("depth beat presented with unknown bits");
+
+    // No transfer while the logic behind a port is in reset
+    if (!rst_stream_n) begin
+      if (s_match_tready !== 1'b0 || s_guide_tready !== 1'b0 || m_depth_tvalid !== 1'b0)
+        fail($sformatf("stream reset: s_match_tready %b s_guide_tready %b m_depth_tvalid %b", s_match_tready,
+                       s_guide_tready, m_depth_tvalid));
+    end
+    if (core_blocks_inputs()) begin
+      if (s_match_tvalid && s_match_tready === 1'b1)
+        fail($sformatf("match beat taken %0d clk_stream edges into core reset", core_low_edges));
+      if (s_guide_tvalid && s_guide_tready === 1'b1)
+        fail($sformatf("guide beat taken %0d clk_stream edges into core reset", core_low_edges));
+    end
+
+    // Depth beat held until taken
+    if (last_depth_valid && !last_depth_ready && !stream_reset_between && rst_stream_n) begin
+      if (m_depth_tvalid !== 1'b1)
+        fail("m_depth_tvalid fell before the beat was taken");
+      else if (m_depth_tdata !== last_depth_data || m_depth_tlast !== last_depth_last || m_depth_tuser !== last_depth_user)
+        fail("depth beat changed before it was taken");
+    end
+  endtask
+
+  task automatic match_side();
+    bit taken;
+    bgs_frame frame;
+    taken = s_match_tvalid && (s_match_tready === 1'b1);
+    if (taken && (match_restart || match_frame >= frames.size()))
+      taken = 0;
+    if (taken) begin
+      last_progress_ns = $realtime;
+      match_taken++;
+      frame = frames[match_frame];
+      if (match_position == 0)
+        match_begun = match_frame;
+
+      // Beats the FIFO holds while the engine does not read the stream
+      if (engine_frame >= 0 && phase_seen >= PHASE_PREPARE && match_end_taken[engine_frame] >= 0 &&
+          match_taken - match_end_taken[engine_frame] > INPUT_CAPACITY)
+        fail($sformatf("%0d match beats taken after the end of matches of frame %0d, which is still running",
+                       match_taken - match_end_taken[engine_frame], engine_frame));
+
+      match_position++;
+      if (match_position == frame.match_beats.size()) begin
+        match_ended                  = match_frame;
+        match_end_taken[match_frame] = match_taken;
+        match_frame++;
+        match_position = 0;
+      end
+    end
+
+    if (s_match_tvalid && !taken && !match_restart)
+      return;
+    match_restart = 0;
+    if (match_frame < frames.size() && !match_pause && $urandom_range(99) >= match_gap_percent) begin
+      s_match_tvalid <= 1'b1;
+      s_match_tdata  <= frames[match_frame].match_beats[match_position];
+      s_match_tlast  <= frames[match_frame].match_last(match_position);
+    end else begin
+      s_match_tvalid <= 1'b0;
+      s_match_tdata  <= '0;
+      s_match_tlast  <= 1'b0;
+    end
+  endtask
+
+  task automatic guide_side();
+    bit taken;
+    bgs_frame frame;
+    taken = s_guide_tvalid && (s_guide_tready === 1'b1);
+    if (taken && (guide_restart || guide_frame >= frames.size()))
+      taken = 0;
+    if (taken) begin
+      last_progress_ns = $realtime;
+      frame = frames[guide_frame];
+      if (guide_position == 0)
+        guide_begun = guide_frame;
+      guide_taken_of[guide_frame]++;
+
+      // Guide beats held ahead of slicing
+      if (rst_core_n && guide_frame >= live_from && (guide_frame > engine_frame || phase_seen < PHASE_SLICE) &&
+          guide_taken_of[guide_frame] > INPUT_CAPACITY)
+        fail($sformatf("%0d guide beats of frame %0d taken before its slicing began",
+                       guide_taken_of[guide_frame], guide_frame));
+
+      guide_position++;
+      if (guide_position == frame.guide_beats.size()) begin
+        guide_ended = guide_frame;
+        guide_frame++;
+        guide_position = 0;
+      end
+    end
+
+    if (s_guide_tvalid && !taken && !guide_restart)
+      return;
+    guide_restart = 0;
+    if (guide_frame < frames.size() && !guide_pause && $urandom_range(99) >= guide_gap_percent) begin
+      s_guide_tvalid <= 1'b1;
+      s_guide_tdata  <= frames[guide_frame].guide_beats[guide_position];
+      s_guide_tlast  <= frames[guide_frame].guide_last(guide_position);
+    end else begin
+      s_guide_tvalid <= 1'b0;
+      s_guide_tdata  <= '0;
+      s_guide_tlast  <= 1'b0;
+    end
+  endtask
+
+  task automatic depth_side();
+    if (m_depth_tvalid === 1'b1 && m_depth_tready && rst_stream_n) begin
+      last_progress_ns = $realtime;
+      depth_taken(m_depth_tdata, m_depth_tlast, m_depth_tuser);
+    end
+    last_depth_valid     = (m_depth_tvalid === 1'b1);
+    last_depth_ready     = m_depth_tready;
+    last_depth_data      = m_depth_tdata;
+    last_depth_last      = m_depth_tlast;
+    last_depth_user      = m_depth_tuser;
+    stream_reset_between = !rst_stream_n;
+    m_depth_tready <= !depth_hold && ($urandom_range(99) >= depth_stall_percent);
+  endtask
+
+  always @(posedge clk_stream) begin : stream_side
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (checks_on && !finishing) begin
+      stream_checks();
+      match_side();
+      guide_side();
+      depth_side();
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Bookkeeping at the fall of rst_stream_n: every frame not yet finished is
+  // dropped, and the fabric starts again with new packets.
+  task automatic stream_reset_falls();
+    int restart;
+    if (engine_frame >= 0 && phase_seen <= PHASE_SPLAT && frames[engine_frame].interleaved_config())
+      fail("bench: stream reset during the splat of a frame with configuration words among its matches");
+    if (engine_frame < 0 && next_start < frames.size() && frame_state[next_start] == FRAME_PENDING &&
+        (match_frame > next_start || match_position > 0) && frames[next_start].match_beats[0][63:62] == KIND_CONFIG)
+      fail("bench: stream reset while the decoder may be reading a header");
+    restart = frames.size();
+    for (int j = 0; j < frames.size(); j++)
+      if (frame_state[j] == FRAME_PENDING || frame_state[j] == FRAME_STARTED)
+        frame_state[j] = FRAME_DEAD;
+    depth_queue.delete();
+    depth_count    = 0;
+    depth_closing  = 0;
+    engine_frame   = -1;
+    next_start     = restart;
+    live_from      = restart;
+    match_frame    = restart;
+    match_position = 0;
+    match_restart  = 1;
+    guide_frame    = restart;
+    guide_position = 0;
+    guide_restart  = 1;
+    match_begun    = restart - 1;
+    match_ended    = restart - 1;
+    guide_begun    = restart - 1;
+    guide_ended    = restart - 1;
+    abort_allowed  = 1;
+  endtask
+
+  task automatic core_reset_falls();
+    run_decoder.reset();
+    abort_allowed = 1;
+    engine_frame  = -1;
+    if (depth_queue.size() != 0) begin
+      while (depth_queue.size() > 1) begin
+        frame_state[depth_queue[$]] = FRAME_DEAD;
+        void'(depth_queue.pop_back());
+      end
+      depth_closing      = 1;
+      depth_closing_left = DEPTH_AFTER_CORE_RESET;
+    end
+  endtask
+
+  // Resynchronization: both inputs drop every beat up to the end of the
+  // latest packet begun on either of them.
+  task automatic core_reset_rises();
+    int latest;
+    latest = (match_begun > guide_begun) ? match_begun : guide_begun;
+    for (int j = 0; j <= latest && j < frames.size(); j++)
+      if (frame_state[j] == FRAME_PENDING || (frame_state[j] == FRAME_STARTED &&
+          !(depth_queue.size() != 0 && depth_queue[0] == j)))
+        frame_state[j] = FRAME_DEAD;
+    if (next_start <= latest)
+      next_start = latest + 1;
+    live_from = latest + 1;
+    $display("core reset released: latest packet begun is frame %0d (match %0d/%0d, guide %0d/%0d)", latest,
+             match_begun, match_ended, guide_begun, guide_ended);
+  endtask
+
+  // Resets are asserted and released away from both clock edges
+  task automatic pulse_stream_reset(real low_ns);
+    @(posedge clk_stream);
+    #0.411;
+    rst_stream_n = 1'b0;
+    stream_reset_falls();
+    $display("rst_stream_n low at %0.3f ns", $realtime);
+
+    // The three handshake outputs close at once, not at the next edge
+    #0.05;
+    if (s_match_tready !== 1'b0 || s_guide_tready !== 1'b0 || m_depth_tvalid !== 1'b0)
+      fail($sformatf("rst_stream_n low for 50 ps: s_match_tready %b s_guide_tready %b m_depth_tvalid %b",
+                     s_match_tready, s_guide_tready, m_depth_tvalid));
+    #(low_ns - 0.05);
+    rst_stream_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(real low_ns);
+    @(posedge clk_core);
+    #0.287;
+    rst_core_n = 1'b0;
+    core_reset_falls();
+    $display("rst_core_n low at %0.3f ns", $realtime);
+    #(low_ns);
+    rst_core_n = 1'b1;
+    core_reset_rises();
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_phase(int phase);
+    while (phase_seen != phase)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_depth_beats(int frame, int beats);
+    while (!(depth_queue.size() != 0 && depth_queue[0] == frame && depth_count >= beats))
+      @(posedge clk_stream);
+  endtask
+
+  function automatic bit all_frames_settled();
+    if (match_frame < frames.size() || guide_frame < frames.size())
+      return 0;
+    foreach (frame_state[j])
+      if (frame_state[j] == FRAME_PENDING || frame_state[j] == FRAME_STARTED)
+        return 0;
+    return phase_seen == PHASE_IDLE;
+  endfunction
+
+  // Waits until every frame sent is finished, cut or dropped, then checks
+  // that the engine stays idle and no stale beat appears.
+  task automatic wait_settled();
+    while (!all_frames_settled())
+      @(posedge clk_stream);
+    repeat (200)
+      @(posedge clk_stream);
+    if (phase_seen != PHASE_IDLE)
+      fail($sformatf("engine left idle with nothing sent (stat_phase %0d)", phase_seen));
+    if (s_match_tready !== 1'b1 || s_guide_tready !== 1'b1)
+      fail($sformatf("inputs not ready when idle: s_match_tready %b s_guide_tready %b", s_match_tready,
+                     s_guide_tready));
+    if (depth_queue.size() != 0)
+      fail($sformatf("%0d depth packets still expected", depth_queue.size()));
+  endtask
+
+  // ==========================================================================
+  // Watchdogs
+  // ==========================================================================
+
+  realtime run_limit_ns;
+
+  task automatic print_state();
+    $display("state: stat_phase %0d, engine frame %0d, next start %0d, match frame %0d beat %0d, guide frame %0d beat %0d",
+             phase_seen, engine_frame, next_start, match_frame, match_position, guide_frame, guide_position);
+    $display("state: depth queue %0d (head %0d, %0d beats, closing %b), s_match_tready %b s_guide_tready %b m_depth_tvalid %b",
+             depth_queue.size(), (depth_queue.size() != 0) ? depth_queue[0] : -1, depth_count, depth_closing,
+             s_match_tready, s_guide_tready, m_depth_tvalid);
+    foreach (frame_state[j])
+      $display("state: frame %0d %s is %0d", j, frames[j].name, frame_state[j]);
+  endtask
+
+  initial begin : watchdog
+    run_limit_ns     = 400000.0;
+    last_progress_ns = 0.0;
+    forever begin
+      #1000.0;
+      if (!finishing && $realtime > run_limit_ns) begin
+        fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+        print_state();
+        finish_run();
+      end
+      if (!finishing && $realtime - last_progress_ns > 80000.0) begin
+        fail($sformatf("watchdog: no handshake or phase change since %0.0f ns", last_progress_ns));
+        print_state();
+        finish_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    scene_frame("workload", 64, 64, 16, 4, 360, 1);
+    wait_settled();
+  endtask
+
+  task automatic run_wide();
+    scene_frame("wide", 512, 64, 24, 1, 640, 2);
+    wait_settled();
+  endtask
+
+  task automatic run_sparse();
+    frame_begin("sparse");
+    frame_header(96, 80, step_for(96), step_for(80), 8, 5);
+    for (int i = 0; i < 12; i++)
+      frame_match($urandom_range(95), $urandom_range(79), $urandom_range(255), $urandom_range(32767),
+                  1 + $urandom_range(254));
+    frame_end(3);
+    scene_frame("single", 64, 64, 2, 2, 1, 4);
+    wait_settled();
+  endtask
+
+  // One vertex is filled to 2^24 - 1 exactly, with a mean disparity that
+  // moves across an integer on the last match that still fits.
+  task automatic run_pileup();
+    frame_begin("pileup");
+    frame_header(64, 64, step_for(64), step_for(64), 1, 1);
+
+    // Back to back on one vertex, then on one bank of one slice
+    for (int i = 0; i < 300; i++)
+      frame_match(20, 30, 100, 1000 + 37 * (i % 50), 255 - (i % 7));
+    for (int i = 0; i < 240; i++) begin
+      case (i % 6)
+        0: frame_match(0, 0, 96, 2000, 200);
+        1: frame_match(16, 0, 96, 3000, 150);
+        2: frame_match(12, 2, 96, 4000, 100);
+        3: frame_match(8, 4, 96, 5000, 250);
+        4: frame_match(0, 0, 96, 6000, 50);
+        default: frame_match(4, 6, 96, 7000, 120);
+      endcase
+    end
+    for (int i = 0; i < 120; i++)
+      frame_match((i % 3 == 2) ? 44 : 40, 40, 160, 800 + i, 90);
+
+    // Up to the 24-bit sum
+    for (int i = 0; i < 65790; i++)
+      frame_match(50, 50, 32, 1000, 255);
+    frame_match(50, 50, 32, 32767, 255);
+    frame_match(50, 50, 32, 32767, 255);
+    frame_match(50, 50, 32, 32767, 255);
+    frame_match(50, 50, 32, 32767, 1);
+    frame_match(50, 50, 32, 32767, 0);
+    for (int i = 0; i < 300; i++)
+      frame_match(50, 50, 32, 32767, 255);
+    frame_end(-1);
+    $display("pileup: %0d splats added, %0d clipped by the model", engine.splats_added, engine.splats_clipped);
+    wait_settled();
+  endtask
+
+  task automatic run_stream_reset();
+    scene_frame("before", 72, 64, 24, 1, 200, 6);
+    scene_frame("queued", 72, 64, 24, 1, 200, 7);
+    wait_phase(PHASE_SLICE);
+    wait_depth_beats(0, 100);
+    pulse_stream_reset(12.0);
+
+    // Configuration kept: no header
+    frame_begin("kept");
+    frame_scene_matches(240, 8);
+    frame_end(8);
+    wait_settled();
+
+    // Again during splat
+    scene_frame("splatting", 64, 72, 12, 1, 400, 9);
+    wait_phase(PHASE_SPLAT);
+    repeat (60)
+      @(posedge clk_stream);
+    pulse_stream_reset(7.5);
+    frame_begin("kept again");
+    frame_scene_matches(180, 10);
+    frame_end(10);
+    wait_settled();
+  endtask
+
+  task automatic run_core_reset();
+    scene_frame("first", 68, 65, 16, 1, 150, 11);
+    scene_frame("splat reset", 64, 64, 20, 1, 300, 12);
+    scene_frame("after splat reset", 64, 68, 16, 1, 220, 13);
+    wait_phase(PHASE_SPLAT);
+    while (engine_frame != 1 || phase_seen != PHASE_SPLAT)
+      @(posedge clk_core);
+    repeat (80)
+      @(posedge clk_stream);
+    pulse_core_reset(9.0);
+    build_decoder.reset();
+
+    // Again while iterating, with the next packet in the FIFO
+    scene_frame("iterate reset", 64, 64, 16, 2, 200, 14);
+    scene_frame("queued", 68, 64, 30, 1, 120, 15);
+    scene_frame("after iterate reset", 76, 64, 16, 1, 260, 16);
+    while (!(engine_frame == 3 && phase_seen == PHASE_ITERATE))
+      @(posedge clk_core);
+    repeat (3000)
+      @(posedge clk_core);
+    pulse_core_reset(13.0);
+    wait_settled();
+
+    // Guide ahead of the matches: the guide has begun the next packet and
+    // the match input has not, so the match input drops all of it.
+    match_pause = 1;
+    build_decoder.reset();
+    scene_frame("guide ahead", 64, 64, 16, 1, 100, 35);
+    scene_frame("after guide ahead", 72, 64, 12, 1, 200, 36);
+    while (guide_taken_of[6] < 8)
+      @(posedge clk_stream);
+    repeat (30)
+      @(posedge clk_stream);
+    pulse_core_reset(8.0);
+    match_pause = 0;
+    wait_settled();
+  endtask
+
+  task automatic run_slice_reset();
+    scene_frame("cut", 64, 64, 16, 1, 260, 17);
+    scene_frame("queued", 64, 64, 16, 1, 200, 18);
+    scene_frame("after cut", 80, 64, 10, 1, 240, 19);
+    while (!(engine_frame == 0 && phase_seen == PHASE_SLICE))
+      @(posedge clk_core);
+    wait_depth_beats(0, 300);
+
+    // Hold a beat on the port across the reset
+    depth_hold = 1;
+    repeat (6)
+      @(posedge clk_stream);
+    pulse_core_reset(10.0);
+    repeat (5)
+      @(posedge clk_stream);
+    depth_hold = 0;
+    wait_settled();
+
+    // A reset between frames discards nothing
+    pulse_core_reset(6.0);
+    repeat (20)
+      @(posedge clk_stream);
+    build_decoder.reset();
+    scene_frame("after idle reset", 64, 64, 16, 1, 200, 20);
+    wait_settled();
+  endtask
+
+  task automatic run_frames();
+    frame_begin("first");
+    frame_header(64, 64, step_for(64), step_for(64), 16, 1);
+    frame_scene_matches(100, 21);
+    frame_config(ADDR_SOLVE, solve_word(40, 2));
+    frame_scene_matches(100, 21);
+    frame_config(ADDR_MAP_SIZE, map_size_word(96, 72));
+    frame_config(ADDR_MAP_STEP, map_step_word(step_for(96), step_for(72)));
+    frame_scene_matches(60, 21);
+    frame_end(21);
+
+    frame_begin("second");
+    frame_scene_matches(150, 22);
+    frame_config(ADDR_MAP_SIZE, map_size_word(64, 80));
+    frame_config(ADDR_MAP_STEP, map_step_word(step_for(64), step_for(80)));
+    frame_scene_matches(150, 22);
+    frame_end(22);
+
+    frame_begin("third");
+    frame_config(ADDR_SOLVE, solve_word(8, 1));
+    frame_scene_matches(250, 23);
+    frame_end(23);
+
+    scene_frame("fourth", 128, 64, 16, 1, 300, 24);
+    wait_settled();
+  endtask
+
+  task automatic run_backpressure();
+    match_gap_percent   = 35;
+    guide_gap_percent   = 45;
+    depth_stall_percent = 40;
+    scene_frame("stalled", 64, 64, 16, 2, 300, 25);
+    scene_frame("stalled again", 72, 68, 32, 1, 260, 26);
+    wait_settled();
+  endtask
+
+  task automatic run_limits();
+    logic [63:0] beat;
+
+    // Sizes clamped, lambda 0, no matches
+    frame_begin("empty");
+    frame_raw({KIND_RESERVED, 62'h1234_5678_9abc});
+    frame_config(ADDR_MAP_SIZE, 32'h003f_0000);
+    frame_config(ADDR_MAP_STEP, map_step_word(step_for(64), step_for(64)));
+    frame_config(ADDR_SOLVE, solve_word(0, 2));
+    frame_end(27);
+
+    // Tall map, a step beyond the grid, reserved beats and bits, other addresses
+    frame_begin("tall");
+    frame_config(ADDR_MAP_SIZE, 32'hffff_fc42);
+    frame_config(ADDR_MAP_STEP, map_step_word(16'hffff, step_for(512)));
+    frame_config(8'h03, 32'h0000_0000);
+    frame_config(8'h80, 32'h0040_0040);
+    frame_config(8'hff, 32'hffff_ffff);
+    beat = config_beat(ADDR_SOLVE, 32'hffff_0100);
+    beat[61:40] = 22'h3a_5a5a;
+    frame_raw(beat);
+    frame_raw({KIND_RESERVED, 62'h0});
+    frame_scene_matches(150, 28);
+    for (int i = 0; i < 40; i++) begin
+      beat = match_beat(400 + i, 60 + 11 * i, 255 - i, 32767 - i, 255);
+      beat[61:49] = 13'h1abc;
+      frame_raw(beat);
+    end
+    frame_match(511, 511, 255, 32767, 255);
+    frame_match(0, 0, 0, 32767, 255);
+    frame_raw({KIND_RESERVED, 62'h3fff_ffff_ffff_ffff});
+    frame_config(8'h04, 32'h0000_0000);
+    frame_config(8'h81, 32'h0000_0000);
+    frame_end(28);
+    building = frames[$];
+    building.stray_match_tlast = 20;
+    building.guide_tlast_dropped = 1;
+
+    // Iteration count 0
+    frame_begin("no iterations");
+    frame_header(64, 64, step_for(64), step_for(64), 16, 0);
+    frame_scene_matches(200, 29);
+    frame_end(29);
+
+    // Many iterations on a small map
+    scene_frame("long", 64, 64, 200, 6, 120, 30);
+    wait_settled();
+  endtask
+
+  // Every vertex gets one match, so the residual lies mostly in the smooth
+  // modes that lambda 255 barely damps, and the step sizes overshoot until
+  // x, r and q saturate.
+  task automatic saturating_frame(string name, int confidence, int iterations, int half);
+    frame_begin(name);
+    frame_header(64, 64, step_for(64), step_for(64), 255, iterations);
+    for (int iz = 0; iz < NB; iz++)
+      for (int iy = 0; iy < GRID_Y; iy++)
+        for (int ix = 0; ix < GRID_X; ix++)
+          frame_match(2 * ix, 2 * iy, 16 * iz, (half != 0 && ix >= 16) ? 0 : 32767, confidence);
+    frame_end(31);
+  endtask
+
+  task automatic run_saturate();
+    saturating_frame("smooth", 30, 5, 0);
+    saturating_frame("step", 102, 1, 1);
+    wait_settled();
+  endtask
+
+  // Test mode takes both resets straight to their registers
+  task automatic run_test_mode();
+    test_mode = 1'b1;
+    scene_frame("test mode", 64, 64, 16, 1, 200, 32);
+    while (!(engine_frame == 0 && phase_seen == PHASE_SLICE))
+      @(posedge clk_core);
+    wait_depth_beats(0, 200);
+    pulse_core_reset(8.0);
+    wait_settled();
+    build_decoder.reset();
+    scene_frame("after core reset", 68, 64, 16, 1, 150, 33);
+    while (!(engine_frame == 1 && phase_seen == PHASE_SPLAT))
+      @(posedge clk_core);
+    repeat (40)
+      @(posedge clk_stream);
+    pulse_stream_reset(8.0);
+    frame_begin("after stream reset");
+    frame_scene_matches(160, 34);
+    frame_end(34);
+    wait_settled();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    engine               = new();
+    build_decoder        = new();
+    run_decoder          = new();
+    errors               = 0;
+    checks_on            = 0;
+    finishing            = 0;
+    engine_frame         = -1;
+    next_start           = 0;
+    live_from            = 0;
+    phase_seen           = PHASE_IDLE;
+    abort_allowed        = 0;
+    match_begun          = -1;
+    match_ended          = -1;
+    guide_begun          = -1;
+    guide_ended          = -1;
+    match_taken          = 0;
+    match_frame          = 0;
+    match_position       = 0;
+    match_restart        = 0;
+    match_pause          = 0;
+    match_gap_percent    = 0;
+    guide_frame          = 0;
+    guide_position       = 0;
+    guide_restart        = 0;
+    guide_pause          = 0;
+    guide_gap_percent    = 0;
+    depth_count          = 0;
+    depth_closing        = 0;
+    depth_closing_left   = 0;
+    depth_hold           = 0;
+    depth_stall_percent  = 0;
+    depth_beats_total    = 0;
+    last_depth_valid     = 1'b0;
+    last_depth_ready     = 1'b0;
+    last_depth_data      = '0;
+    last_depth_last      = 1'b0;
+    last_depth_user      = 1'b0;
+    stream_reset_between = 1'b0;
+    core_low_edges       = 0;
+    core_high_edges      = 0;
+    core_low_cycles      = 0;
+    stream_low_cycles    = 0;
+
+    // Inputs quiet and both resets low from the start
+    rst_core_n     = 1'b0;
+    rst_stream_n   = 1'b0;
+    s_match_tvalid = 1'b0;
+    s_match_tdata  = '0;
+    s_match_tlast  = 1'b0;
+    s_guide_tvalid = 1'b0;
+    s_guide_tdata  = '0;
+    s_guide_tlast  = 1'b0;
+    m_depth_tready = 1'b1;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_in        = '0;
+
+    $display("test=%s, clk_core %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":     run_limit_ns = 60000.0;
+      "wide":         run_limit_ns = 90000.0;
+      "sparse":       run_limit_ns = 90000.0;
+      "pileup":       run_limit_ns = 250000.0;
+      "stream_reset": run_limit_ns = 120000.0;
+      "core_reset":   run_limit_ns = 150000.0;
+      "slice_reset":  run_limit_ns = 120000.0;
+      "frames":       run_limit_ns = 120000.0;
+      "backpressure": run_limit_ns = 120000.0;
+      "limits":       run_limit_ns = 200000.0;
+      "saturate":     run_limit_ns = 150000.0;
+      "test_mode":    run_limit_ns = 80000.0;
+      default: begin
+        fail($sformatf("no run named '%s'", test_name));
+        finish_run();
+      end
+    endcase
+
+    // Outputs are judged only once both resets have acted
+    repeat (12)
+      @(posedge clk_stream);
+    checks_on = 1;
+    repeat (4)
+      @(posedge clk_stream);
+    #0.377;
+    rst_stream_n = 1'b1;
+    #2.141;
+    rst_core_n = 1'b1;
+    last_progress_ns = $realtime;
+
+    case (test_name)
+      "workload":     run_workload();
+      "wide":         run_wide();
+      "sparse":       run_sparse();
+      "pileup":       run_pileup();
+      "stream_reset": run_stream_reset();
+      "core_reset":   run_core_reset();
+      "slice_reset":  run_slice_reset();
+      "frames":       run_frames();
+      "backpressure": run_backpressure();
+      "limits":       run_limits();
+      "saturate":     run_saturate();
+      "test_mode":    run_test_mode();
+      default: ;
+    endcase
+
+    foreach (frame_state[j])
+      if (frame_state[j] == FRAME_DONE && !frames[j].started)
+        fail($sformatf("frame %0d finished without starting", j));
+    $display("%0d frames, %0d depth beats checked", frames.size(), depth_beats_total);
+    if (test_name == "workload")
+      print_figures(0);
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  task automatic print_figures(int j);
+    bgs_config_t cfg;
+    cfg = frames[j].cfg;
+    if (slice_cycles[j] == 0 || iterate_end_ns[j] == 0.0) begin
+      fail("the workload frame never finished slicing, so there are no figures");
+      return;
+    end
+    $display("FIGURE iteration_cycles %0.2f", real'(iterate_cycles[j]) / real'(cfg.iterations));
+    $display("FIGURE slice_cycles %0d", slice_cycles[j]);
+    $display("FIGURE slice_pixels %0d", cfg.width * cfg.height);
+    $display("FIGURE solve_start_ns %0.3f", iterate_start_ns[j]);
+    $display("FIGURE solve_end_ns %0.3f", iterate_end_ns[j]);
+    if (iterate_cycles[j] > 6200 * cfg.iterations)
+      $display("goal missed: %0.2f cycles an iteration, the goal is 6200",
+               real'(iterate_cycles[j]) / real'(cfg.iterations));
+    if (real'(slice_cycles[j]) > 1.02 * real'(cfg.width * cfg.height))
+      $display("goal missed: %0.3f cycles a pixel in slicing, the goal is 1.02",
+               real'(slice_cycles[j]) / real'(cfg.width * cfg.height));
+  endtask
+
+endmodule
