@@ -4,6 +4,9 @@
 include = ["signoff/kaunas_bgs.limits.toml", "signoff/kaunas_bgs.sources.toml"]
 design  = "design.json"
 
+[vars]
+slice_views = "build/bgs_slice/views"
+
 [files]
 synth = "build/kaunas_bgs/synth.v"
 def   = "build/kaunas_bgs/final.def"
@@ -50,11 +53,12 @@ output_pct = [0.0, 40.0]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The slice's views can be taken from another build with -D slice_views=DIR.
 [[macro]]
 name = "bgs_slice"
-lef  = "build/bgs_slice/views/bgs_slice.lef"
+lef  = "$slice_views/bgs_slice.lef"
 gds  = "build/bgs_slice/final.gds"
-lib  = { slow = "build/bgs_slice/views/bgs_slice_ss.lib", typical = "build/bgs_slice/views/bgs_slice_tt.lib", fast = "build/bgs_slice/views/bgs_slice_ff.lib" }
+lib  = { slow = "$slice_views/bgs_slice_ss.lib", typical = "$slice_views/bgs_slice_tt.lib", fast = "$slice_views/bgs_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
