@@ -19,7 +19,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "kaunas_bgs_tb",
-    "instance": "dut.g_slice[0].u_slice",
+    "instance": "dut.u_slice_0",
     "files": [
       "rtl/bgs_sync.sv",
       "rtl/bgs_reset_sync.sv",

@@ -374,61 +374,291 @@ module kaunas_bgs #(
   // Slices
   // ==========================================================================
 
-  logic [15:0] halo_up   [N_SLICES];
-  logic [15:0] halo_down [N_SLICES];
+  // halo_up carries p from slice k to slice k + 1, halo_down from k to k - 1.
+  // The chain ends see an absent neighbour.
+  logic [15:0]         halo_up      [N_SLICES];
+  logic [15:0]         halo_down    [N_SLICES];
+  logic [15:0]         halo_lo_in   [N_SLICES];
+  logic [15:0]         halo_hi_in   [N_SLICES];
+  logic [N_SLICES-1:0] halo_lo_here;
+  logic [N_SLICES-1:0] halo_hi_here;
 
-  for (genvar k = 0; k < N_SLICES; k++) begin : g_slice
-    localparam bit HAS_LOW  = k > 0;
-    localparam bit HAS_HIGH = k < N_SLICES - 1;
-
-    // halo_up carries p from slice k to slice k + 1, halo_down from k to k - 1
-    logic [15:0] halo_lo_in;
-    logic [15:0] halo_hi_in;
-
-    if (HAS_LOW) begin : g_low
-      assign halo_lo_in = halo_up[k - 1];
+  for (genvar k = 0; k < N_SLICES; k++) begin : g_halo
+    if (k > 0) begin : g_low
+      assign halo_lo_in[k]   = halo_up[k - 1];
+      assign halo_lo_here[k] = 1'b1;
     end else begin : g_low_end
-      assign halo_lo_in = '0;
+      assign halo_lo_in[k]   = '0;
+      assign halo_lo_here[k] = 1'b0;
     end
 
-    if (HAS_HIGH) begin : g_high
-      assign halo_hi_in = halo_down[k + 1];
+    if (k < N_SLICES - 1) begin : g_high
+      assign halo_hi_in[k]   = halo_down[k + 1];
+      assign halo_hi_here[k] = 1'b1;
     end else begin : g_high_end
-      assign halo_hi_in = '0;
+      assign halo_hi_in[k]   = '0;
+      assign halo_hi_here[k] = 1'b0;
     end
-
-    bgs_slice u_slice (
-      .clk_core        (clk_core),
-      .rst_n           (!engine_rst),
-      .scan_en         (scan_en),
-      .test_mode       (test_mode),
-      .scan_in         (scan_in[2*k +: 2]),
-      .scan_out        (scan_out[2*k +: 2]),
-      .ctl_valid       (ctl_valid),
-      .ctl_op          (ctl_op),
-      .ctl_lambda      (lambda),
-      .ctl_alpha       (ctl_alpha),
-      .ctl_beta        (ctl_beta),
-      .ctl_rd_valid    (ctl_rd_valid),
-      .ctl_rd_x        (ctl_rd_x),
-      .ctl_rd_y        (ctl_rd_y),
-      .splat_valid     (splat_valid[k]),
-      .splat_ready     (splat_ready[k]),
-      .splat_x         (splat_x),
-      .splat_y         (splat_y),
-      .splat_zl        (splat_zl),
-      .splat_conf      (splat_conf),
-      .splat_cd        (splat_cd),
-      .res_valid       (res_valid[k]),
-      .res_data        (res_data[64*k +: 64]),
-      .halo_lo_in      (halo_lo_in),
-      .halo_lo_present (HAS_LOW),
-      .halo_lo_out     (halo_down[k]),
-      .halo_hi_in      (halo_hi_in),
-      .halo_hi_present (HAS_HIGH),
-      .halo_hi_out     (halo_up[k])
-    );
   end
+
+  // The instances keep the names u_slice_0 to u_slice_7 of the layout and
+  // sign-off, so the list is written out for eight slices. A six-slice build
+  // drops u_slice_6 and u_slice_7 and sets N_SLICES to 6.
+  bgs_slice u_slice_0 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[1:0]),
+    .scan_out        (scan_out[1:0]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[0]),
+    .splat_ready     (splat_ready[0]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[0]),
+    .res_data        (res_data[63:0]),
+    .halo_lo_in      (halo_lo_in[0]),
+    .halo_lo_present (halo_lo_here[0]),
+    .halo_lo_out     (halo_down[0]),
+    .halo_hi_in      (halo_hi_in[0]),
+    .halo_hi_present (halo_hi_here[0]),
+    .halo_hi_out     (halo_up[0])
+  );
+
+  bgs_slice u_slice_1 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[3:2]),
+    .scan_out        (scan_out[3:2]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[1]),
+    .splat_ready     (splat_ready[1]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[1]),
+    .res_data        (res_data[127:64]),
+    .halo_lo_in      (halo_lo_in[1]),
+    .halo_lo_present (halo_lo_here[1]),
+    .halo_lo_out     (halo_down[1]),
+    .halo_hi_in      (halo_hi_in[1]),
+    .halo_hi_present (halo_hi_here[1]),
+    .halo_hi_out     (halo_up[1])
+  );
+
+  bgs_slice u_slice_2 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[5:4]),
+    .scan_out        (scan_out[5:4]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[2]),
+    .splat_ready     (splat_ready[2]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[2]),
+    .res_data        (res_data[191:128]),
+    .halo_lo_in      (halo_lo_in[2]),
+    .halo_lo_present (halo_lo_here[2]),
+    .halo_lo_out     (halo_down[2]),
+    .halo_hi_in      (halo_hi_in[2]),
+    .halo_hi_present (halo_hi_here[2]),
+    .halo_hi_out     (halo_up[2])
+  );
+
+  bgs_slice u_slice_3 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[7:6]),
+    .scan_out        (scan_out[7:6]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[3]),
+    .splat_ready     (splat_ready[3]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[3]),
+    .res_data        (res_data[255:192]),
+    .halo_lo_in      (halo_lo_in[3]),
+    .halo_lo_present (halo_lo_here[3]),
+    .halo_lo_out     (halo_down[3]),
+    .halo_hi_in      (halo_hi_in[3]),
+    .halo_hi_present (halo_hi_here[3]),
+    .halo_hi_out     (halo_up[3])
+  );
+
+  bgs_slice u_slice_4 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[9:8]),
+    .scan_out        (scan_out[9:8]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[4]),
+    .splat_ready     (splat_ready[4]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[4]),
+    .res_data        (res_data[319:256]),
+    .halo_lo_in      (halo_lo_in[4]),
+    .halo_lo_present (halo_lo_here[4]),
+    .halo_lo_out     (halo_down[4]),
+    .halo_hi_in      (halo_hi_in[4]),
+    .halo_hi_present (halo_hi_here[4]),
+    .halo_hi_out     (halo_up[4])
+  );
+
+  bgs_slice u_slice_5 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[11:10]),
+    .scan_out        (scan_out[11:10]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[5]),
+    .splat_ready     (splat_ready[5]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[5]),
+    .res_data        (res_data[383:320]),
+    .halo_lo_in      (halo_lo_in[5]),
+    .halo_lo_present (halo_lo_here[5]),
+    .halo_lo_out     (halo_down[5]),
+    .halo_hi_in      (halo_hi_in[5]),
+    .halo_hi_present (halo_hi_here[5]),
+    .halo_hi_out     (halo_up[5])
+  );
+
+  bgs_slice u_slice_6 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[13:12]),
+    .scan_out        (scan_out[13:12]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[6]),
+    .splat_ready     (splat_ready[6]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[6]),
+    .res_data        (res_data[447:384]),
+    .halo_lo_in      (halo_lo_in[6]),
+    .halo_lo_present (halo_lo_here[6]),
+    .halo_lo_out     (halo_down[6]),
+    .halo_hi_in      (halo_hi_in[6]),
+    .halo_hi_present (halo_hi_here[6]),
+    .halo_hi_out     (halo_up[6])
+  );
+
+  bgs_slice u_slice_7 (
+    .clk_core        (clk_core),
+    .rst_n           (!engine_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in[15:14]),
+    .scan_out        (scan_out[15:14]),
+    .ctl_valid       (ctl_valid),
+    .ctl_op          (ctl_op),
+    .ctl_lambda      (lambda),
+    .ctl_alpha       (ctl_alpha),
+    .ctl_beta        (ctl_beta),
+    .ctl_rd_valid    (ctl_rd_valid),
+    .ctl_rd_x        (ctl_rd_x),
+    .ctl_rd_y        (ctl_rd_y),
+    .splat_valid     (splat_valid[7]),
+    .splat_ready     (splat_ready[7]),
+    .splat_x         (splat_x),
+    .splat_y         (splat_y),
+    .splat_zl        (splat_zl),
+    .splat_conf      (splat_conf),
+    .splat_cd        (splat_cd),
+    .res_valid       (res_valid[7]),
+    .res_data        (res_data[511:448]),
+    .halo_lo_in      (halo_lo_in[7]),
+    .halo_lo_present (halo_lo_here[7]),
+    .halo_lo_out     (halo_down[7]),
+    .halo_hi_in      (halo_hi_in[7]),
+    .halo_hi_present (halo_hi_here[7]),
+    .halo_hi_out     (halo_up[7])
+  );
 
   // The top chains exist only after stitching in the layout
   assign scan_out[2*N_SLICES +: 3] = '0;
