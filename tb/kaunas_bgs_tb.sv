@@ -250,6 +250,15 @@ module kaunas_bgs_tb;
       build_decoder.write(beat);
   endfunction
 
+  // A reserved beat that would splat a visible match, or with disparity
+  // 16512 write the solve register, if its kind were misread
+  function automatic logic [63:0] reserved_beat(int px, int py, int luma, int disparity, int confidence);
+    logic [63:0] beat;
+    beat        = match_beat(px, py, luma, disparity, confidence);
+    beat[63:62] = KIND_RESERVED;
+    return beat;
+  endfunction
+
   function automatic void frame_match(int px, int py, int luma, int disparity, int confidence);
     frame_fixes_config();
     building.match_beats.push_back(match_beat(px, py, luma, disparity, confidence));
@@ -1047,13 +1056,36 @@ module kaunas_bgs_tb;
     wait_settled();
   endtask
 
+  // Long stalls on top of the random gaps, so that the depth FIFO fills and
+  // the slicer waits for guide beats
+  task automatic stall_bursts();
+    forever begin
+      repeat ($urandom_range(400, 100))
+        @(posedge clk_stream);
+      case ($urandom_range(2))
+        0: depth_hold = 1;
+        1: guide_pause = 1;
+        default: match_pause = 1;
+      endcase
+      repeat ($urandom_range(300, 40))
+        @(posedge clk_stream);
+      depth_hold  = 0;
+      guide_pause = 0;
+      match_pause = 0;
+    end
+  endtask
+
   task automatic run_backpressure();
     match_gap_percent   = 35;
     guide_gap_percent   = 45;
     depth_stall_percent = 40;
     scene_frame("stalled", 64, 64, 16, 2, 300, 25);
     scene_frame("stalled again", 72, 68, 32, 1, 260, 26);
+    fork
+      stall_bursts();
+    join_none
     wait_settled();
+    disable fork;
   endtask
 
   task automatic run_limits();
@@ -1065,6 +1097,7 @@ module kaunas_bgs_tb;
     frame_config(ADDR_MAP_SIZE, 32'h003f_0000);
     frame_config(ADDR_MAP_STEP, map_step_word(step_for(64), step_for(64)));
     frame_config(ADDR_SOLVE, solve_word(0, 2));
+    frame_raw(reserved_beat(20, 3, scene_luma(20, 3, 64, 64, 27), 16512, 255));
     frame_end(27);
 
     // Tall map, a step beyond the grid, reserved beats and bits, other addresses
@@ -1094,14 +1127,27 @@ module kaunas_bgs_tb;
     building.stray_match_tlast = 20;
     building.guide_tlast_dropped = 1;
 
-    // Iteration count 0
+    // Iteration count 0, with words to addresses one bit away from the
+    // size and solve registers that must change nothing
     frame_begin("no iterations");
     frame_header(64, 64, step_for(64), step_for(64), 16, 0);
+    frame_raw(reserved_beat(20, 3, 40, 16512, 255));
+    frame_config(8'h03, solve_word(7, 3));
+    for (int b = 2; b < 8; b++) begin
+      frame_config(8'(1 << b), map_size_word(80, 80));
+      frame_config(8'(1 << b) | ADDR_SOLVE, solve_word(7, 3));
+    end
     frame_scene_matches(200, 29);
     frame_end(29);
 
-    // Many iterations on a small map
-    scene_frame("long", 64, 64, 200, 6, 120, 30);
+    // Many iterations on a small map, and the step register's neighbours
+    frame_begin("long");
+    frame_header(64, 64, step_for(64), step_for(64), 200, 6);
+    frame_config(8'h03, map_step_word(16384, 16384));
+    for (int b = 2; b < 8; b++)
+      frame_config(8'(1 << b) | ADDR_MAP_STEP, map_step_word(16384, 16384));
+    frame_scene_matches(120, 30);
+    frame_end(30);
     wait_settled();
   endtask
 
