@@ -563,7 +563,7 @@ module bgs_slicer #(
 
   always_ff @(posedge pipe_clk) begin
     if (valid[STAGES-1] && pack_count != 2'd3) begin
-      pack[16*pack_count +: 16] <= depth;
+      pack <= {depth, pack[47:16]};
     end
   end
 
