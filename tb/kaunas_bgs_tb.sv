@@ -295,11 +295,11 @@ module kaunas_bgs_tb;
     return 16 * 4 + (py * 16 * 12) / height;
   endfunction
 
-  // Variant -1 keeps each guide row on the luma bin of the vertices that
-  // the pileup run fills, so that every one of them reaches a depth pixel.
+  // Variant -1 gives the pileup run eight bands of rows on the luma of each
+  // slice's first bin
   function automatic int guide_luma(int px, int py, int width, int height, int variant);
     if (variant == -1)
-      return (py < 36) ? 96 : (py < 48) ? 160 : 32;
+      return 32 * ((py * 8) / height);
     return scene_luma(px, py, width, height, variant);
   endfunction
 
@@ -902,38 +902,46 @@ module kaunas_bgs_tb;
     wait_settled();
   endtask
 
-  // One vertex is filled to 2^24 - 1 exactly, with a mean disparity that
-  // moves across an integer on the last match that still fits.
+  // Splats that hit one vertex again within the forwarding window of every
+  // slice. A run of splats alternating on one bank comes first, because those
+  // stall the splat path, so the FIFO fills and the patterns after it reach
+  // the slice back to back.
+  task automatic splat_patterns(int slice);
+    int row;
+    int luma;
+    row  = 8 * slice;
+    luma = 32 * slice;
+    for (int i = 0; i < 40; i++)
+      frame_match((i % 2 == 0) ? 4 : 20, row + 2, luma, 900 + 50 * slice + i, 60 + 3 * i);
+    for (int i = 0; i < 6; i++)
+      frame_match(4, row + 2, luma, 2000 + 31 * i, 200 - 9 * i);
+    for (int i = 0; i < 6; i++)
+      frame_match((i % 2 == 0) ? 4 : 36, (i % 2 == 0) ? row + 2 : row + 4, luma, 3000 + 17 * i, 90 + i);
+    for (int i = 0; i < 9; i++)
+      frame_match((i % 3 == 0) ? 4 : (i % 3 == 1) ? 20 : 10, (i % 3 == 2) ? row + 4 : row + 2, luma,
+                  4000 + 23 * i, 120 - 5 * i);
+    for (int i = 0; i < 8; i++)
+      frame_match((i % 4 == 3) ? 20 : 4, row + 2, luma, 5000 + 41 * i, 30 + 11 * i);
+  endtask
+
+  // The guide rows of slice k carry the luma of its bin 2k, so every vertex
+  // that the patterns fill reaches a depth pixel. One vertex of slice 1 is
+  // then filled to 2^24 - 1 exactly, with a mean disparity that moves across
+  // an integer on the last match that still fits.
   task automatic run_pileup();
     frame_begin("pileup");
     frame_header(64, 64, step_for(64), step_for(64), 1, 1);
-
-    // Back to back on one vertex, then on one bank of one slice
-    for (int i = 0; i < 300; i++)
-      frame_match(20, 30, 100, 1000 + 37 * (i % 50), 255 - (i % 7));
-    for (int i = 0; i < 240; i++) begin
-      case (i % 6)
-        0: frame_match(0, 0, 96, 2000, 200);
-        1: frame_match(16, 0, 96, 3000, 150);
-        2: frame_match(12, 2, 96, 4000, 100);
-        3: frame_match(8, 4, 96, 5000, 250);
-        4: frame_match(0, 0, 96, 6000, 50);
-        default: frame_match(4, 6, 96, 7000, 120);
-      endcase
-    end
-    for (int i = 0; i < 120; i++)
-      frame_match((i % 3 == 2) ? 44 : 40, 40, 160, 800 + i, 90);
-
-    // Up to the 24-bit sum
+    for (int slice = 0; slice < N_SLICES; slice++)
+      splat_patterns(slice);
     for (int i = 0; i < 65790; i++)
-      frame_match(50, 50, 32, 1000, 255);
-    frame_match(50, 50, 32, 32767, 255);
-    frame_match(50, 50, 32, 32767, 255);
-    frame_match(50, 50, 32, 32767, 255);
-    frame_match(50, 50, 32, 32767, 1);
-    frame_match(50, 50, 32, 32767, 0);
+      frame_match(50, 10, 32, 1000, 255);
+    frame_match(50, 10, 32, 32767, 255);
+    frame_match(50, 10, 32, 32767, 255);
+    frame_match(50, 10, 32, 32767, 255);
+    frame_match(50, 10, 32, 32767, 1);
+    frame_match(50, 10, 32, 32767, 0);
     for (int i = 0; i < 300; i++)
-      frame_match(50, 50, 32, 32767, 255);
+      frame_match(50, 10, 32, 32767, 255);
     frame_end(-1);
     $display("pileup: %0d splats added, %0d clipped by the model", engine.splats_added, engine.splats_clipped);
     wait_settled();
