@@ -47,7 +47,9 @@
       "+test=slice_reset",
       "+test=frames",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=saturate",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -184,7 +184,7 @@ Code  Phase     What happens                                         Cycles (``c
 2     splat     matches are accumulated until end of matches         one match a cycle at most
 3     prepare   sums become weights, right-hand side and z, p        2,048 plus overhead
 4     iterate   N PCG iterations of three passes                     at most 6,200 an iteration
-5     slice     guide pixels are interpolated into depth pixels      at most 1.02 a pixel
+5     slice     guide pixels are interpolated into depth pixels      one a pixel (section 4.3)
 ====  ========  ===================================================  ===========================
 
 The match stream is not read from a frame's end of matches until the slicer
@@ -198,7 +198,9 @@ Each pass of an iteration visits 2,048 vertices in every slice, one a
 cycle, with all slices in lockstep. One iteration, from the start of its
 first pass to the start of the next iteration's first pass, takes at most
 6,200 cycles. Slicing takes at most 1.02 cycles a pixel on a 64 x 64 map
-when the guide stream is not starved and the depth stream is not stalled.
+when the guide stream is not starved, the depth stream is not stalled and
+the steps are those of section 4.1. A larger step makes the slicer fetch
+columns faster than one a pixel pair, and it then stalls for them.
 
 5 Arithmetic
 ============
@@ -235,8 +237,9 @@ For each vertex with position (x, y, z):
 - deg counts the neighbours that exist: x - 1 >= 0, x + 1 <= 31, y - 1 >= 0,
   y + 1 <= 31, z - 1 >= 0 and z + 1 <= NB - 1.
 - If sc = 0, w = 0 and m = 0. Otherwise m = min(floor(scd / sc), 32767) and
-  w = min(sc, 255). The ratio b / w stays the vertex's mean disparity.
-- b = (w * m) >> 8, x = 0, r = b.
+  w = min(sc, 255), so a clipped weight keeps the mean disparity.
+- b = (w * m) >> 8, x = 0, r = b. The operator of section 5.4 has the same
+  scale of 1/256, so the solution converges to the mean disparity m.
 - D = max(w + lambda * deg, 16). With e = floor(log2 D) and f the four bits
   of D below its leading one, the reciprocal code holds sh = e - 3 (1 to 7)
   and mu = min(floor(512 / (16 + f)) - 16, 15).
@@ -284,7 +287,8 @@ For a guide pixel (px, py) with luma l:
 6.1 Back-pressure
 -----------------
 
-Each input has a 16-entry FIFO. ``s_match_tready`` is low while the match
+Each input has a 16-entry FIFO behind a port register, so an input can take
+17 beats that the engine has not read. ``s_match_tready`` is low while the match
 FIFO is full, or while the engine does not read matches (section 4.2) and
 the FIFO has filled. ``s_guide_tready`` is low while the guide FIFO is
 full. ``m_depth_tvalid`` stays high until the beat is taken. A stalled
@@ -317,7 +321,9 @@ reset ends, let F be the latest packet number begun on either input. Each
 input then discards, on its own, every beat up to and including the
 ``tlast`` that ends its packet F, and nothing after it. An input that had
 already ended packet F discards nothing. A core reset between frames, or
-one released before the first beat, therefore discards nothing. Discarded
+one released before the first beat, therefore discards nothing, unless one
+input has already begun the next packet. That frame is then discarded on
+both inputs, so the inputs stay paired. Discarded
 configuration words are not applied.
 
 7 Slice ports
