@@ -59,5 +59,6 @@ No bench run catches them, and they stay listed as weaknesses of the bench:
   does not fix.
 - A bank's read clock gate has its test enable stuck high. The gate is then
   always open, which changes power only.
-- ``bgs_solver_ctrl`` counts an end-of-matches beat in the idle state. No
-  such beat reaches the control in that state.
+- ``bgs_solver_ctrl`` has the idle-state case match inverted in the logic
+  of its ``ends_seen`` register. Why no run sees it is not yet explained,
+  and the item stays open.
