@@ -60,5 +60,7 @@ No bench run catches them, and they stay listed as weaknesses of the bench:
 - A bank's read clock gate has its test enable stuck high. The gate is then
   always open, which changes power only.
 - ``bgs_solver_ctrl`` has the idle-state case match inverted in the logic
-  of its ``ends_seen`` register. Why no run sees it is not yet explained,
-  and the item stays open.
+  of its ``ends_seen`` register. The mutated netlist then clears
+  ``ends_seen`` in every state after the splat phase instead of in idle.
+  The register is read only in the splat phase, so the mutant changes no
+  output, but the proof did not finish within its time.
