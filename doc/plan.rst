@@ -11,9 +11,10 @@ Sparse stereo matches are splatted into a 32 x 32 x 16 bilateral grid, the
 grid is solved by Jacobi-preconditioned conjugate gradient (PCG) on a
 seven-point smoothness stencil, and the solution is sliced back along the
 guide image into a dense depth map of up to 512 x 512 pixels. The block is
-built in ASAP7 for 1.0 GHz at the slow corner, with about 224,000 placed cells
-and 64 SRAM macros. What is seen at its ports and registers, and its
-arithmetic, are specified in the Kaunas-BGS interface.
+built in ASAP7 for 1.0 GHz at the slow corner, with 64 SRAM macros and about
+188,000 placed cells once the SRAM hold buffers are in (section 1.2). What is
+seen at its ports and registers, and its arithmetic, are specified in the
+Kaunas-BGS interface.
 
 1 Design
 ========
@@ -28,22 +29,38 @@ cycle in each pass, and all slices run in lockstep. The top holds the stream
 ports and everything that is common to the slices. The levels are listed
 in the table below.
 
-==============  ==================================  =============  ==========================================
-Level           Instances                           Planned cells  Content
-==============  ==================================  =============  ==========================================
-``bgs_slice``   ``u_slice_0`` to ``u_slice_7``      26,000 each    eight ``fakeram_256x64`` banks, stencil,
-                                                                   vector update, splat accumulator,
-                                                                   prepare, column read-out
-``kaunas_bgs``  one                                 16,000         stream FIFOs, configuration decoder,
-                                                                   splat distributor, solver control,
-                                                                   reductions, divider, slicer
-engine                                              224,000
-==============  ==================================  =============  ==========================================
+==============  ==================================  ==========================================
+Level           Instances                           Content
+==============  ==================================  ==========================================
+``bgs_slice``   ``u_slice_0`` to ``u_slice_7``      eight ``fakeram_256x64`` banks, stencil,
+                                                    vector update, splat accumulator,
+                                                    prepare, column read-out
+``kaunas_bgs``  one                                 stream ports and FIFOs, configuration
+                                                    decoder, splat distributor, solver
+                                                    control, reductions, divider, slicer
+==============  ==================================  ==========================================
 
 ``bgs_slice`` is a hardened partition, instantiated without a parameter
 override. A slice needs no index, because the only difference between
 positions is whether its halo neighbours exist, and the top ties that at the
 chain ends. The eight instances are therefore one layout.
+
+The cell counts planned before the RTL and measured after the first synthesis
+and placement of each level are given in the table below. The slice counts
+exclude tap cells. The top counts its own cells, and its synthesis count
+includes the eight slice instances.
+
+==============  ==========  ============  ==========  ===========================================
+Level           Planned     Synthesized   Placed      Run
+==============  ==========  ============  ==========  ===========================================
+``bgs_slice``   26,000      15,840        16,706      first slice synthesis and placement
+``kaunas_bgs``  16,000      22,272        30,209      top synthesis and placement as built
+engine          224,000     148,992       163,857     eight slices and the top
+==============  ==========  ============  ==========  ===========================================
+
+The top is larger than planned because of the slicer. Its column ring holds
+8 x 8 x 64 = 4,096 flip-flops (section 4.2), and the slicer alone takes about
+12,500 of the synthesized cells.
 
 1.2 Slice count
 ---------------
@@ -55,11 +72,17 @@ that are added after the clock tree. A slice has 592 SRAM inputs (eight
 macros of 74 inputs), at about five buffers each, so the allowance is 2,960
 cells a slice.
 
-With u cells a slice, allowance included, eight slices give 8u + 16,000 cells
-and six give 6u + 16,000. Both are equally far from 224,000 when
-8u - 208,000 = 208,000 - 6u, that is at u = 29,714. Six slices are taken if a
-slice counts more. The count and the decision are recorded in the run table.
-The rest of this plan is written for eight slices.
+With u cells a slice, allowance included, and T cells at the top, eight
+slices give 8u + T cells and six give 6u + T. Both are equally far from
+224,000 when 14u = 448,000 - 2T. With the planned top of 16,000 cells that is
+u = 29,714, and six slices are taken if a slice counts more.
+
+The first placement gives u = 16,706 + 2,960 = 19,666 cells, far below the
+crossover, so the engine has eight slices. With the placed top of 30,209
+cells the crossover falls to 27,684, and the choice stands. The engine then
+counts about 8 x 19,666 + 30,209 = 187,537 cells, below the estimate of
+224,000, and no logic is added to reach a size. The rest of this plan is
+written for eight slices.
 
 2 Operation
 ===========
@@ -75,13 +98,13 @@ map size.
 =========  ===================================================================  ===========================
 Phase      Data flow                                                            Cycles (``clk_core``)
 =========  ===================================================================  ===========================
-clear      each slice writes zero to all 256 addresses of its eight banks       256
+clear      each slice writes zero to all 256 addresses of its eight banks       258, command to response
            at once
 splat      the decoder passes match beats to the splat distributor, which       M to 1.67 M
            finds the vertex and its slice and broadcasts the splat
-prepare    each slice converts its sums into w, r, z, p and the reciprocal       about 2,100
+prepare    each slice converts its sums into w, r, z, p and the reciprocal       2,060, command to response
            code, and returns its partial rho
-iterate    N iterations of passes A, B and C (section 2.2)                      at most 6,200 N
+iterate    N iterations of passes A, B and C (section 2.3)                      6,193 N
 slice      the slicer reads vertex columns and interpolates one pixel a cycle   W H, at most 1.02 W H on a
                                                                                 64 x 64 map
 =========  ===================================================================  ===========================
@@ -89,8 +112,9 @@ slice      the slicer reads vertex columns and interpolates one pixel a cycle   
 The splat phase is limited by the match stream, which delivers one beat per
 ``clk_stream`` cycle (1.667 core cycles) once the FIFO has drained. The guide
 and depth streams carry four pixels a beat, which is 2.4 pixels a core cycle,
-so slicing is limited by the slicer and not by the streams. The sustained run of the testbench
-(64 x 64, four iterations, a few hundred matches) takes about 32,000 cycles.
+so slicing is limited by the slicer and not by the streams. The sustained
+run of the testbench (``test=workload``, 64 x 64, four iterations, 360
+matches) takes 31,802 cycles, of which 24,772 iterate and 4,116 slice.
 
 2.2 Passes
 ----------
@@ -114,38 +138,47 @@ not change are written back as they were read.
 2.3 Iteration budget
 --------------------
 
-An iteration must take at most 6,200 cycles. Its three passes read for
-3 x 2,048 = 6,144 cycles, which leaves 56 cycles without reads for the drains
-of the slice pipelines, the reductions, the divisions, the broadcasts and the
-barrier after pass C. The 56 cycles are allocated as in the table below.
+An iteration must take at most 6,200 cycles, counted from the first read of
+pass A to the first read of the next pass A. Its three passes read for
+3 x 2,048 = 6,144 cycles, which leaves 56 cycles for the drains of the slice
+pipelines, the reductions, the divisions, the broadcasts and the barrier
+after pass C. A read is counted in the cycle in which the issue register of
+the slice sequencer presents it to the bank crossbar, one cycle before the
+SRAM access (section 3.3). The intervals of the design are given in the table
+below as distances between events.
 
 ======  ===================================================================
 Cycles  Interval
 ======  ===================================================================
-9       pass A, last read to slice response
-14      top, response to pass B command (input register 1, adder tree 2,
-        divider 10, command register 1)
-1       slice, command to first read of pass B
-11      pass B, last read to slice response
-14      top, response to pass C command
-1       slice, command to first read of pass C
-6       pass C, last read to first read of the next pass A
-56      total
+2,047   pass A, first read to last read
+7       pass A, last read to slice response
+12      top, response to pass B command (response capture 1, sum of the
+        partials 1, divider 9, command register 1)
+2       slice, command to first read of pass B (port register, issue
+        register)
+2,047   pass B, first read to last read
+10      pass B, last read to slice response
+12      top, response to pass C command
+2       slice, command to first read of pass C
+2,047   pass C, first read to last read
+4       pass C, last read to slice response
+1       top, response to the next pass A command
+2       slice, command to first read of the next pass A
+6,193   total
 ======  ===================================================================
 
-The last row is set by the write-back of pass C. A slice starts the reads of a
-command only after the last write-back of the previous command has gone out
-(section 3.2), and pass C writes 6 cycles after its read, so the next pass A
-reads no earlier than 7 cycles after the last read of pass C. The response of
-pass C (at most 2 cycles), the barrier at the top (2 cycles) and the command
-(1 cycle) fit inside that gap. Pass B writes 24 cycles after its read, and its
-last write has gone out before the first read of pass C, 27 cycles after its
-last read.
+An iteration therefore takes 6,193 cycles, 7 under the budget, and the
+testbench figure ``iteration_cycles`` of ``test=workload`` measures 6,193.
 
-The allocation has no spare cycle. A stage added on any of these paths must
-be taken from another row, and a pass C write-back later than 6 cycles
-exceeds the budget by the difference (8 cycles give 6,202). The testbench
-figure ``iteration_cycles`` checks the total.
+The response of pass C is set by its write-back. Pass C writes p 6 cycles
+after its read, and a slice answers each command no earlier than 3 cycles
+before its last write-back reaches the bank (section 3.2). Pass C therefore
+answers 4 cycles after its last read. It needs no scalar, so the top sends
+the next pass A in the cycle after the response, and the first read of pass A
+follows 7 cycles after the last read of pass C, one cycle after the last
+write-back. The responses of passes A and B are set by their dot products,
+and the 12 cycles at the top by the sum of the partials and the division.
+A stage added on any of these paths adds one cycle to every iteration.
 
 3 Slice
 =======
@@ -219,30 +252,54 @@ Bank bank(t) + 4 is not read at cycle t. Adding 8 to t adds 4 to t >> 1 and
 keeps t & 1, so bank(t + 8) = bank(t) + 4, and the same holds for t + 24. A
 write-back of the vertex read at t, sent 8 + 16k cycles later, therefore
 lands in the one bank that no read of that cycle needs. These are the only
-safe latencies of a stencil pass. Pass B writes x and r 24 cycles after the
-read, the first safe latency after its halo alignment, stencil, update and
-z' stages.
+safe latencies of a stencil pass. Pass B writes x and r 8 cycles after the
+read, the first safe latency. Its update shares the step multiplier between
+alpha and beta and the z multiplier with pass C and prepare, so the stages
+from the read to the write-back fit in 8 cycles. A latency of 24 would need
+about a thousand more delay registers a slice.
 
 A pass that reads one vertex a cycle (prepare and pass C) conflicts only when
 bank(t + L) = bank(t), which happens for L = 0, 5 and 11 modulo 16. Pass C
-writes p 6 cycles after its read, and the latency of prepare, which includes
-its divider, must avoid the same three classes. A splat reads and writes one
-bank each at a fixed distance, and a new splat whose bank is being written in
-its read cycle waits one cycle.
+writes p 6 cycles after its read, and prepare writes 10 cycles after it, its
+divider included. A splat reads and writes one bank each at a fixed distance,
+and a new splat whose bank is being written in its read cycle waits one
+cycle.
 
-No write crosses into the next command, because a slice starts the reads of
-a command only after the last write-back of the previous one has gone out.
+A command or column read sent in the cycle after a response reaches the
+banks 4 cycles after the response at the earliest (port register, issue
+register and bank request register). Each command therefore answers no
+earlier than 3 cycles before its last write-back reaches the bank, so no
+write-back of a command meets a read of anything sent after its response.
+The latencies of each command are given in the table below, counted in the
+cycles of section 2.3.
+
+=============  ====================  ===================  ======================
+Command        Write-back after the  Response after the   Response after the
+               read                  last read            command
+=============  ====================  ===================  ======================
+clear          none (writes only)    1                    258
+prepare        10                    11                   2,060
+pass A         none                  7                    2,056
+pass B         8                     10                   2,059
+pass C         6                     4                    2,053
+column read    none                  5                    7
+=============  ====================  ===================  ======================
+
+The column read latency of 7 cycles is within the 8 that the Kaunas-BGS
+interface, section 7.3, allows. The slicer is sized for 8 (section 4.2).
+
 Within a pass, a read always uses a value that the pass has not yet changed.
 A pass writes only the word that it read as centre, and the neighbour reads
 of a stencil pass use only p, which passes A and B leave as it was.
 
-``tclsh doc/bank_schedule.tcl`` enumerates the 2,048 cycles of a pass and
-checks the mapping, the bank formula, the six read banks, the free bank, both
-write-back latencies and the column reads. It exits with status 1 on any
-conflict. Run as ``tclsh doc/bank_schedule.tcl 9`` it reports 1,980
+``tclsh doc/bank_schedule.tcl 8 6`` enumerates the 2,048 cycles of a pass and
+checks the mapping, the bank formula, the six read banks, the free bank, the
+write-back latency of pass B (first argument) and of a single-read pass
+(second argument), and the column reads. It exits with status 1 on any
+conflict, and ``tclsh doc/bank_schedule.tcl 8 10`` checks the latency of
+prepare. Run as ``tclsh doc/bank_schedule.tcl 9 6`` it reports 1,980
 conflicting cycles of the stencil pass, and run as
-``tclsh doc/bank_schedule.tcl 24 5`` it reports 1,021 of the single-read
-pass.
+``tclsh doc/bank_schedule.tcl 8 5`` it reports 1,021 of the single-read pass.
 
 3.3 Halo
 --------
@@ -251,24 +308,32 @@ At the cycle when slice k reads (x, y, 0) it also reads (x, y, 1) as the z
 neighbour. It sends that value on ``halo_hi_out`` to slice k + 1, which reads
 (x, y, 0) of its own bins in the same cycle and needs bin 2k + 1 as the z - 1
 neighbour. It sends (x, y, 0) on ``halo_lo_out`` to slice k - 1, which reads
-its (x, y, 1) one cycle later. The stages from a bank read to the stencil of
-the neighbour are given in the table below, for a read at cycle t.
+its (x, y, 1) one cycle later. The stages from the issue of a read at cycle t
+to the stencil are given in the table below. All slices issue (x, y, 0) at t.
 
-======  ===================================  ========================================
-Cycle   Local operands                       Halo value
-======  ===================================  ========================================
-t       bank read                            bank read in the sending slice
-t + 1   read-data register in ``bgs_bank``   read-data register
-t + 2   operand register after the crossbar  operand register
-t + 3   alignment register                   halo output register (sending slice)
-t + 4   stencil input                        halo input register (receiving slice),
-                                             stencil input of slice k + 1
-t + 5                                        alignment register, stencil input of
-                                             slice k - 1
-======  ===================================  ========================================
+======  ===========================================  ================================================
+Cycle   Local operands                               Halo values
+======  ===========================================  ================================================
+t       issue register of ``bgs_slice_ctrl``
+t + 1   request register of ``bgs_bank``, SRAM
+        access
+t + 2   SRAM output
+t + 3   read-data register in ``bgs_bank``
+t + 4   operand registers after the crossbar         halo output registers of the sending slice
+t + 5   stencil sum of (x, y, 0)                     halo input registers of the receiving slice,
+                                                     value from slice k - 1 used by (x, y, 0)
+t + 6   stencil sum of (x, y, 1), issued at t + 1    value from slice k + 1 used by (x, y, 1)
+======  ===========================================  ================================================
 
-The latency from a bank read to the stencil of the neighbour is 4 cycles
-towards slice k + 1 and 5 towards slice k - 1, so the bound of 5 cycles holds.
+A value from the lower neighbour is used 5 cycles after its read is issued,
+4 cycles after its SRAM access. A value from the upper neighbour is used
+6 cycles after its read is issued, because the vertex (x, y, 1) that needs it
+is read one cycle after (x, y, 0), and that is 5 cycles after its SRAM access.
+Counted from the SRAM access, the latency is therefore at most 5 cycles, the
+bound of the Kaunas-BGS interface, section 7.1. A halo input register changes
+only when (x, y, 0) is read, so it holds each value for both cycles that use
+it.
+
 Both ends of each link are registered inside the slices, and the top adds
 only wire. No handshake is needed because all slices start each command in
 the same cycle. The top ties ``halo_lo_present`` of ``u_slice_0`` and
@@ -283,15 +348,18 @@ The units of the slice are listed in the table below.
 ======================  ================================================================
 Unit                    Function
 ======================  ================================================================
-``bgs_slice_ctrl``      command decoding, traversal and address generation, responses
+``bgs_slice_ctrl``      command decoding, traversal, read and write-back addresses,
+                        response timing
 ``bgs_bank`` (x8)       SRAM wrapper with address, data and enable registers at the
                         macro inputs and the read-data register at its outputs
-``bgs_bank_xbar``       eight banks to the seven operand positions, write steering
+``bgs_bank_xbar``       eight banks to the seven operand positions, write steering,
+                        halo output registers
 ``bgs_stencil``         q = (w p + lambda (deg p - sum of neighbours)) >>> 8, halo
                         alignment
-``bgs_vector_update``   updates of passes B and C, z = r * recip, partial dot products
-``bgs_splat_accum``     read-modify-write of splats, with the address compare,
-                        forwarding multiplexer and adder in one cycle
+``bgs_vector_update``   updates of passes B and C, z = r * recip, partial dot products,
+                        response register
+``bgs_splat_accum``     four-entry splat buffer, read-modify-write of splats, with the
+                        address compare, forwarding multiplexer and adder in one cycle
 ``bgs_prepare``         mean disparity divider, reciprocal code, rho of prepare
 ``bgs_readout``         column reads for the slicer
 ``bgs_clock_gate``      wrapper of the kit clock gate
@@ -300,10 +368,12 @@ Unit                    Function
 When two splats on one vertex follow each other, the sum that the adder
 produces in one cycle is the operand of the next, so the address compare, the
 forwarding multiplexer and the 24-bit and 40-bit adders form a loop of one
-cycle. The prepare divider (40-bit dividend, 24-bit
-divisor, 15 quotient bits, saturating) is pipelined for one vertex a cycle.
-The prepare divider, the splat path and the read-out idle in most phases and
-are clock-gated.
+cycle. The results of the four previous splats have not reached the bank when
+a splat reads it, so the newest of them with the same address replaces the
+word read. The prepare divider (40-bit dividend, 24-bit divisor, 15 quotient
+bits, saturating) is a restoring divider of four stages for one vertex a
+cycle. The prepare divider, the splat path and the read-out idle in most
+phases and are clock-gated.
 
 4 Top
 =====
@@ -316,50 +386,73 @@ The units of the top are listed in the table below.
 ==========================  ============================================================
 Unit                        Function
 ==========================  ============================================================
+``bgs_stream_port``         stream port registers, packet tracker, stream side of the
+                            FIFO clear
 ``bgs_stream_fifo`` (x3)    asynchronous FIFO of 16 entries with Gray pointers, one each
                             for match, guide and depth
+``bgs_reset_ctrl``          core-side resets and the FIFO clear sequence
 ``bgs_cfg_decoder``         beat kinds, shadow and working configuration, frame start
 ``bgs_splat_dist``          vertex, owning slice and c * d of each match, one splat bus
                             with a valid and a ready for each slice
 ``bgs_solver_ctrl``         phases and commands, response collection, ``stat_phase``
-``bgs_reduce``              pipelined sum of the eight partial reductions
-``bgs_divider``             alpha and beta (Kaunas-BGS interface, section 5.4)
+``bgs_reduce``              sum of the eight partial reductions in 67 bits
+``bgs_divider``             alpha and beta (Kaunas-BGS interface, section 5.4), radix 4,
+                            9 cycles
 ``bgs_slicer``              column ring, trilinear weights, output packing
 ``bgs_reset_sync``          reset synchronizer with the ``test_mode`` bypass
 ``bgs_sync``                two-flop synchronizer for levels and Gray pointers
+``bgs_clock_gate``          wrapper of the kit clock gate
 ==========================  ============================================================
 
 The solver control sends each command to all slices in the same cycle and
-sends the next one only after all slices have answered. The divider and the
-column ring of the slicer are clock-gated.
+sends the next one only after all slices have answered. After passes A and B
+the next command leaves 12 cycles after the last response, once the divider
+has produced alpha or beta. After prepare and pass C it leaves in the next
+cycle. The partial sums of a command are captured in the first slot of the
+slicer's column ring, because responses and column data never meet. The
+divider and the column ring are clock-gated.
 
 4.2 Slicer
 ----------
 
-The slicer produces one pixel a cycle. For each pixel it needs a grid cell of
-2 x 2 columns, each column holding two rows of 16 luma bins. One column read
-on all slices at once returns the 32 values of a column (Kaunas-BGS
-interface, section 7.3). On a 64-pixel row the x step is half a grid unit, so
-the pixel crosses into a new cell every second pixel, and a new column is
-needed every second cycle. The ``res_*`` bus of each slice is then half used.
-On a 512-pixel row a new column is needed every sixteenth pixel.
+The slicer produces one pixel a cycle through an interpolation pipeline of
+eight stages. For each pixel it needs a grid cell of 2 x 2 columns, each
+column holding two rows of 16 luma bins. One column read on all slices at
+once returns the 32 values of a column (Kaunas-BGS interface, section 7.3). On
+a 64-pixel row the x step is half a grid unit, so the pixel crosses into a new
+cell every second pixel, and a new column is needed every second cycle. The
+``res_*`` bus of each slice is then half used. On a 512-pixel row a new
+column is needed every sixteenth pixel.
 
 The slicer keeps the columns in a ring of D slots and fetches ahead in raster
-order, including the first columns of the next pixel row. Two slots hold the
-cell in use. When the pixel leaves a cell, the slot of its west column frees
-and the column D places after it is fetched. That column is first needed when
-the pixel reaches the cell D - 2 places ahead, which is 2 (D - 2) cycles later
-on a 64-pixel row. With R the round trip of a column read in cycles, from the
-request register of the top through the slice to the ring, the ring must hold
+order, including the first columns of the next pixel row. A slot frees when
+the pixel leaves the cell whose west column it holds, and it is refilled with
+the column D places further on. With R the round trip of a column read, from
+the request register of the top through the slice to the ring, the new
+column can be used R + 1 cycles after the slot frees, because the freed slot
+is counted one cycle later.
 
-    D >= 2 + R / 2
+Within a 64-pixel row the new column is needed 2D - 3 cycles after its slot
+frees. The row end is tighter. Column 30 is the west column of the last four
+pixels of the row (pixels 60 to 63, because i0 is clipped to 30), and its
+slot takes column D - 2 of the next row. That column is needed at pixel
+2D - 6 of the next row, 2D - 5 cycles after pixel 63. The ring must therefore
+hold
 
-columns. A ring of four columns covers a round trip of only 4 cycles. The
-slice answers a column read within 8 cycles, and the request and capture
-registers of the top add two, so R is at most 10 and a ring of 7 columns
-always suffices. The slicer RTL records the ring size that it uses and the
-round trip that sets it. The figure ``slice_cycles_per_pixel`` of the
-sustained run checks the rate.
+    2D - 5 >= R + 1
+
+columns. A slice may take 8 cycles to answer a column read, and the request
+and ring registers of the top add two, so R = 10 and D = 8. A ring of seven
+columns would leave 9 cycles where 11 are needed. The slices answer in
+7 cycles, so the ring of eight has one cycle to spare. The slicer RTL records
+the ring size and the round trip that sets it. The sustained run of the
+testbench slices its 64 x 64 map in 4,116 cycles, 1.005 cycles a pixel.
+
+A step larger than the formula of the Kaunas-BGS interface, section 4.1,
+makes the pixel cross cells faster than one every second pixel, and the
+slicer then waits for columns. With an x step of 0xFFFF on a 64-pixel row it
+takes 1.19 cycles a pixel (38,932 cycles for 64 x 512 in ``test=limits``).
+The figure of 1.02 applies to steps from the formula only.
 
 4.3 Configuration and frame start
 ---------------------------------
@@ -396,24 +489,32 @@ both            10 ns        shift       scan chains of the same domain
 ----------
 
 Functional registers use synchronous resets, because no scan flop of the kit
-has an asynchronous reset. Each reset port reaches the registers of its
-domain through ``bgs_reset_sync``, whose two flops have asynchronous resets.
-They are not scanned, and ``test_mode`` bypasses them. The reset paths are
-given in the table below.
+has an asynchronous reset. Each reset port reaches the registers of a domain
+through ``bgs_reset_sync``, two plain flip-flops without a reset. The flop
+with an asynchronous clear is barred from mapping, so a synchronizer that
+must assert at once gates its output with the reset port. Its release always
+waits for two edges of its clock. The synchronizer flops are scanned like
+all other registers, and ``test_mode`` connects each reset port directly to
+its output. The reset paths are given in the table below.
 
-================  ==============  ===========================  ======================================
-Reset             Into            Assertion                    Reaches
-================  ==============  ===========================  ======================================
-``rst_core_n``    ``clk_core``    asynchronous, taken by the   engine, configuration, core side of
-                                  registers at the next edge   the FIFOs, ``rst_n`` of the slices
-``rst_core_n``    ``clk_stream``  at a ``clk_stream`` edge,    input ``tready`` registers and FIFO
-                                  within three edges           write enables, clear handshake
-``rst_stream_n``  ``clk_stream``  asynchronous                 port registers, stream side of the
-                                                               FIFOs, packet tracker, handshake
-                                                               outputs (at once)
-``rst_stream_n``  ``clk_core``    at a ``clk_core`` edge,      frame state, clear handshake
-                                  through a synchronizer       (the configuration is kept)
-================  ==============  ===========================  ======================================
+================  ==============  ================================  ======================================
+Reset             Into            Assertion                         Reaches
+================  ==============  ================================  ======================================
+``rst_core_n``    ``clk_core``    at once, through the gated         configuration at the next edge, the
+                                  synchronizer                       reset controller, which holds the
+                                                                     engine, the slices (``rst_n``) and
+                                                                     the core side of the FIFOs in reset
+                                                                     until the FIFO clear ends
+``rst_core_n``    ``clk_stream``  at the second ``clk_stream``       input ``tready`` registers at the
+                                  edge, through two flops            third edge, clear request of the
+                                                                     stream side
+``rst_stream_n``  ``clk_stream``  at once, through the gated         handshake outputs at once, port
+                                  synchronizer                       registers, packet tracker and clear
+                                                                     request at the next edge
+``rst_stream_n``  ``clk_core``    at a ``clk_core`` edge, through    reset controller, which holds the
+                                  two flops                          engine in reset for the FIFO clear
+                                                                     (the configuration is kept)
+================  ==============  ================================  ======================================
 
 A stream reset reaches the core through a synchronizer that asserts on a
 ``clk_core`` edge. All core registers then take it at the same edge, and none
@@ -422,12 +523,13 @@ survives the stream reset. A core reset may assert asynchronously, because a
 register that takes it one cycle late is reset a cycle later anyway.
 
 The handshake outputs ``s_match_tready``, ``s_guide_tready`` and
-``m_depth_tvalid`` are each the AND of a register and the stream reset
-state, which is the output of the stream reset synchronizer. A stream
-reset therefore closes all three ports at once. A core reset closes the input
-ports from the stream registers that also drive the FIFO write enables, so
-the fabric and the FIFO agree on each beat, and at most three ``clk_stream``
-edges can still complete a transfer.
+``m_depth_tvalid`` are each the AND of a register and the output of the
+stream reset synchronizer, which falls with the port. A stream reset
+therefore closes all three ports at once. A core reset reaches the stream
+side through two flops and closes the input ports at the next edge, from
+the same registers that enable the FIFO writes, so the fabric and the FIFO
+agree on each beat. At most three ``clk_stream`` edges after ``rst_core_n``
+falls can still complete an input transfer.
 
 5.3 FIFO clear
 --------------
@@ -436,34 +538,39 @@ Each FIFO side publishes a Gray pointer that the other side synchronizes. A
 pointer that jumps to zero changes in several bits from most values (from 5
 it changes three), and a side that sampled it during the jump could see
 entries that do not exist. A FIFO is therefore cleared only through a
-handshake between the domains, whichever reset starts it.
+handshake between the domains, whichever reset starts it. The core side
+raises ``clear_request``, the stream side answers with ``clear_ack``, and a
+reset seen first on the stream side asks for a clear with ``clear_needed``.
+Each level crosses through ``bgs_sync``.
 
-#. The core side raises a clear request. A core reset raises it as it
-   asserts, straight from the reset synchronizer, and a stream reset raises
-   it at the ``clk_core`` edge where the synchronized reset arrives. From
-   then on the core side reads no input FIFO, writes no depth FIFO and
-   ignores the stream pointers.
-#. The stream side samples the request through ``bgs_sync`` and closes the
-   input ports at the next ``clk_stream`` edge, unless the stream reset has
-   closed them already. It then ignores the core pointers, clears the stream
-   pointers and raises the acknowledge. Until it has seen the request it
-   holds the pointers that it publishes, even while the stream reset is
-   asserted.
-#. The core side sees the acknowledge and clears the core pointers. Both
-   sides are now cleared.
-#. When the core reset and the synchronized stream reset have both ended, the
-   core side drops the request. The stream side opens its ports once the
-   stream reset has ended and the core pointers read zero through the
-   synchronizer, and then drops the acknowledge. The core side resumes when
-   it sees the acknowledge low and the stream pointers read zero.
+#. A stream reset closes the ports at once (section 5.2), and a core reset,
+   as the stream side sees it, closes the input ports at the next
+   ``clk_stream`` edge. Either raises ``clear_needed``. On the core side the core reset, the synchronized stream reset or
+   ``clear_needed`` makes the reset controller raise ``clear_request`` at
+   the next ``clk_core`` edge. From then on the engine and the slices are in
+   reset, the core side reads no input FIFO and writes no depth word, and it
+   holds its copies of the stream pointers at zero.
+#. The stream side sees ``clear_request``, and once its ports are closed it
+   raises ``clear_ack``. While ``clear_ack`` is high it clears and holds the
+   stream pointers, holds its copies of the core pointers at zero and takes
+   the target of the packet tracker (section 5.4). A depth packet left open
+   is marked to be closed.
+#. The core side sees ``clear_ack`` and clears the core pointers. Both sides
+   are now cleared.
+#. When both resets have ended, as the core side sees them, and
+   ``clear_needed`` has fallen, the core side drops ``clear_request``. The
+   stream side drops ``clear_needed`` once it has acknowledged and its own
+   resets have ended. When it sees ``clear_request`` low it drops
+   ``clear_ack`` and opens its ports at the same edge. The core side leaves
+   reset when it sees ``clear_ack`` low, or starts a new clear if a reset
+   has come again.
 
 No slot is read while a clear is in progress, and neither side is released
-before both are cleared. The request passes two synchronizer flops and the
-port register, which is why at most three ``clk_stream`` edges can complete
-an input transfer after ``rst_core_n`` falls. A pending depth beat is held in
-the output port register, outside the FIFO, so a core reset does not lose it.
-The clear needs both clocks running, and the ports stay closed until it
-completes.
+before both are cleared. A pointer never moves while the far side holds its
+copy of it at zero, so no push or pop is lost in the first cycle of a clear.
+A pending depth beat is held in the output port register, outside the FIFO,
+so a core reset does not lose it. The clear needs both clocks running, and
+the ports stay closed until it completes.
 
 5.4 Packet tracker
 ------------------
@@ -471,19 +578,23 @@ completes.
 After a core reset the two inputs must resume at the same frame, or the
 matches of one frame would be paired with the guide of another. The stream
 side keeps, for each input, the number of packets begun (first beat taken)
-and the number ended (``tlast`` taken), both cleared only by the stream
-reset. When the clear of a core reset completes, the latest packet number F
-begun on either input is taken, and each input discards beats with ``tready``
-high until it has ended its packet F (Kaunas-BGS interface, section 6.3).
-An input that has already ended packet F discards nothing, so a reset between
-frames or before the first beat loses nothing.
+and the number ended (``tlast`` taken), both 6 bits wide and cleared only by
+the stream reset. When the stream side acknowledges a clear, the latest
+packet number F begun on either input is taken, and each input discards
+beats with ``tready`` high until it has ended its packet F (Kaunas-BGS
+interface, section 6.3). An input that has already ended packet F discards
+nothing, so a reset before the first beat, or between frames with neither
+input into the next packet, loses nothing. If one input has already begun
+the next packet, F is that packet, and that frame is discarded on both
+inputs.
 
 The engine reads no match of the next frame before the guide of the current
-frame has ended, and a match packet has at least one beat. The match input can
-therefore be ahead by no more packets than the beats that it holds (16 FIFO
-entries and the port register), and the guide input by one, because a guide
-packet is longer than its FIFO. Packet numbers of 6 bits compared modulo 64
-are therefore unambiguous.
+frame has ended, and a match packet has at least one beat. The match input
+can therefore lead by no more packets than the beats that it holds unread,
+at most 18 in the FIFO and the decoder, and the guide input by one, because a
+guide packet is longer than its FIFO. The tracker takes the match input as
+ahead when its count leads by less than 32, so packet numbers compared modulo
+64 are unambiguous.
 
 After a core reset the stream side also closes a cut depth packet. Once the
 pending beat has been taken, one beat with ``m_depth_tlast`` and
@@ -523,23 +634,25 @@ chains exist only in the layout.
 7.1 Slice
 ---------
 
-The slice outline is fixed at RTL freeze from 54% utilization, counted as
-standard cells plus macros over the core. Its aspect is about 0.9, and its
-size is a whole number of sites (0.054 um) and rows (0.270 um). The area
-budget is given in the table below.
+The slice outline was fixed from its first synthesis at 54% utilization,
+counted as standard cells plus macros over the core, with an aspect of about
+0.9 in whole sites (0.054 um) and rows (0.270 um). Core and outline coincide,
+and the top's channels keep the spacing to the neighbours. The area figures
+of the first synthesis and placement are given in the table below.
 
 ======================================  =================================
 Item                                    Value
 ======================================  =================================
-outline                                 119.988 x 132.030 um = 15,842 um2
-cells and macros at 54%                 8,555 um2
+outline                                 113.130 x 125.820 um = 14,234 um2
 macros, 8 x 16.72 x 42.00 um            5,618 um2
-standard cells                          2,937 um2
-average cell area at 26,000 cells       0.113 um2 (estimate)
+standard cells, synthesized             2,095 um2 (15,840 cells)
+cells and macros, synthesized           7,713 um2, 54.2%
+standard cells, placed                  2,506 um2 (16,706 cells)
+cells and macros, placed                8,124 um2, 57.1%
 ======================================  =================================
 
-The average cell area is the estimate that the outline rests on. The outline
-is set again from the synthesized cell area when the RTL is frozen.
+The outline replaces an earlier estimate of 120 x 132 um, which rested on
+26,000 cells at 0.113 um2 each.
 
 All 139 signal pins of ``fakeram_256x64`` are on its west long side (42 um,
 M4, 0.288 um pitch). The eight macros stand in two rows of four across the
@@ -547,13 +660,18 @@ north part of the slice, in facing pairs. In each pair an MY macro with its
 pins to the east and an R0 macro with its pins to the west face a vertical
 channel of 18 um. Along each pair the channel holds the read-data registers
 and the hold buffers of the 148 inputs of the two macros, and it runs down
-through both rows to the datapath band in the south part. The widths across the slice add up as
+through both rows to the datapath band in the south part. The widths across
+the slice add up as
 
-    4 x 16.72 + 2 x 18.00 = 102.88 um of 119.99 um,
+    4 x 16.72 + 2 x 18.00 = 102.88 um of 113.13 um.
 
-which leaves 17.1 um for the two edge margins and the gap between the backs
-of the pairs. The two macro rows take 84 um of the height, which leaves about
-45 um for the datapath band once the margins are taken.
+The west pair stands on the west edge and the east pair on the east edge,
+which leaves 10.25 um of logic between their backs. Both macro rows sit on
+whole M4 pitches at the top of the slice, from y = 41.808 um to 125.808 um,
+which leaves a datapath band of 41.8 um along the south edge. A strip of
+2.16 um along the pin edge of each macro, beyond its halo, is held at 50%
+density for the hold buffers that come with the clock tree, and a soft
+blockage 4 um high keeps the datapath out of the mouth of each channel.
 
 The pins of the slice are placed as in the table below.
 
@@ -573,15 +691,18 @@ The slice routes signals on M1 to M6, and its supply pins are its M6 straps.
 
 The slices stand in two rows of four, and the slice chain bends around the
 keep-out in an arch. The positions are given in the table below, west to
-east.
+east, with the span of each in x before the slices are snapped to the grid.
 
-===============  =============  =============  ==============  =============  =============
-Row              Position 0     Position 1     Middle          Position 2     Position 3
-===============  =============  =============  ==============  =============  =============
-north, R0        north-west     ``u_slice_2``  ``u_slice_3``   ``u_slice_4``  ``u_slice_5``
+===============  ==============  ==============  ==============  ==============  ==============
+Row              First           Second          Third           Fourth          Fifth
+===============  ==============  ==============  ==============  ==============  ==============
+north, R0        north-west      ``u_slice_2``   ``u_slice_3``   ``u_slice_4``   ``u_slice_5``
                  pocket
-south, R180      ``u_slice_1``  ``u_slice_0``  keep-out        ``u_slice_7``  ``u_slice_6``
-===============  =============  =============  ==============  =============  =============
+                 21.7 to 101.7   101.7 to 214.9  226.9 to 340.0  352.0 to 465.1  477.1 to 590.3
+south, R180      ``u_slice_1``   ``u_slice_0``   keep-out and    ``u_slice_7``   ``u_slice_6``
+                                                 margins
+                 21.7 to 134.9   146.9 to 260.0  260.0 to 352.0  352.0 to 465.1  477.1 to 590.3
+===============  ==============  ==============  ==============  ==============  ==============
 
 The north row is R0 and the south row R180, so the south edge of each slice,
 with its datapath and top-facing ports, faces the horizontal channel between
@@ -593,31 +714,47 @@ The link from ``u_slice_1`` to ``u_slice_2`` runs up the west side, and the
 link from ``u_slice_5`` to ``u_slice_6`` down the east side. The ends of the
 chain, ``u_slice_0`` and ``u_slice_7``, stand beside the keep-out.
 
-The die size follows from the slice size, the channels and the keep-out. The
-sums of widths and heights are given in the table below.
+Both rows span the same width. The south row has the keep-out and its
+margins (92 um) between its second and third slice, and the north row has
+the 80 um pocket at its west end and a third channel, because
+80 + 12 = 92 um. The north row therefore has no gap at its centre. The die
+was set at 612 x 292 um from the earlier slice estimate of 120 x 132 um with
+edge margins of 8 um. It was kept when the slice shrank, and the floorplan
+centres the arch in it. The sums of widths and heights are given in the
+table below.
 
-================  ============================================================  =======
-Direction         Sum, um                                                       Total
-================  ============================================================  =======
-width, south row  8 + 120 + 12 + 120 + (6 + 80 + 6) + 120 + 12 + 120 + 8         612 um
-width, north row  8 + 80 (pocket) + 120 + 12 + 120 + 12 + 120 + 12 + 120 + 8    612 um
-height            8 + 132 + 12 + 132 + 8                                        292 um
-================  ============================================================  =======
+================  ==============================================================================  ===========
+Direction         Sum, um                                                                         Total
+================  ==============================================================================  ===========
+width, south row  21.74 + 113.13 + 12 + 113.13 + (6 + 80 + 6) + 113.13 + 12 + 113.13 + 21.74      612.00 um
+width, north row  21.74 + 80 (pocket) + 113.13 + 12 + 113.13 + 12 + 113.13 + 12 + 113.13 + 21.74  612.00 um
+height            14.18 + 125.82 + 12 + 125.82 + 14.18                                            292.00 um
+================  ==============================================================================  ===========
 
-The die is about 612 x 292 um, 2.1 times as wide as tall. The margins of 8 um
-at the die edges hold the pin access and the edge rows. The channels between
-slices and between the rows are 12 um, the largest that the specification
-allows. The north row is 80 um shorter than the south row, and that space is
-the north-west pocket (80 x 132 um) under the stream pins. It holds the three
-FIFOs and the configuration decoder, so the stream port registers stay close
-to their pins and on one clock branch.
+The die is 2.1 times as wide as tall. The slices are then placed on the site
+and row grid and stepped until their pins lie on the routing tracks of the
+top. The channels between slices are 12 um before this snapping, the largest
+that the specification allows, and the placed top has channels of 11.72 um
+between slices and 11.88 um between the rows.
+
+The north-west pocket, about 100 x 140 um between the west edge of the core
+and ``u_slice_2``, lies under the stream pins. It holds the stream port
+registers and the three FIFOs, so the port registers stay close to their pins
+and on one clock branch.
 
 The 80 x 80 um keep-out sits at the middle of the south edge, from x = 266 um
 to 346 um and from y = 0 to 80 um, with a 6 um margin on its three inner
 sides. It takes no cells and no routing below M8. The centre pocket above it,
-92 x 54 um between ``u_slice_0`` and ``u_slice_7``, holds the solver control,
-reductions, divider, splat distributor and slicer, next to the ``res_*``
-buses that they read.
+92 x 54 um between ``u_slice_0`` and ``u_slice_7``, holds the configuration
+decoder, solver control, reductions, divider, splat distributor and slicer,
+next to the ``res_*`` buses that they read. The decoder stands there, and not
+under the stream pins, because its configuration registers feed the
+arithmetic of the splat distributor directly. From the north-west pocket
+that path missed 1 GHz by 317 ps at placement (TNS -4.2 ns), and in the
+centre pocket the worst slack became -33 ps (TNS -0.2 ns). The registered
+read port of the match FIFO spans the distance instead. A logic cell joins a
+pocket when every register, block or port that it feeds belongs to that
+pocket's units.
 
 The pins of the top are placed as in the table below.
 
@@ -626,8 +763,10 @@ Edge        Ports                                                               
 ==========  ==================================================================  =====
 north       ``s_match_*``, ``s_guide_*``, ``m_depth_*``, ``clk_stream``,          177
             ``rst_stream_n`` over the north-west pocket, ``clk_core``,
-            ``rst_core_n``, ``stat_phase``
-west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                 40
+            ``rst_core_n``, ``stat_phase`` over the channel between
+            ``u_slice_3`` and ``u_slice_4``
+west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` at the          40
+            channel between the rows
 ==========  ==================================================================  =====
 
 The top routes signals on M1 to M7. M8 and M9 carry only power.
@@ -643,21 +782,22 @@ signals that cross it are estimated in the table below.
 =====================================================================  =======
 Group                                                                  Signals
 =====================================================================  =======
-decoded matches, decoder to splat distributor                          51
-working configuration, decoder to centre pocket                        68
+match beats, FIFO to decoder (data 51, valid, pop)                     53
 guide words, FIFO to slicer                                            34
-depth words, slicer to FIFO                                            68
-frame control                                                          4
+depth words, slicer to FIFO (data and last 65, push, level 5)          71
+resets and FIFO clear                                                  6
 commands and splat bus, broadcast to the west slices                   97
 splat valid and ready, ``res_*``, for about 2.5 slices                 168
-total                                                                  490
+total                                                                  429
 =====================================================================  =======
 
 The channel offers about 770 horizontal tracks on M2, M4 and M6 together
-(333, 250 and 187) before rails and straps. The estimate fills 64% of them,
-and M4 and M6 alone (437 tracks) cannot carry it. This is the main routing
-risk of the top, and global routing overflow in this channel is the figure
-to watch.
+(333, 250 and 187) before rails and straps. The estimate fills 56% of them,
+and M4 and M6 alone (437 tracks) would be nearly full. This is the main
+routing risk of the top, and global routing overflow in this channel is the
+figure to watch. Moving the decoder to the centre pocket took its decoded
+matches (51) and working configuration (68) out of the channel, in exchange
+for the 53 signals of the match FIFO read port.
 
 8 Power grid
 ============
@@ -675,29 +815,40 @@ only supply entry.
 8.2 Straps
 ----------
 
-The grid layers are given in the table below. The widths and pitches chosen,
-and the margin of each slice, are recorded in the grid note.
+The grid layers are given in the table below, with the width of each strap
+and the pitch at which the straps of one net repeat. VDD and VSS alternate at
+half that pitch, and on M1 and M2 they follow the rows. The margin of each
+slice is recorded in the grid note.
 
-=========  ===========  =========  ==================================================================
-Layer      Direction    Level      Role
-=========  ===========  =========  ==================================================================
-M1, M2     rails        both       cell rails
-M5         vertical     slice      straps joining the rails and the SRAM supply bars on M4
-M6         horizontal   slice      straps, the supply pins of the slice, placed symmetrically about
-                                   its horizontal centre line
-M7         vertical     top        straps at a fixed pitch relative to each slice, landing on its
-                                   M6 straps, and straps over the cells of the top
-M8         horizontal   top        VDD and VSS interleaved, may cross the keep-out
-M9         vertical     top        VDD and VSS interleaved, several straps of each net under every
-                                   pad, not over the keep-out
-=========  ===========  =========  ==================================================================
+=========  ===========  ======  =================  ============================================
+Layer      Direction    Level   Width, pitch (um)  Role
+=========  ===========  ======  =================  ============================================
+M1, M2     rails        both    0.018, 0.54        cell rails
+M5         vertical     slice   0.12, 5.4          joins the rails and the SRAM supply bars on
+                                                   M4
+M6         horizontal   slice   0.288, 5.4         supply pins of the slice, symmetric about its
+                                                   horizontal centre line
+M5         vertical     top     0.216, 2.7         over the top's own cells
+M6         horizontal   top     0.288, 5.4         over the top's own cells
+M7         vertical     top     0.544, 10.8        over each slice at fixed positions relative
+                                                   to it, landing on its M6 straps, and over the
+                                                   top's own cells
+M8         horizontal   top     1.5, 5.0           VDD and VSS interleaved, crosses the keep-out
+M9         vertical     top     1.5, 5.0           VDD and VSS interleaved, several straps of
+                                                   each net under every pad, not over the
+                                                   keep-out
+=========  ===========  ======  =================  ============================================
 
-With VDD and VSS straps repeating every 5 um on M8 and M9, every 20 um pad
-covers four straps of the net it carries. M9 stays off the keep-out because
-the bump sites over it are not ours. The M7 straps over a slice have the same
-positions relative to the slice under R0 and R180, and the M6 pattern of the
-slice is symmetric about its horizontal centre line, so each M7 strap lands
-on the same net in both orientations.
+On M8 and M9 the VDD straps are centred 1.25 um and the VSS straps 3.75 um
+into each 5 um period from the die origin, and straps of 1.5 um need 1 um of
+spacing, which sets the width. Every 20 um pad covers four straps of the net
+it carries. M9 stays off the keep-out because the bump sites over it are not
+ours. The M7 straps over a slice are symmetric about its vertical centre
+line, net for net, so they have the same positions relative to the slice
+under R0 and R180. The M6 pattern of the slice is symmetric about its
+horizontal centre line, so each M7 strap lands on the same net in both
+orientations, and every slice receives 494 landings. The top's M5 has twice
+the platform's width and density (section 8.3).
 
 8.3 IR budget
 -------------
@@ -724,14 +875,23 @@ travel along M6 before it drops through M5 to the rails. The drop along a
 strap fed at both ends grows with the square of the feed distance. At a
 landing pitch of 40 um the M6 drop alone was estimated at about 0.9% over the
 macros, so at 20 um it is about 0.23%, which leaves about 0.37% of the slice
-share for M5, the rails and the vias. The M7 pitch over the slices is
-therefore at most 20 um.
+share for M5, the rails and the vias. The M7 pitch over the slices must
+therefore be at most 20 um. It is 10.8 um, at which the M6 drop scales to
+about 0.07%.
 
 The slice is signed off with the landing points of the M7 straps on its M6
 straps as its sources, so the drop along M6 between landings counts in its
 share. The top is signed off from its bumps, with each slice as a macro. A
 script of the project computes the drop of each slice instance on the joined
 top and slice grids, which gives the margin of each slice for the grid note.
+
+The top's placement stage estimates the static drop of both rails from the
+sign-off bump sources, with each slice drawing a planned 40 mW (its eight
+SRAMs at 2.5 mW and as much again for its cells). With the top's M5 as built,
+the slice landings drop about 0.9% and the top's own cells above the keep-out
+1.3% on VDD and 0.9% on VSS, within the 1.8% of the top. With the platform's
+M5 (0.12 um every 5.4 um) those cells dropped 2.7%. These figures are
+estimates, and no static IR drop has yet been measured at sign-off.
 
 8.4 Peak power
 --------------
@@ -840,15 +1000,35 @@ measures their spread around the mean arrival.
 
 Each slice port is driven by a register or captured by a register next to
 the port, so a path between a slice and the top is one register, a wire of
-at most about 300 um, and the register at the other end. The longest such
-wires are the ``res_*`` buses of ``u_slice_1``, ``u_slice_2``, ``u_slice_5``
-and ``u_slice_6`` to the centre pocket, and the halo links from ``u_slice_1``
-to ``u_slice_2`` and from ``u_slice_5`` to ``u_slice_6``.
+at most about 300 um, and the register at the other end. The period is split
+at every slice port. The slice keeps 40% for its own side, and its
+constraints and its sign-off give the outside 60% as input and output delay
+against the mean clock arrival, for the wire and the register of the top.
+The longest such wires are the ``res_*`` buses of ``u_slice_1``,
+``u_slice_2``, ``u_slice_5`` and ``u_slice_6`` to the centre pocket, and the
+halo links from ``u_slice_1`` to ``u_slice_2`` and from ``u_slice_5`` to
+``u_slice_6``.
 
-Paths between ``clk_core`` and ``clk_stream``, and from the reset ports, are
-bounded to 1.0 ns without clock latency. The bits of a Gray pointer therefore
-reach the first synchronizer stage within one core cycle of each other, and a
-reset reaches all registers of its domain within one cycle.
+The other ports of the top are budgeted as in the table below, against the
+mean clock arrival of the clock named.
+
+===============================  ======  ==================  ===============================
+Ports                            Mode    Clock               Delay outside the block
+===============================  ======  ==================  ===============================
+``stat_phase``                   func    ``clk_core``        output 500 ps
+chains 0 to 17                   shift   ``clk_core``        40% of the period (4 ns)
+chain 18                         shift   ``clk_stream``      40% of the period (4 ns)
+``scan_in``, ``scan_out``        func    none                not timed
+stream ports                     shift   ``clk_stream``      as in func (750 ps in, 830 ps
+                                                             out)
+===============================  ======  ==================  ===============================
+
+The scan ports are not timed in the functional mode, because they carry
+nothing there, and the chain ends in the far slices would otherwise be held
+to a 1 GHz budget at the west edge. Paths between ``clk_core`` and ``clk_stream``, and from the reset
+ports, are bounded to 1.0 ns without clock latency. The bits of a Gray
+pointer therefore reach the first synchronizer stage within one core cycle of
+each other, and a reset reaches all registers of its domain within one cycle.
 
 10 Sign-off
 ===========
