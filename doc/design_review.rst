@@ -10,8 +10,10 @@ The plan of Kaunas-BGS was reviewed before design work began. Each finding
 is a fault shown by a concrete case worked through the plan, and the plan or
 the Kaunas-BGS interface was changed as the fix column says. Findings R1 to
 R9 came from the review of the first plan, and R10 to R16 were found in the
-revised plan. A serious fault breaks a requirement or loses data. A moderate
-fault gives a wrong rule or figure without that effect.
+revised plan. R17 to R22 were found later, in the RTL, the testbench runs, the
+sign-off checks and the first placement of the top, and were fixed in the
+design and in the documents. A serious fault breaks a requirement or loses
+data. A moderate fault gives a wrong rule or figure without that effect.
 
 1 Findings
 ==========
@@ -98,10 +100,10 @@ testbench run, sign-off check or script that covers each one.
        (about 0.9% at a 40 um landing pitch over the macros) fell in neither
        share.
      - serious
-     - M7 straps at a fixed pitch of at most 20 um over each slice, the same
-       under R0 and R180. The slice sign-off takes the landing points as
-       sources, and a script computes the drop of each slice instance on the
-       joined grids. Plan, section 8.3.
+     - M7 straps at a fixed pitch of at most 20 um over each slice (10.8 um
+       as built), the same under R0 and R180. The slice sign-off takes the
+       landing points as sources, and a script computes the drop of each
+       slice instance on the joined grids. Plan, section 8.3.
      - slice sign-off ``ir`` with landing-point sources, the per-instance IR
        script, and the grid note
    * - R8
@@ -128,8 +130,9 @@ testbench run, sign-off check or script that covers each one.
        fetched when a slot frees is needed 4 cycles later. Slicing then
        stalls on every second column.
      - serious
-     - The ring depth D follows from the round trip R as D >= 2 + R / 2, and
-       the top RTL records the size it uses. Plan, section 4.2.
+     - A ring of 8 columns fetched ahead, sized from a round trip of 10 cycles
+       by the rule of R18. The slicer RTL records the size it uses. Plan,
+       section 4.2.
      - goal ``slice_cycles_per_pixel`` in ``test=workload``
    * - R11
      - Pairing after a core reset. The guide FIFO holds the first beats of
@@ -196,3 +199,74 @@ testbench run, sign-off check or script that covers each one.
        The count is corrected in the plan, section 3.1.
      - the bank schedule enumeration (plan, section 3.2), which counts the
        banks read
+   * - R17
+     - Column read after pass C. Pass C answered 2 cycles after its last read
+       and wrote p back 6 cycles after the read, and only the next command
+       waited for the last write-back. A column read sent in the cycle after
+       the last pass C response reached the banks in the same cycle as the
+       write-back of the vertex read one cycle before the last, and where
+       both needed one bank the column returned a wrong word.
+     - serious
+     - Pass C answers 4 cycles after its last read. Every command answers no
+       earlier than 3 cycles before its last write-back reaches its bank,
+       so nothing sent after a response meets one. Interface, section 7.1,
+       and plan, section 3.2.
+     - the command sequencing of the slice in every bench run, each of which
+       ends its last pass C with column reads
+   * - R18
+     - Ring size rule. The rule D >= 2 + R / 2 of R10 counted the refill
+       within a row only and gave 7 columns for R = 10. At the end of a
+       64-pixel row column 30 serves four pixels, and its slot is needed for
+       column D - 2 of the next row 2D - 5 cycles after it frees, 9 cycles
+       with seven columns, while the column arrives R + 1 = 11 cycles after.
+       By count, slicing then waits 2 cycles at each of the 63 row ends of a
+       64 x 64 map, about 4,242 cycles in place of 4,116, past the 4,178
+       that 1.02 allows.
+     - serious
+     - 2D - 5 >= R + 1, which gives D = 8. Plan, section 4.2.
+     - goal ``slice_cycles_per_pixel`` in ``test=workload`` (1.005)
+   * - R19
+     - Depth packing. The slicer wrote each depth pixel into the packing
+       register at a lane chosen by the pixel count. The simulators read it
+       as intended, but the mutant analysis of the sign-off read the write as
+       losing pixels 1 and 2 of every beat, so its baseline run failed and no
+       mutant could be judged.
+     - moderate
+     - Each pixel is shifted into the packing register, which needs no lane
+       decode and reads the same in every tool.
+     - the mutant baseline of the sign-off bench check, which passes, with
+       25 of 30 mutants caught
+   * - R20
+     - Decoder placement. The plan put the configuration decoder in the
+       north-west pocket under the stream pins, but its configuration
+       registers feed the arithmetic of the splat distributor in the centre
+       pocket directly. After placement that path missed 1 GHz by 317 ps
+       (TNS -4.2 ns).
+     - serious
+     - The decoder stands in the centre pocket beside its consumers, and the
+       registered read port of the match FIFO spans the distance. The worst
+       slack became -33 ps (TNS -0.2 ns). Plan, section 7.2.
+     - slow-corner slack of the top placement stage
+   * - R21
+     - Slicing rate at large steps. The interface promised 1.02 cycles a
+       pixel for any step, but a step above the formula makes the pixel
+       cross a cell every pixel, and the slicer waits for columns. At an
+       x step of 0xFFFF a 64 x 512 map slices in 38,932 cycles, about
+       1.19 cycles a pixel.
+     - moderate
+     - The interface limits the 1.02 figure to steps from the formula and
+       says that a larger step stalls slicing. Interface, section 4.3, and
+       plan, section 4.2.
+     - ``test=limits``
+   * - R22
+     - Core reset between frames. The interface said that a core reset
+       between frames discards nothing. With frame N taken on both inputs
+       and the first beats of guide N + 1 taken before any match of N + 1, a
+       core reset made N + 1 the latest packet begun. The match input then
+       discarded all of match packet N + 1 and the guide input the rest of
+       guide N + 1, so that frame was lost on both inputs.
+     - moderate
+     - None needed in the design, because the inputs stay paired. The
+       interface now says that the frame is discarded on both inputs.
+       Interface, section 6.3, plan, section 5.4, and the integration notes.
+     - ``test=core_reset`` (the guide-ahead frame)
