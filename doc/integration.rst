@@ -17,7 +17,8 @@ the table below.
 Item                 Value
 ===================  ===========================================================
 outline              612 x 292 um, with an 80 x 80 um keep-out for the SoC
-cells                about 224,000, with 64 ``fakeram_256x64`` macros
+cells                163,857 placed before the clock tree, about 188,000 expected
+                     with the SRAM hold buffers, and 64 ``fakeram_256x64`` macros
 clocks               ``clk_core`` 1.0 GHz, ``clk_stream`` 600 MHz, asynchronous
 supply               VDD and VSS through 68 bumps, no other supply pin
 routing              signals on M1 to M7, power on M8 and M9
@@ -65,12 +66,15 @@ Reset               Effect
                     is taken, and a cut depth packet is closed by one beat with
                     ``m_depth_tlast`` and ``m_depth_tuser`` high. The inputs then discard
                     beats up to a frame boundary, so matches and guide stay paired.
+                    A frame that either input has already begun is discarded on both.
 ==================  =========================================================================
 
 Either reset clears the FIFOs through a handshake between the two clock
 domains. Both clocks must therefore run while a reset is asserted or shortly
 after it, and the ports stay closed until the clear has completed. A core
-reset between frames discards nothing.
+reset between frames discards nothing, unless one input has already begun
+the packet of the next frame. That frame is then discarded on both inputs
+(Kaunas-BGS interface, section 6.3), and no depth map is returned for it.
 
 2 Stream interfaces
 ===================
@@ -127,9 +131,11 @@ the next frame. The host computes the x and y steps from the map size.
 =============
 
 ``stat_phase`` gives the phase of the engine as a 3-bit code (Kaunas-BGS
-interface, section 4.2). It is driven by a register on ``clk_core``. Because
-more than one bit can change at once, a reader in another clock domain must
-synchronize it and take a value only when two successive samples agree.
+interface, section 4.2). It is driven by a register on ``clk_core``, and the
+block is signed off with an output delay of 500 ps, so a reader on
+``clk_core`` has 500 ps of each cycle. Because more than one bit can change
+at once, a reader in another clock domain must synchronize it and take a
+value only when two successive samples agree.
 
 5 Test
 ======
@@ -151,7 +157,11 @@ the core registers of the top, and chain 18 through its stream registers. No
 chain mixes the two clocks, and both clock ports run at 10 ns during
 shift. The scan flop of the kit has only an inverted output, so
 data inverts at each flop, and the order and polarity of every chain follow
-from the hand-off netlist. SRAM contents are not on any chain.
+from the hand-off netlist. SRAM contents are not on any chain. In the shift
+mode the block is timed with 40% of the 10 ns shift period outside it at
+every scan port, against the clock of the chain (``clk_stream`` for chain
+18, ``clk_core`` for the others). The scan ports are not timed in functional
+operation.
 
 6 Physical integration
 ======================
@@ -165,9 +175,11 @@ below, on M4 and M5.
 ==========  ============================================================================
 Edge        Pins
 ==========  ============================================================================
-north       stream ports, ``clk_stream`` and ``rst_stream_n`` near the west corner,
-            then ``clk_core``, ``rst_core_n`` and ``stat_phase``
-west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+north       stream ports, ``clk_stream`` and ``rst_stream_n`` over the north-west
+            corner (x = 2 to 101 um), then ``clk_core``, ``rst_core_n`` and
+            ``stat_phase`` between about x = 340 and 352 um
+west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` between about
+            y = 140 and 152 um
 ==========  ============================================================================
 
 The block routes signals on M1 to M7 and its power grid on M8 and M9 over the
@@ -212,33 +224,63 @@ estimates.
 8 Hand-off views
 ================
 
-``make handoff`` builds the views of the block into ``build/handoff/``, from
-the final routed layout of the top level and of the solver slice. The views are
-listed in the table below.
+The views planned for the hand-off are listed in the table below, with the
+make target that builds each one so far.
 
-=========  ======================================  ====================================================
-View       Files                                   Content
-=========  ======================================  ====================================================
-GDS        ``kaunas_bgs.gds``                      full layout, slices and SRAM cells merged in
-LEF        ``kaunas_bgs.lef``                      outline, pins, supply pins, obstructions of M1 to M9
-                                                   except over the keep-out, where only the M8
-                                                   straps are obstructed
-Liberty    ``kaunas_bgs_ss.lib``,                  timing of the ports at each corner, each written with
-           ``kaunas_bgs_tt.lib``,                  only that corner loaded
-           ``kaunas_bgs_ff.lib``
-netlist    ``kaunas_bgs.v``, ``bgs_slice.v``       final netlist with the scan chains, the slice as a
-                                                   module of its own
-SPEF       ``kaunas_bgs_CORNER.spef``,             extracted parasitics of each level at each corner
-           ``bgs_slice_CORNER.spef``
-SDC        ``kaunas_bgs_func.sdc``,                constraints of the functional and the shift mode
-           ``kaunas_bgs_shift.sdc``
-=========  ======================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 40 29
+
+   * - View
+     - Files
+     - Content
+     - Built so far by
+   * - GDS
+     - ``kaunas_bgs.gds``
+     - full layout, slices and SRAM cells merged in
+     - none
+   * - LEF
+     - ``kaunas_bgs.lef``
+     - outline, signal pins, obstructions of M1 to M9 except over the
+       keep-out, where only the M8 straps are obstructed. The block has no
+       supply pins, because its bumps are its only supply entry.
+     - none for the top, ``views-bgs_slice`` for the slice
+   * - Liberty
+     - ``kaunas_bgs_ss.lib``, ``kaunas_bgs_tt.lib``, ``kaunas_bgs_ff.lib``
+     - timing of the ports at each corner, each written with only that
+       corner loaded
+     - none for the top, ``views-bgs_slice`` for the slice
+   * - netlist
+     - ``kaunas_bgs.v``, ``bgs_slice.v``
+     - final netlist with the scan chains, the slice as a module of its own
+     - ``synth-kaunas_bgs`` and ``synth-bgs_slice``, before scan insertion
+   * - SPEF
+     - ``kaunas_bgs_CORNER.spef``, ``bgs_slice_CORNER.spef``
+     - extracted parasitics of each level at each corner
+     - none
+   * - SDC
+     - ``kaunas_bgs_func.sdc``, ``kaunas_bgs_shift.sdc``
+     - constraints of the functional and the shift mode
+     - ``constraints/kaunas_bgs.sdc``, which serves both modes
+
+A hand-off target that collects these views from the final routed layouts
+of the top and of the solver slice is still open, because the flow of both
+levels ends at placement. Until then ``make views-bgs_slice`` writes the LEF
+abstract of the slice and one Liberty view a corner, from the placed slice,
+and ``make synth-LEVEL`` writes the synthesized netlist of a level. The
+stage targets, from ``make floorplan-LEVEL`` to ``make place-LEVEL``, write
+the database and a DEF of each stage under ``build/LEVEL/``.
+
+The constraints of the block take the mode from the environment variable
+``SDC_MODE`` and use a helper of the sign-off installation to count port
+delays from the mean clock arrival. The SDC files of the hand-off must
+therefore be written out for each mode with those delays resolved.
 
 9 Status
 ========
 
 The status table in the README is the current one, and it supersedes
-anything in this section. When these notes were written, no level had been
-signed off, and the hand-off target was not yet part of the Makefile. The
-SRAM timing and power figures will remain estimates for as long as the SRAM
-has a typical view only.
+anything in this section. When these notes were written, both levels had
+been placed at full size, no level had been routed or signed off, and the
+hand-off target was open (section 8). The SRAM timing and power figures will
+remain estimates for as long as the SRAM has a typical view only.
