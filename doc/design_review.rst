@@ -234,8 +234,8 @@ testbench run, sign-off check or script that covers each one.
      - moderate
      - Each pixel is shifted into the packing register, which needs no lane
        decode and reads the same in every tool.
-     - the mutant baseline of the sign-off bench check, which passes, with
-       25 of 30 mutants caught
+     - the mutant baseline of the sign-off bench check, which passes since
+       the fix (run record of the first mutant and coverage runs)
    * - R20
      - Decoder placement. The plan put the configuration decoder in the
        north-west pocket under the stream pins, but its configuration

@@ -50,13 +50,13 @@ and placement of each level are given in the table below. The slice counts
 exclude tap cells. The top counts its own cells, and its synthesis count
 includes the eight slice instances.
 
-==============  ==========  ============  ==========  ===========================================
-Level           Planned     Synthesized   Placed      Run
-==============  ==========  ============  ==========  ===========================================
-``bgs_slice``   26,000      15,840        16,706      first slice synthesis and placement
-``kaunas_bgs``  16,000      22,272        30,209      top synthesis and placement as built
-engine          224,000     148,992       163,857     eight slices and the top
-==============  ==========  ============  ==========  ===========================================
+==============  ==========  =============  ==========  ==========================================
+Level           Planned     Synthesized    Placed      Run
+==============  ==========  =============  ==========  ==========================================
+``bgs_slice``   26,000      15,840         16,706      first slice synthesis and placement
+``kaunas_bgs``  16,000      about 22,000   30,209      top synthesis and placement as built
+engine          224,000     about 149,000  163,857     eight slices and the top
+==============  ==========  =============  ==========  ==========================================
 
 The top is larger than planned because of the slicer. Its column ring holds
 8 x 8 x 64 = 4,096 flip-flops (section 4.2), and the slicer alone takes about
