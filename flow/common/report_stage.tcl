@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Cells exclude taps, fill and decap. Utilization counts every standard
-# cell, taps included, and the macros over the core.
+# cell, taps included but not fill, and the macros over the core.
 proc report_stage {stage} {
     global build_dir
     set block [ord::get_db_block]
@@ -22,8 +22,10 @@ proc report_stage {stage} {
         if {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        } elseif {[regexp {^TAPCELL} [$master getName]]} {
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]
@@ -48,7 +50,8 @@ proc report_stage {stage} {
         [format "%-22s %12.2f" utilization_pct $utilization] \
         [format "%-22s %12.2f" slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]] \
         [format "%-22s %12.1f" wns_ps [sta::worst_slack -max]] \
-        [format "%-22s %12.1f" tns_ps [sta::total_negative_slack -max]]] {
+        [format "%-22s %12.1f" tns_ps [sta::total_negative_slack -max]] \
+        [format "%-22s %12.1f" hold_wns_ps [sta::worst_slack -min]]] {
         puts $line
         puts $report $line
     }

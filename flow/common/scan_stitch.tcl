@@ -160,7 +160,9 @@ foreach domain [dict keys $domains] {
                 }
             }
         }
-        set buffer [odb::dbInst_create $block $port_buffer "${scan_out}_buffer"]
+        # The name takes no brackets. Sign-off's parasitics did not reach the
+        # nets of a cell named scan_out[0]_buffer, which reads as a bus bit.
+        set buffer [odb::dbInst_create $block $port_buffer "[string map {[ _ ] {}} $scan_out]_buffer"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $out_net
         lassign [centre [lindex $item 0]] x y

@@ -32,6 +32,12 @@ proc read_kit_lef {} {
 # repair sees the shift paths (SI to D) as well as the functional ones.
 proc read_timing {} {
     global build_dir
+
+    # The timer reports differences between the corners' libraries when it
+    # first builds its graph. That is done here, ahead of the SDC, so those
+    # lines are not taken for faults of the constraints.
+    report_worst_slack -max
+
     tee -variable sdc_log "read_sdc $::env(SDC)"
     if {[regexp {\[(WARNING|ERROR) } $sdc_log]} {
         error "the constraints name objects that do not exist or do nothing"
