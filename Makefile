@@ -27,7 +27,7 @@ DESIGN_bgs_slice   ?= designs/bgs_slice.json
 DESIGN_kaunas_bgs  ?= design.json
 SDC_bgs_slice      ?= constraints/bgs_slice.sdc
 SDC_kaunas_bgs     ?= constraints/kaunas_bgs.sdc
-STAGES_bgs_slice   ?= floorplan macros pdn pins place
+STAGES_bgs_slice   ?= floorplan macros pdn pins place cts route final
 STAGES_kaunas_bgs  ?= floorplan macros pdn pins place
 
 RESETS_bgs_slice   ?= rst_n
@@ -99,9 +99,12 @@ $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),$(stage),$(call previous_result,$(call stage_before,$(stage),synth,$(STAGES_$(level))),$(level))))))
 
 # ----------------------------------------------------------------------------
-# Floorplan check of the last stage, and the slice picture
+# Floorplan check of the placed stage, and the slice picture
 # ----------------------------------------------------------------------------
-last_result = $(BUILD)/$(1)/$(lastword $(STAGES_$(1)))
+# The check reads the placed layout, before the clock tree and fill change
+# what it measures. A level without CHECK_STAGE takes its last stage.
+CHECK_STAGE_bgs_slice ?= place
+last_result = $(BUILD)/$(1)/$(or $(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1))))
 
 define check_rules
 .PHONY: check-floorplan-$(1)
@@ -123,13 +126,33 @@ $(BUILD)/bgs_slice/place.png: $(BUILD)/bgs_slice/place.odb flow/common/picture.t
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Slice GDS
+# ----------------------------------------------------------------------------
+# The routed DEF merged with the kit's cell layouts by KLayout
+kit_files = $(shell echo 'source flow/common/kit.tcl; puts [join [concat $(1)]]' | tclsh)
+KIT_LEFS  := $(call kit_files,$$kit_tech_lef $$kit_cell_lefs $$kit_sram_lef)
+KIT_GDS   := $(call kit_files,$$kit_cell_gds)
+KIT_LYT   := $(call kit_files,$$kit_lyt)
+KIT_EMPTY := $(call kit_files,$$kit_empty_cells)
+
+$(BUILD)/bgs_slice/final.gds: $(BUILD)/bgs_slice/final.odb flow/common/gds_merge.py flow/common/kit.tcl
+	@test -n '$(KIT_GDS)' || { echo "no kit GDS files: FLOW_HOME unset or kit.tcl unreadable"; exit 1; }
+	klayout -zz -r flow/common/gds_merge.py -rd design=$(BUILD)/bgs_slice/final.def -rd lyt=$(KIT_LYT) \
+	    -rd lefs='$(KIT_LEFS)' -rd gds='$(KIT_GDS)' -rd empty='$(KIT_EMPTY)' -rd out=$@.new \
+	    > $(BUILD)/bgs_slice/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/bgs_slice/logs/gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: gds-bgs_slice
+gds-bgs_slice: $(BUILD)/bgs_slice/final.gds
+
+# ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
-# Written from the placed slice until it is routed. The LEF comes with the
+# Written from the routed slice, one corner a session. The LEF comes with the
 # slow view.
-VIEW_STAGE_bgs_slice ?= place
+VIEW_STAGE_bgs_slice ?= final
 
-$(BUILD)/bgs_slice/views/bgs_slice_%.lib: $(BUILD)/bgs_slice/$(VIEW_STAGE_bgs_slice).odb flow/bgs_slice/views.tcl
+$(BUILD)/bgs_slice/views/bgs_slice_%.lib: $(BUILD)/bgs_slice/$(VIEW_STAGE_bgs_slice).odb flow/bgs_slice/views.tcl $(SDC_bgs_slice)
 	mkdir -p $(BUILD)/bgs_slice/logs
 	LEVEL=bgs_slice BUILD_DIR=$(BUILD)/bgs_slice SDC='$(SDC_bgs_slice)' SDC_NO_DRIVERS=1 \
 	VIEW_STAGE=$(VIEW_STAGE_bgs_slice) VIEW_CORNER=$* \
@@ -152,10 +175,13 @@ views-bgs_slice: $(BUILD)/bgs_slice/views/bgs_slice.lef \
 # Each is made again by its own target and compared with the committed copy
 # by check-generated.
 .PHONY: figures power-sources check-generated
-figures: $(BUILD)/bgs_slice/place.odb
+figures: $(BUILD)/bgs_slice/place.odb $(BUILD)/bgs_slice/final.odb
 	mkdir -p doc/figures
 	PICTURE_DEF=$(BUILD)/bgs_slice/place.def PICTURE_PNG=doc/figures/bgs_slice_placed.png PICTURE_WIDTH=480 \
 	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice/logs/figures.log 2>&1
+	PICTURE_DEF=$(BUILD)/bgs_slice/final.def PICTURE_PNG=doc/figures/bgs_slice.png PICTURE_WIDTH=480 PICTURE_ROUTING=1 \
+	    $(VIEWER) flow/common/picture.tcl >> $(BUILD)/bgs_slice/logs/figures.log 2>&1
+	test -s doc/figures/bgs_slice.png
 
 $(BUILD)/bgs_slice/power_sources.toml: $(BUILD)/bgs_slice/place.odb flow/bgs_slice/ir_sources.tcl flow/common/grid.tcl
 	SOURCES_DEF=$(BUILD)/bgs_slice/place.def SOURCES_OUT=$@ \

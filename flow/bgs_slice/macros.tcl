@@ -42,9 +42,12 @@ set sram_h [expr {double([$master getHeight]) / $dbu}]
 # 4-7 the row below it, west to east.
 
 # Both SRAM rows sit on whole M4 pitches, which puts the pins on M4 tracks.
+# The rows stand apart by a gap, because the lowest pin of a north SRAM lies
+# 60 nm above its edge, and a wire into it broke M4 spacing to the M4
+# obstruction of an abutting south SRAM.
 set pitch_m4 [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set row_north [expr {floor(($slice_height - $sram_h) / $pitch_m4) * $pitch_m4}]
-set row_south [expr {floor(($row_north - $sram_h) / $pitch_m4) * $pitch_m4}]
+set row_south [expr {floor(($row_north - $sram_h - $slice_sram_row_gap) / $pitch_m4) * $pitch_m4}]
 set row_y [list $row_north $row_south]
 
 set pair_width [expr {2 * $sram_w + $slice_channel}]

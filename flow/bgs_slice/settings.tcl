@@ -15,6 +15,9 @@ set slice_height       125.820
 # Pin channel between the two SRAMs of a facing pair
 set slice_channel      18.0
 
+# Gap between the north and south SRAM rows
+set slice_sram_row_gap 0.96
+
 # Rows stop this far from an SRAM (x, y)
 set slice_macro_halo   {1.08 1.08}
 
@@ -61,3 +64,29 @@ set slice_scan_chains {
     {scan_in[0] scan_out[0] clk_core}
     {scan_in[1] scan_out[1] clk_core}
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Low-Vt buffers of x4 and up. The tree is estimated on M5, and the skew bound
+# keeps the builder from spending skew on the data paths.
+set slice_cts_root      BUFx12f_ASAP7_75t_L
+set slice_cts_buffers   {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set slice_cts_max_skew  30
+set slice_cts_max_slew  45
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Margins in ps over the constraints. Hold keeps 20 ps in hand at SS and FF
+# because extraction at sign-off reads the short paths into the SRAMs a few
+# ps faster than the placement estimate.
+set slice_setup_margin  10
+set slice_hold_margin   20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, as in the kit's own flow
+set slice_route_adjustment 0.25

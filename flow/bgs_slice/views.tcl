@@ -7,17 +7,26 @@
 
 source flow/common/stage.tcl
 
-set corner $::env(VIEW_CORNER)
-open_stage $::env(VIEW_STAGE) $corner
-
-set views $build_dir/views
-file mkdir $views
-
 # The SDC is read with SDC_NO_DRIVERS set, since a driver on clk_core would
 # be counted into every arc of the view.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
     error "views need SDC_NO_DRIVERS"
 }
+
+# Behind the tree the clock is propagated, so the view carries the tree's
+# latency, and the wires are extracted from the routed layout.
+set corner $::env(VIEW_CORNER)
+set routed [expr {$::env(VIEW_STAGE) ni {floorplan macros pdn pins place}}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+open_stage $::env(VIEW_STAGE) $corner
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+}
+
+set views $build_dir/views
+file mkdir $views
 
 write_timing_model -corner $corner -library_name bgs_slice_$corner $views/bgs_slice_$corner.lib
 if {$corner eq "ss"} {

@@ -96,3 +96,14 @@ set kit_scan_swap {
     DFFLQNx2 SDFLx2
     DFFLQNx3 SDFLx3
 }
+
+# ----------------------------------------------------------------------------
+# Layouts for the GDS
+# ----------------------------------------------------------------------------
+# The kit ships no layout of the SRAM, which stays an empty cell.
+set kit_lyt         $kit_dir/KLayout/asap7.lyt
+set kit_cell_gds    {}
+foreach vt $kit_vt_flavours {
+    lappend kit_cell_gds $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set kit_empty_cells {fakeram_.*}

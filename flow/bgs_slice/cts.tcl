@@ -1,0 +1,143 @@
+# ============================================================================
+# cts.tcl : bgs_slice clock tree and timing repair
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/bgs_slice/settings.tcl
+
+open_stage place {ss ff}
+set_routing_layers -signal $slice_signal_layers -clock $slice_clock_layers
+set_dont_use $kit_dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that drive their inputs. Their clock pins are
+# taken off the clock before the tree and hung on its register leaves after.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit_sram} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName] has no clock"
+    }
+    lappend sram_pins [list $iterm [$net getName]]
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $slice_cts_root -buf_list $slice_cts_buffers \
+    -max_skew $slice_cts_max_skew -max_slew $slice_cts_max_slew
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register leaves
+# ----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest
+# to its clock pin, driven from the same net. It then sees the latency of the
+# register leaves, while the load of its pin stays off their nets, where it
+# broke the clock slew limit.
+proc leaf_buffers {root_name} {
+    set leaves {}
+    set pending [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                lappend leaves $driver
+            }
+        }
+    }
+    return $leaves
+}
+
+foreach entry $sram_pins {
+    lassign $entry iterm root_name
+    set sram [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set nearest ""
+    set nearest_distance 1e30
+    foreach leaf [leaf_buffers $root_name] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register leaf under $root_name"
+    }
+
+    regexp {bank[^0-9]*([0-9]+)} [$sram getName] -> index
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock %s from a copy of %s, %.1f um away" \
+        [$sram getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Read again with the tree built, so that the port delays count from the
+# mean arrival at the registers and the clock is propagated.
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+report_clock_skew > $build_dir/reports/cts_skew_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $slice_setup_margin
+repair_timing -hold -hold_margin $slice_hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/common/report_stage.tcl
+report_stage cts
+report_clock_skew > $build_dir/reports/cts_skew.txt
+report_check_types -min_delay -violators > $build_dir/reports/cts_hold.txt
+
+save_stage cts

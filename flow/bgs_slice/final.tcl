@@ -1,0 +1,27 @@
+# ============================================================================
+# final.tcl : bgs_slice final database, netlist and extracted timing
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/bgs_slice/settings.tcl
+
+set ::clock_tree_built 1
+open_stage route {ss ff}
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches.
+save_stage final
+write_verilog $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+source flow/common/report_stage.tcl
+report_stage final
+report_worst_slack -min > $build_dir/reports/final_hold.txt
+report_check_types -min_delay -violators >> $build_dir/reports/final_hold.txt
+report_clock_skew > $build_dir/reports/final_skew.txt
+report_wire_length -summary > $build_dir/reports/final_wires.txt
