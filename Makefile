@@ -195,9 +195,15 @@ check-generated: $(BUILD)/bgs_slice/power_sources.toml
 	diff -q $< flow/bgs_slice/power_sources.toml
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# equiv-bgs_slice proves the synthesized and the placed slice equal to the RTL.
+include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_TARGETS += check-floorplan-bgs_slice check-generated
+CI_TARGETS += check-floorplan-bgs_slice check-generated equiv-bgs_slice
 ci: $(CI_TARGETS)
 
 FORCE:
