@@ -272,7 +272,7 @@ stage targets, from ``make floorplan-LEVEL`` to ``make place-LEVEL``, write
 the database and a DEF of each stage under ``build/LEVEL/``.
 
 The constraints of the block take the mode from the environment variable
-``SDC_MODE`` and use a helper of the sign-off installation to count port
+``SDC_MODE`` and use a procedure of the sign-off installation to count port
 delays from the mean clock arrival. The SDC files of the hand-off must
 therefore be written out for each mode with those delays resolved.
 

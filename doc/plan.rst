@@ -142,8 +142,8 @@ An iteration must take at most 6,200 cycles, counted from the first read of
 pass A to the first read of the next pass A. Its three passes read for
 3 x 2,048 = 6,144 cycles, which leaves 56 cycles for the drains of the slice
 pipelines, the reductions, the divisions, the broadcasts and the barrier
-after pass C. A read is counted in the cycle in which the issue register of
-the slice sequencer presents it to the bank crossbar, one cycle before the
+after pass C. A read is counted in the cycle in which the address register
+of the slice sequencer presents it to the bank crossbar, one cycle before the
 SRAM access (section 3.3). The intervals of the design are given in the table
 below as distances between events.
 
@@ -154,8 +154,8 @@ Cycles  Interval
 7       pass A, last read to slice response
 12      top, response to pass B command (response capture 1, sum of the
         partials 1, divider 9, command register 1)
-2       slice, command to first read of pass B (port register, issue
-        register)
+2       slice, command to first read of pass B (port register, sequencer
+        address register)
 2,047   pass B, first read to last read
 10      pass B, last read to slice response
 12      top, response to pass C command
@@ -266,9 +266,9 @@ and a new splat whose bank is being written in its read cycle waits one
 cycle.
 
 A command or column read sent in the cycle after a response reaches the
-banks 4 cycles after the response at the earliest (port register, issue
-register and bank request register). Each command therefore answers no
-earlier than 3 cycles before its last write-back reaches the bank, so no
+banks 4 cycles after the response at the earliest (port register, sequencer
+address register and bank request register). Each command therefore answers
+no earlier than 3 cycles before its last write-back reaches the bank, so no
 write-back of a command meets a read of anything sent after its response.
 The latencies of each command are given in the table below, counted in the
 cycles of section 2.3.
@@ -308,13 +308,14 @@ At the cycle when slice k reads (x, y, 0) it also reads (x, y, 1) as the z
 neighbour. It sends that value on ``halo_hi_out`` to slice k + 1, which reads
 (x, y, 0) of its own bins in the same cycle and needs bin 2k + 1 as the z - 1
 neighbour. It sends (x, y, 0) on ``halo_lo_out`` to slice k - 1, which reads
-its (x, y, 1) one cycle later. The stages from the issue of a read at cycle t
-to the stencil are given in the table below. All slices issue (x, y, 0) at t.
+its (x, y, 1) one cycle later. The stages from a read that the sequencer
+presents at cycle t to the stencil are given in the table below. All slices
+present (x, y, 0) at t.
 
 ======  ===========================================  ================================================
 Cycle   Local operands                               Halo values
 ======  ===========================================  ================================================
-t       issue register of ``bgs_slice_ctrl``
+t       address register of ``bgs_slice_ctrl``
 t + 1   request register of ``bgs_bank``, SRAM
         access
 t + 2   SRAM output
@@ -322,17 +323,17 @@ t + 3   read-data register in ``bgs_bank``
 t + 4   operand registers after the crossbar         halo output registers of the sending slice
 t + 5   stencil sum of (x, y, 0)                     halo input registers of the receiving slice,
                                                      value from slice k - 1 used by (x, y, 0)
-t + 6   stencil sum of (x, y, 1), issued at t + 1    value from slice k + 1 used by (x, y, 1)
+t + 6   stencil sum of (x, y, 1), read at t + 1      value from slice k + 1 used by (x, y, 1)
 ======  ===========================================  ================================================
 
-A value from the lower neighbour is used 5 cycles after its read is issued,
-4 cycles after its SRAM access. A value from the upper neighbour is used
-6 cycles after its read is issued, because the vertex (x, y, 1) that needs it
-is read one cycle after (x, y, 0), and that is 5 cycles after its SRAM access.
-Counted from the SRAM access, the latency is therefore at most 5 cycles, the
-bound of the Kaunas-BGS interface, section 7.1. A halo input register changes
-only when (x, y, 0) is read, so it holds each value for both cycles that use
-it.
+A value from the lower neighbour is used 5 cycles after the sequencer
+presents its read, 4 cycles after its SRAM access. A value from the upper
+neighbour is used 6 cycles after the sequencer presents its read, because
+the vertex (x, y, 1) that needs it is read one cycle after (x, y, 0), and
+that is 5 cycles after its SRAM access. Counted from the SRAM access, the
+latency is therefore at most 5 cycles, the bound of the Kaunas-BGS
+interface, section 7.1. A halo input register changes only when (x, y, 0)
+is read, so it holds each value for both cycles that use it.
 
 Both ends of each link are registered inside the slices, and the top adds
 only wire. No handshake is needed because all slices start each command in
@@ -500,20 +501,20 @@ its output. The reset paths are given in the table below.
 ================  ==============  ================================  ======================================
 Reset             Into            Assertion                         Reaches
 ================  ==============  ================================  ======================================
-``rst_core_n``    ``clk_core``    at once, through the gated         configuration at the next edge, the
-                                  synchronizer                       reset controller, which holds the
-                                                                     engine, the slices (``rst_n``) and
-                                                                     the core side of the FIFOs in reset
-                                                                     until the FIFO clear ends
-``rst_core_n``    ``clk_stream``  at the second ``clk_stream``       input ``tready`` registers at the
-                                  edge, through two flops            third edge, clear request of the
-                                                                     stream side
-``rst_stream_n``  ``clk_stream``  at once, through the gated         handshake outputs at once, port
-                                  synchronizer                       registers, packet tracker and clear
-                                                                     request at the next edge
-``rst_stream_n``  ``clk_core``    at a ``clk_core`` edge, through    reset controller, which holds the
-                                  two flops                          engine in reset for the FIFO clear
-                                                                     (the configuration is kept)
+``rst_core_n``    ``clk_core``    at once, through the gated        configuration at the next edge, the
+                                  synchronizer                      reset controller, which holds the
+                                                                    engine, the slices (``rst_n``) and
+                                                                    the core side of the FIFOs in reset
+                                                                    until the FIFO clear ends
+``rst_core_n``    ``clk_stream``  at the second ``clk_stream``      input ``tready`` registers at the
+                                  edge, through two flops           third edge, clear request of the
+                                                                    stream side
+``rst_stream_n``  ``clk_stream``  at once, through the gated        handshake outputs at once, port
+                                  synchronizer                      registers, packet tracker and clear
+                                                                    request at the next edge
+``rst_stream_n``  ``clk_core``    at a ``clk_core`` edge, through   reset controller, which holds the
+                                  two flops                         engine in reset for the FIFO clear
+                                                                    (the configuration is kept)
 ================  ==============  ================================  ======================================
 
 A stream reset reaches the core through a synchronizer that asserts on a
@@ -545,11 +546,12 @@ Each level crosses through ``bgs_sync``.
 
 #. A stream reset closes the ports at once (section 5.2), and a core reset,
    as the stream side sees it, closes the input ports at the next
-   ``clk_stream`` edge. Either raises ``clear_needed``. On the core side the core reset, the synchronized stream reset or
-   ``clear_needed`` makes the reset controller raise ``clear_request`` at
-   the next ``clk_core`` edge. From then on the engine and the slices are in
-   reset, the core side reads no input FIFO and writes no depth word, and it
-   holds its copies of the stream pointers at zero.
+   ``clk_stream`` edge. Either raises ``clear_needed``. On the core side,
+   the core reset, the synchronized stream reset or ``clear_needed`` makes
+   the reset controller raise ``clear_request`` at the next ``clk_core``
+   edge. From then on the engine and the slices are in reset, the core side
+   reads no input FIFO and writes no depth word, and it holds its copies of
+   the stream pointers at zero.
 #. The stream side sees ``clear_request``, and once its ports are closed it
    raises ``clear_ack``. While ``clear_ack`` is high it clears and holds the
    stream pointers, holds its copies of the core pointers at zero and takes
@@ -1025,10 +1027,12 @@ stream ports                     shift   ``clk_stream``      as in func (750 ps 
 
 The scan ports are not timed in the functional mode, because they carry
 nothing there, and the chain ends in the far slices would otherwise be held
-to a 1 GHz budget at the west edge. Paths between ``clk_core`` and ``clk_stream``, and from the reset
-ports, are bounded to 1.0 ns without clock latency. The bits of a Gray
-pointer therefore reach the first synchronizer stage within one core cycle of
-each other, and a reset reaches all registers of its domain within one cycle.
+to a 1 GHz budget at the west edge.
+
+Paths between ``clk_core`` and ``clk_stream``, and from the reset ports, are
+bounded to 1.0 ns without clock latency. The bits of a Gray pointer therefore
+reach the first synchronizer stage within one core cycle of each other, and a
+reset reaches all registers of its domain within one cycle.
 
 10 Sign-off
 ===========
