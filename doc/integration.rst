@@ -238,7 +238,7 @@ make target that builds each one so far.
    * - GDS
      - ``kaunas_bgs.gds``
      - full layout, slices and SRAM cells merged in
-     - none
+     - none for the top, ``gds-bgs_slice`` for the slice
    * - LEF
      - ``kaunas_bgs.lef``
      - outline, signal pins, obstructions of M1 to M9 except over the
@@ -253,7 +253,8 @@ make target that builds each one so far.
    * - netlist
      - ``kaunas_bgs.v``, ``bgs_slice.v``
      - final netlist with the scan chains, the slice as a module of its own
-     - ``synth-kaunas_bgs`` and ``synth-bgs_slice``, before scan insertion
+     - ``final-bgs_slice`` for the slice, ``synth-kaunas_bgs`` for the top
+       before scan insertion
    * - SPEF
      - ``kaunas_bgs_CORNER.spef``, ``bgs_slice_CORNER.spef``
      - extracted parasitics of each level at each corner
@@ -264,12 +265,15 @@ make target that builds each one so far.
      - ``constraints/kaunas_bgs.sdc``, which serves both modes
 
 A hand-off target that collects these views from the final routed layouts
-of the top and of the solver slice is still open, because the flow of both
-levels ends at placement. Until then ``make views-bgs_slice`` writes the LEF
-abstract of the slice and one Liberty view a corner, from the placed slice,
-and ``make synth-LEVEL`` writes the synthesized netlist of a level. The
-stage targets, from ``make floorplan-LEVEL`` to ``make place-LEVEL``, write
-the database and a DEF of each stage under ``build/LEVEL/``.
+of the top and of the solver slice is still open, because the flow of the
+top ends at placement. Until then the views are built by the targets that
+exist. The flow of the slice reaches a routed layout, and for it
+``make final-bgs_slice`` writes the final database, DEF and netlist,
+``make gds-bgs_slice`` the GDS, and ``make views-bgs_slice`` the LEF
+abstract and one Liberty view a corner. ``make synth-LEVEL`` writes the
+synthesized netlist of a level, and each stage target (``make
+place-kaunas_bgs``, for example) writes the database and a DEF of its stage
+under ``build/LEVEL/``.
 
 The constraints of the block take the mode from the environment variable
 ``SDC_MODE`` and use a procedure of the sign-off installation to count port
@@ -281,6 +285,6 @@ therefore be written out for each mode with those delays resolved.
 
 The status table in the README is the current one, and it supersedes
 anything in this section. When these notes were written, both levels had
-been placed at full size, no level had been routed or signed off, and the
-hand-off target was open (section 8). The SRAM timing and power figures will
+been placed at full size, the slice had been routed, no level had been
+signed off, and the hand-off target was open (section 8). The SRAM timing and power figures will
 remain estimates for as long as the SRAM has a typical view only.

@@ -669,8 +669,11 @@ the slice add up as
 
 The west pair stands on the west edge and the east pair on the east edge,
 which leaves 10.25 um of logic between their backs. Both macro rows sit on
-whole M4 pitches at the top of the slice, from y = 41.808 um to 125.808 um,
-which leaves a datapath band of 41.8 um along the south edge. A strip of
+whole M4 pitches at the top of the slice, the north row from y = 83.808 um
+to 125.808 um and the south row from 40.848 um to 82.848 um. The rows stand
+0.96 um apart, because a wire into the lowest pin of a north macro broke the
+M4 spacing to the obstruction of an abutting south macro. This leaves a
+datapath band of 40.8 um along the south edge. A strip of
 2.16 um along the pin edge of each macro, beyond its halo, is held at 50%
 density for the hold buffers that come with the clock tree, and a soft
 blockage 4 um high keeps the datapath out of the mouth of each channel.
