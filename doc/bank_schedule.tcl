@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Write-back latencies of pass B and pass C, in cycles after the read
-set stencil_latency [expr {$argc > 0 ? [lindex $argv 0] : 24}]
+set stencil_latency [expr {$argc > 0 ? [lindex $argv 0] : 8}]
 set single_latency  [expr {$argc > 1 ? [lindex $argv 1] : 6}]
 
 proc bank {x y zl} {
