@@ -204,6 +204,6 @@ include tools/equiv.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_TARGETS += check-floorplan-bgs_slice check-generated equiv-bgs_slice
-ci: $(CI_TARGETS)
+include ci.mk
 
 FORCE:
