@@ -1,0 +1,60 @@
+# ============================================================================
+# checks.mk : make targets of the project's own checks
+# ============================================================================
+
+include tools/checks.mk
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_ENV      = CHECK_SIM_COMMAND='$(CHECK_SIM_COMMAND)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The last layout stage of a level and its netlist. The top's simulations
+# take the slice's netlist of the same kind.
+CHECK_BLOCK     := bgs_slice
+CELL_MODELS     := $(CHECKS_DIR)/models/asap7_cells.v
+RTL_MODELS      := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v
+NETLIST_MODELS  := $(CELL_MODELS) models/fakeram_256x64.v
+
+check_last     = $(BUILD)/$(1)/$(lastword $(STAGES_$(1)))
+check_netlist  = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(call check_last,$(1)).v)
+check_netlists = $(call check_netlist,$(1),$(2)) $(if $(filter-out $(CHECK_BLOCK),$(1)),$(call check_netlist,$(CHECK_BLOCK),$(2)))
+
+$(CELL_MODELS): checks/cell_models.tcl
+	tclsh checks/cell_models.tcl $@
+
+# ----------------------------------------------------------------------------
+# Checks of each level
+# ----------------------------------------------------------------------------
+define own_check_rules
+.PHONY: check-reset-xcheck-$(1)-rtl check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout
+check-reset-xcheck-$(1)-rtl:
+	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) --design $$(DESIGN_$(1)) \
+	    $$(addprefix --model ,$$(RTL_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_rtl
+
+check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout: check-reset-xcheck-$(1)-%: $$(CELL_MODELS)
+	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) $$(addprefix --netlist ,$$(call check_netlists,$(1),$$*)) \
+	    $$(addprefix --model ,$$(NETLIST_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_$$*
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Seen to fail
+# ----------------------------------------------------------------------------
+# The reset check on the slice RTL with the reset of splat_ready taken out
+.PHONY: check-self-test
+check-self-test: $(CELL_MODELS)
+	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice --design $(DESIGN_bgs_slice) \
+	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/self_test \
+	    --fault-file rtl/bgs_splat_accum.sv --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
+
+# The same fault on the real design: a reset term taken out of the top's RTL
+.PHONY: check-faults
+check-faults:
+	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
+	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
+	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
+
+CI_TARGETS += check-self-test
