@@ -12,6 +12,7 @@ LEVELS := bgs_slice kaunas_bgs
 
 include tools/tools.mk
 -include flow/kaunas_bgs/rules.mk
+-include checks/checks.mk
 
 .PHONY: all ci FORCE
 all: place-bgs_slice
