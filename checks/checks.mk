@@ -37,22 +37,39 @@ check-reset-xcheck-$(1)-rtl:
 check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout: check-reset-xcheck-$(1)-%: $$(CELL_MODELS)
 	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) $$(addprefix --netlist ,$$(call check_netlists,$(1),$$*)) \
 	    $$(addprefix --model ,$$(NETLIST_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_$$*
+
+.PHONY: check-scan-shift-$(1)
+check-scan-shift-$(1): $$(CELL_MODELS)
+	$$(CHECK_ENV) tclsh checks/scan_shift.tcl --top $(1) $$(addprefix --netlist ,$$(call check_netlists,$(1),layout)) \
+	    $$(addprefix --model ,$$(NETLIST_MODELS)) --out $$(CHECKS_DIR)/scan_shift/$(1)
+
+.PHONY: check-faults-scan-$(1)
+check-faults-scan-$(1): $$(CELL_MODELS)
+	for fault in input enable; do \
+	    $$(CHECK_ENV) tclsh checks/scan_shift.tcl --top $(1) --fault $$$$fault \
+	        $$(addprefix --netlist ,$$(call check_netlists,$(1),layout)) $$(addprefix --model ,$$(NETLIST_MODELS)) \
+	        --out $$(CHECKS_DIR)/scan_shift/fault_$(1) || exit 1; \
+	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Seen to fail
 # ----------------------------------------------------------------------------
-# The reset check on the slice RTL with the reset of splat_ready taken out
+# Self-tests on small inputs that each check writes for itself, and the
+# reset check on the slice RTL with the reset of splat_ready taken out
 .PHONY: check-self-test
 check-self-test: $(CELL_MODELS)
+	$(CHECK_ENV) tclsh checks/scan_shift.tcl --self-test $(addprefix --model ,$(NETLIST_MODELS)) \
+	    --out $(CHECKS_DIR)/scan_shift/self_test
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice --design $(DESIGN_bgs_slice) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/self_test \
 	    --fault-file rtl/bgs_splat_accum.sv --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
 
-# The same fault on the real design: a reset term taken out of the top's RTL
+# The same faults on the real design: a reset term taken out of the top's
+# RTL, and a scan input and a scan enable rewired in each level's netlist
 .PHONY: check-faults
-check-faults:
+check-faults: $(foreach level,$(LEVELS),check-faults-scan-$(level))
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
