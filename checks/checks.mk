@@ -9,6 +9,12 @@ CHECK_TIMEOUT ?= 1800
 CHECK_ENV      = CHECK_SIM_COMMAND='$(CHECK_SIM_COMMAND)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
 
 # ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+# The statement of work's SLVT target
+SLVT_LIMIT_PCT := 35
+
+# ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # The last layout stage of a level and its netlist. The top's simulations
@@ -43,6 +49,11 @@ check-scan-shift-$(1): $$(CELL_MODELS)
 	$$(CHECK_ENV) tclsh checks/scan_shift.tcl --top $(1) $$(addprefix --netlist ,$$(call check_netlists,$(1),layout)) \
 	    $$(addprefix --model ,$$(NETLIST_MODELS)) --out $$(CHECKS_DIR)/scan_shift/$(1)
 
+.PHONY: check-slvt-share-$(1)
+check-slvt-share-$(1):
+	tclsh checks/slvt_share.tcl --def $$(call check_last,$(1)).def --limit $$(SLVT_LIMIT_PCT) \
+	    --out $$(CHECKS_DIR)/slvt_share/$(1)
+
 .PHONY: check-faults-scan-$(1)
 check-faults-scan-$(1): $$(CELL_MODELS)
 	for fault in input enable; do \
@@ -60,6 +71,7 @@ $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 # reset check on the slice RTL with the reset of splat_ready taken out
 .PHONY: check-self-test
 check-self-test: $(CELL_MODELS)
+	tclsh checks/slvt_share.tcl --self-test --out $(CHECKS_DIR)/slvt_share/self_test
 	$(CHECK_ENV) tclsh checks/scan_shift.tcl --self-test $(addprefix --model ,$(NETLIST_MODELS)) \
 	    --out $(CHECKS_DIR)/scan_shift/self_test
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice --design $(DESIGN_bgs_slice) \
