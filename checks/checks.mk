@@ -11,18 +11,24 @@ CHECK_ENV      = CHECK_SIM_COMMAND='$(CHECK_SIM_COMMAND)' CHECK_TIMEOUT=$(CHECK_
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# The statement of work's SLVT target
-SLVT_LIMIT_PCT := 35
+# The statement of work's SLVT target, and for clock arrival the bound that
+# the sign-off command's clock check sets on ASAP7 port registers
+SLVT_LIMIT_PCT      := 35
+PORT_SKEW_LIMIT_PCT := 5
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The last layout stage of a level and its netlist. The top's simulations
-# take the slice's netlist of the same kind.
+# The last layout stage of a level, the stage after the clock tree, and the
+# netlist of either. The top's simulations take the slice's netlist of the
+# same kind.
 CHECK_BLOCK     := bgs_slice
+CLOCKED_STAGE   ?= cts
 CELL_MODELS     := $(CHECKS_DIR)/models/asap7_cells.v
 RTL_MODELS      := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v
 NETLIST_MODELS  := $(CELL_MODELS) models/fakeram_256x64.v
+ASYNC_PORTS_kaunas_bgs ?= rst_core_n rst_stream_n
+ASYNC_PORTS_bgs_slice  ?=
 
 check_last     = $(BUILD)/$(1)/$(lastword $(STAGES_$(1)))
 check_netlist  = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(call check_last,$(1)).v)
@@ -54,6 +60,19 @@ check-slvt-share-$(1):
 	tclsh checks/slvt_share.tcl --def $$(call check_last,$(1)).def --limit $$(SLVT_LIMIT_PCT) \
 	    --out $$(CHECKS_DIR)/slvt_share/$(1)
 
+.PHONY: check-port-skew-$(1)
+check-port-skew-$(1):
+	mkdir -p $$(CHECKS_DIR)/port_skew/$(1)
+	CHECK_LEVEL=$(1) CHECK_DB=$$(BUILD)/$(1)/$$(CLOCKED_STAGE).odb CHECK_SDC='$$(SDC_$(1))' \
+	CHECK_MACROS='$$(if $$(filter $(CHECK_BLOCK),$(1)),fakeram_256x64,$(CHECK_BLOCK))' \
+	CHECK_ASYNC_PORTS='$$(ASYNC_PORTS_$(1))' CHECK_LIMIT_PCT=$$(PORT_SKEW_LIMIT_PCT) \
+	CHECK_OUT=$$(CHECKS_DIR)/port_skew/$(1) \
+	$$(if $$(filter $(CHECK_BLOCK),$(1)),,CHECK_BLOCK_LIB=$$(SLICE_LIB_SS) \
+	    CHECK_BLOCK_FIGURES=$$(CHECKS_DIR)/port_skew/$(CHECK_BLOCK)/figures.txt) \
+	$$(CHECK_TIMER) checks/port_skew.tcl > $$(CHECKS_DIR)/port_skew/$(1)/run.log 2>&1 \
+	    || { grep -h '^port_skew:' $$(CHECKS_DIR)/port_skew/$(1)/run.log || tail -n 20 $$(CHECKS_DIR)/port_skew/$(1)/run.log; exit 1; }
+	grep -h '^port_skew:' $$(CHECKS_DIR)/port_skew/$(1)/run.log
+
 .PHONY: check-faults-scan-$(1)
 check-faults-scan-$(1): $$(CELL_MODELS)
 	for fault in input enable; do \
@@ -77,6 +96,13 @@ check-self-test: $(CELL_MODELS)
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice --design $(DESIGN_bgs_slice) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/self_test \
 	    --fault-file rtl/bgs_splat_accum.sv --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
+	for case in good skewed; do \
+	    mkdir -p $(CHECKS_DIR)/port_skew/self_test_$$case; \
+	    CHECK_SELF_TEST=$$case CHECK_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) CHECK_OUT=$(CHECKS_DIR)/port_skew/self_test_$$case \
+	        $(CHECK_TIMER) checks/port_skew.tcl > $(CHECKS_DIR)/port_skew/self_test_$$case/run.log 2>&1 \
+	        || { tail -n 20 $(CHECKS_DIR)/port_skew/self_test_$$case/run.log; exit 1; }; \
+	    grep -h 'self-test' $(CHECKS_DIR)/port_skew/self_test_$$case/run.log; \
+	done
 
 # The same faults on the real design: a reset term taken out of the top's
 # RTL, and a scan input and a scan enable rewired in each level's netlist
@@ -85,5 +111,54 @@ check-faults: $(foreach level,$(LEVELS),check-faults-scan-$(level))
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
+
+# ----------------------------------------------------------------------------
+# All checks whose inputs exist
+# ----------------------------------------------------------------------------
+# Each entry is a target and the files it reads, joined by commas. A check
+# whose files are not built yet is listed as skipped. One that fails or
+# cannot run fails the lot.
+check_empty :=
+check_space := $(check_empty) $(check_empty)
+check_comma := ,
+check_entry  = $(1)=$(subst $(check_space),$(check_comma),$(strip $(2)))
+
+own_check_list = \
+    $(call check_entry,check-reset-xcheck-bgs_slice-rtl,$(DESIGN_bgs_slice)) \
+    $(call check_entry,check-reset-xcheck-kaunas_bgs-rtl,$(DESIGN_kaunas_bgs)) \
+    $(call check_entry,check-reset-xcheck-bgs_slice-synth,$(call check_netlists,bgs_slice,synth)) \
+    $(call check_entry,check-reset-xcheck-kaunas_bgs-synth,$(call check_netlists,kaunas_bgs,synth)) \
+    $(call check_entry,check-reset-xcheck-bgs_slice-layout,$(call check_netlists,bgs_slice,layout)) \
+    $(call check_entry,check-reset-xcheck-kaunas_bgs-layout,$(call check_netlists,kaunas_bgs,layout)) \
+    $(call check_entry,check-scan-shift-bgs_slice,$(call check_netlists,bgs_slice,layout)) \
+    $(call check_entry,check-scan-shift-kaunas_bgs,$(call check_netlists,kaunas_bgs,layout)) \
+    $(call check_entry,check-slvt-share-bgs_slice,$(call check_last,bgs_slice).def) \
+    $(call check_entry,check-slvt-share-kaunas_bgs,$(call check_last,kaunas_bgs).def) \
+    $(call check_entry,check-port-skew-bgs_slice,$(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb) \
+    $(call check_entry,check-port-skew-kaunas_bgs,$(BUILD)/kaunas_bgs/$(CLOCKED_STAGE).odb \
+                                                  $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS))
+
+.PHONY: check-own
+check-own:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; skipped=0; : > $(CHECKS_DIR)/own.txt; \
+	for entry in $(own_check_list); do \
+	    target=$${entry%%=*}; missing=; \
+	    for input in $$(echo $${entry#*=} | tr ',' ' '); do \
+	        test -s $$input || missing="$$missing $$input"; \
+	    done; \
+	    if [ -n "$$missing" ]; then \
+	        echo "skipped $$target: not built yet:$$missing" | tee -a $(CHECKS_DIR)/own.txt; \
+	        skipped=$$((skipped + 1)); \
+	    elif $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	        echo "passed  $$target: $$(grep -h -E '^[a-z_]+: PASS' $(CHECKS_DIR)/$$target.log | tail -n 1)" | tee -a $(CHECKS_DIR)/own.txt; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "FAILED  $$target: $$(grep -h -E '^[a-z_]+: (FAIL|ERROR)' $(CHECKS_DIR)/$$target.log | tail -n 1)" | tee -a $(CHECKS_DIR)/own.txt; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(CHECKS_DIR)/own.txt; \
+	test $$failed -eq 0
 
 CI_TARGETS += check-self-test
