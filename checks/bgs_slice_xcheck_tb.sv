@@ -10,12 +10,8 @@ module bgs_slice_xcheck_tb;
 
   logic        clk_core;
   logic        rst_n;
-  logic [1:0]  scan_out;
   logic        splat_ready;
   logic        res_valid;
-  logic [63:0] res_data;
-  logic [15:0] halo_lo_out;
-  logic [15:0] halo_hi_out;
 
   // ==========================================================================
   // Clock and reset
@@ -41,7 +37,7 @@ module bgs_slice_xcheck_tb;
     .scan_en         (1'b0),
     .test_mode       (1'b0),
     .scan_in         (2'd0),
-    .scan_out        (scan_out),
+    .scan_out        (),
     .ctl_valid       (1'b0),
     .ctl_op          (3'd0),
     .ctl_lambda      (8'd16),
@@ -58,13 +54,13 @@ module bgs_slice_xcheck_tb;
     .splat_conf      (8'd0),
     .splat_cd        (23'd0),
     .res_valid       (res_valid),
-    .res_data        (res_data),
+    .res_data        (),
     .halo_lo_in      (16'd0),
     .halo_lo_present (1'b1),
-    .halo_lo_out     (halo_lo_out),
+    .halo_lo_out     (),
     .halo_hi_in      (16'd0),
     .halo_hi_present (1'b1),
-    .halo_hi_out     (halo_hi_out)
+    .halo_hi_out     ()
   );
 
   // ==========================================================================

@@ -106,8 +106,10 @@ check-self-test: $(CELL_MODELS)
 
 # The same faults on the real design: a reset term taken out of the top's
 # RTL, and a scan input and a scan enable rewired in each level's netlist
-.PHONY: check-faults
-check-faults: $(foreach level,$(LEVELS),check-faults-scan-$(level))
+.PHONY: check-faults check-faults-reset
+check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(level))
+
+check-faults-reset:
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'

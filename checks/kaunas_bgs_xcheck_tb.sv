@@ -15,11 +15,9 @@ module kaunas_bgs_xcheck_tb;
   logic        s_match_tready;
   logic        s_guide_tready;
   logic        m_depth_tvalid;
-  logic [63:0] m_depth_tdata;
   logic        m_depth_tlast;
   logic        m_depth_tuser;
   logic [2:0]  stat_phase;
-  logic [18:0] scan_out;
 
   // ==========================================================================
   // Clocks and resets
@@ -59,14 +57,14 @@ module kaunas_bgs_xcheck_tb;
     .s_guide_tlast  (1'b0),
     .m_depth_tvalid (m_depth_tvalid),
     .m_depth_tready (1'b1),
-    .m_depth_tdata  (m_depth_tdata),
+    .m_depth_tdata  (),
     .m_depth_tlast  (m_depth_tlast),
     .m_depth_tuser  (m_depth_tuser),
     .stat_phase     (stat_phase),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (19'd0),
-    .scan_out       (scan_out)
+    .scan_out       ()
   );
 
   // ==========================================================================
