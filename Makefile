@@ -28,8 +28,15 @@ DESIGN_bgs_slice   ?= designs/bgs_slice.json
 DESIGN_kaunas_bgs  ?= design.json
 SDC_bgs_slice      ?= constraints/bgs_slice.sdc
 SDC_kaunas_bgs     ?= constraints/kaunas_bgs.sdc
-STAGES_bgs_slice   ?= floorplan macros pdn pins place cts route final
+STAGES_bgs_slice   ?= floorplan macros pdn pins place cts route $(if $(filter 1,$(SLICE_ECO)),eco) final
 STAGES_kaunas_bgs  ?= floorplan macros pdn pins place
+
+# The slice's ECO stage repairs the routed slice before its final database,
+# once a sign-off run has shown a few violations (make SLICE_ECO=1, with
+# ECO_PARASITICS naming that run's parasitics folder).
+SLICE_ECO          ?= 0
+ECO_PARASITICS     ?=
+export SLICE_ECO ECO_PARASITICS
 
 RESETS_bgs_slice   ?= rst_n
 RESETS_kaunas_bgs  ?= rst_core_n rst_stream_n

@@ -5,8 +5,13 @@
 source flow/common/stage.tcl
 source flow/bgs_slice/settings.tcl
 
+# The ECO stage, when it runs, comes between routing and this one
+set previous route
+if {[info exists ::env(SLICE_ECO)] && $::env(SLICE_ECO) eq "1"} {
+    set previous eco
+}
 set ::clock_tree_built 1
-open_stage route {ss ff}
+open_stage $previous {ss ff}
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -74,8 +74,11 @@ for name in ["V1", "V2", "V3", "V4", "V5"]:
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
+# Without time stamps the same layout always gives the same file, which
+# sign-off pairs with its run by checksum.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_all_layers()
 save.clear_cells()
 save.add_cell(top.cell_index())
