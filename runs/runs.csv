@@ -3,3 +3,7 @@ slice-first-synth,bgs_slice,synth,-48.2,-1295.4,,,,7712.8,8584b11
 slice-first-place,bgs_slice,place,52.5,0.0,,,,8124.2,8584b11
 bench-mutants-1,kaunas_bgs,mutants,,,,,,,421f0a5
 bench-mutants-2,kaunas_bgs,mutants,,,,,,,eb24e23
+slice-route-1,bgs_slice,route,22.0,0.0,20.0,0,4,8444.3,uncommitted
+slice-signoff-1,bgs_slice,signoff,30.6,0.0,14.6,0,0,8444.3,uncommitted
+slice-signoff-2,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,03714ff
+slice-eco-trial,bgs_slice,eco,29.1,0.0,20.6,0,0,8460.7,114d85b
