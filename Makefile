@@ -156,7 +156,7 @@ gds-bgs_slice: $(BUILD)/bgs_slice/final.gds
 # ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
-# Written from the routed slice, one corner a session. The LEF comes with the
+# Written from the routed slice, one corner at a time. The LEF comes with the
 # slow view.
 VIEW_STAGE_bgs_slice ?= final
 
