@@ -7,10 +7,11 @@ set target_extra_lefs [list $::env(SLICE_LEF)]
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# The eight slices of 113.13 x 125.82 um take 113,874 um2 of the 176,672 um2
-# core (64.5%), and the top's planned 16,000 cells at about 0.19 um2 each
-# (the first synthesis's average) take 3,040 um2 (1.7%).
-set target_utilization        {66.2 2.0}
+# The eight slices of 113.13 x 125.82 um take 113,872 um2 of the
+# 582.84 x 277.84 um core (161,936 um2, 70.3%), and the top's planned 16,000
+# cells at about 0.19 um2 each (the first synthesis's average) take 3,040 um2
+# (1.9%).
+set target_utilization        {72.2 2.0}
 set target_placed_utilization 80.0
 
 # ----------------------------------------------------------------------------
@@ -32,10 +33,11 @@ set target_channel_max 12.0
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The 80 um sensor square at the middle of the south edge and its 6 um
-# margin hold no cell, and no wire or via below M8.
-set target_keepouts         {{260.0 0.0 352.0 86.0}}
-set target_routing_keepouts {{260.0 0.0 352.0 86.0}}
+# The 80 um sensor square at the middle of the south edge of the 585 um die
+# (252.5 to 332.5 um) and its 6 um margin hold no cell, and no wire or via
+# below M8.
+set target_keepouts         {{246.5 0.0 338.5 86.0}}
+set target_routing_keepouts {{246.5 0.0 338.5 86.0}}
 set target_keepout_top      M8
 
 # ----------------------------------------------------------------------------

@@ -222,6 +222,20 @@ if {$off_track > 0} {
     error "$off_track slice pins are off the top's routing tracks"
 }
 
+# The top routes over the slices on M7 alone, while the abstract obstructs
+# only where a slice has metal. M1 to M6 are blocked over each slice, short of
+# its edges, so the edge pins keep their access from the channels.
+foreach inst [dict values $slices] {
+    set box [$inst getBBox]
+    set cover [list [expr {[$box xMin] / double($dbu) + $slice_route_inset}] \
+                    [expr {[$box yMin] / double($dbu) + $slice_route_inset}] \
+                    [expr {[$box xMax] / double($dbu) - $slice_route_inset}] \
+                    [expr {[$box yMax] / double($dbu) - $slice_route_inset}]]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        create_obstruction -region $cover -layer $layer
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ STAGES_kaunas_bgs := floorplan pdn place
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
-# LEF abstract and slow-corner Liberty of the hardened slice, as the slice
-# flow writes them after its placement. SLICE_VIEWS can point elsewhere.
+# LEF abstract and one Liberty view a corner of the hardened slice, as the
+# slice flow writes them. SLICE_VIEWS can point elsewhere.
 SLICE_VIEWS  ?= $(BUILD)/bgs_slice/views
 SLICE_LEF    ?= $(SLICE_VIEWS)/bgs_slice.lef
 SLICE_LIB_SS ?= $(SLICE_VIEWS)/bgs_slice_ss.lib
@@ -19,6 +19,9 @@ LIBS_kaunas_bgs ?= $(SLICE_LIB_SS)
 $(BUILD)/kaunas_bgs/synth.stamp: $(SLICE_LIB_SS)
 $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
     flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SS)
+
+# The placement's drop estimate feeds the grid at the sign-off sources
+$(BUILD)/kaunas_bgs/place.stamp: signoff/kaunas_bgs.sources.toml
 
 # ----------------------------------------------------------------------------
 # Supply sources for sign-off

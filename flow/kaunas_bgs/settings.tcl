@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 # Die and slice array
 # ----------------------------------------------------------------------------
-set die_width       612.0
-set die_height      292.0
+set die_width       585.0
+set die_height      280.0
 set core_margin       1.08
 set channel_width    12.0
 
@@ -28,6 +28,9 @@ set slice_arch {
 
 # Rows stop this far from a slice (x, y)
 set slice_halo        {1.08 1.08}
+
+# Top-level routing below M7 stops this far inside a slice's outline
+set slice_route_inset  0.5
 
 # ----------------------------------------------------------------------------
 # Keep-out
@@ -76,7 +79,9 @@ set m7_core_pitch    10.8
 # pins: its configuration registers feed the splat distributor's arithmetic
 # directly, and from the north-west pocket that path missed 1 GHz by 317 ps
 # at placement. The match FIFO's registered read port now spans the distance.
-set pocket_north_west_units {u_stream_port* u_*fifo*}
+# The reset controller stands beside the stream port, whose synchronizers and
+# clear handshake feed it across the clock boundary.
+set pocket_north_west_units {u_stream_port* u_*fifo* u_reset_ctrl*}
 set pocket_centre_units     {u_cfg_decoder* u_solver_ctrl* u_reduce* u_divider* u_splat_dist* u_slicer*}
 
 # ----------------------------------------------------------------------------
@@ -101,3 +106,4 @@ set scan_chains {
     {scan_in[17] scan_out[17] clk_core}
     {scan_in[18] scan_out[18] clk_stream}
 }
+
