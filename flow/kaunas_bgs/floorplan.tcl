@@ -15,7 +15,7 @@ read_kit_lef
 read_lef $::env(SLICE_LEF)
 read_verilog $build_dir/synth.v
 link_design kaunas_bgs
-read_timing
+read_top_timing
 
 # Registers become scan cells before the pockets take their units, so the
 # groups hold the new cells.

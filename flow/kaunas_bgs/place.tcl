@@ -126,6 +126,34 @@ foreach chain $scan_chains {
     }
 }
 
+# The scan_en tree as the stitching built it: its nets and buffers
+proc scan_enable_tree {} {
+    global block
+    set tree {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend tree $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend tree $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $tree
+}
+
+# Timing-driven placement and repair would merge the clusters of the scan_en
+# tree, the clock gates' SE pins first, into nets of over 32 loads. The tree
+# is held up to the first repair, and the second buffers its long wires.
+set scan_enable_tree [scan_enable_tree]
+foreach object $scan_enable_tree {
+    $object setDoNotTouch 1
+}
+
 global_placement -incremental -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
@@ -133,12 +161,21 @@ global_placement -incremental -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+foreach object $scan_enable_tree {
+    $object setDoNotTouch 0
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# The improvement pass moves buffers of the long nets into the north-west
+# pocket, so the design rules are repaired once more on the final places.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
