@@ -127,6 +127,86 @@ proc overlaps {box rect} {
                   [um [$box yMax]] > $y1 && [um [$box yMin]] < $y2}]
 }
 
+# Rectangle {x1 y1 x2 y2} in um of a database box
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc rects_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax2 > $bx1 && $ax1 < $bx2 && $ay2 > $by1 && $ay1 < $by2}]
+}
+
+# Layers that a routing keep-out holds free: routing layers below the top
+# layer named, and the cuts whose lower metal is one of them
+proc keepout_layers {top} {
+    set level [layer_level $top]
+    set layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            if {[$layer getRoutingLevel] < $level} {
+                lappend layers [$layer getName]
+            }
+        } elseif {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL" &&
+                  [[$layer getLowerLayer] getRoutingLevel] >= 1 &&
+                  [[$layer getLowerLayer] getRoutingLevel] < $level} {
+            lappend layers [$layer getName]
+        }
+    }
+    return $layers
+}
+
+# Routed shapes of a net as {layer x1 y1 x2 y2} in um: segments between the
+# points of its wire, and each via on its cut layer
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            break
+        }
+        switch -- $opcode {
+            0 - 1 - 2 {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+            }
+            4 - 5 {
+                set point [$decoder getPoint]
+                if {$last ne ""} {
+                    lassign $last x1 y1
+                    lassign $point x2 y2
+                    lappend shapes [list $layer [um [expr {min($x1, $x2)}]] [um [expr {min($y1, $y2)}]] \
+                                                [um [expr {max($x1, $x2)}]] [um [expr {max($y1, $y2)}]]]
+                }
+                set last [lrange $point 0 1]
+            }
+            6 - 7 {
+                set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                foreach box [$via getBoxes] {
+                    set cut [$box getTechLayer]
+                    if {$cut ne "NULL" && [$cut getType] eq "CUT" && $last ne ""} {
+                        lassign $last x y
+                        lappend shapes [list [$cut getName] [um $x] [um $y] [um $x] [um $y]]
+                    }
+                }
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+            }
+        }
+    }
+    return $shapes
+}
+
 if {[catch {
 
     # ------------------------------------------------------------------------
@@ -302,6 +382,66 @@ if {[catch {
     }
 
     # ------------------------------------------------------------------------
+    # Hardened blocks
+    # ------------------------------------------------------------------------
+    # Each block's orientation by instance name, and the widest channel
+    # between neighbours: two blocks that face each other across a gap with
+    # no other block and no keep-out in it.
+    if {[info exists target_block_orients]} {
+        dict for {name orient} $target_block_orients {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                fail "block $name is missing"
+            } else {
+                expect {[$inst getOrient] eq $orient} "block $name orientation [$inst getOrient] (target $orient)"
+            }
+        }
+    }
+
+    if {[info exists target_channel_max]} {
+        set channels 0
+        set widest 0.0
+        set wide {}
+        foreach a $macros {
+            lassign [box_um [$a getBBox]] ax1 ay1 ax2 ay2
+            foreach b $macros {
+                lassign [box_um [$b getBBox]] bx1 by1 bx2 by2
+                if {$bx1 >= $ax2 && min($ay2, $by2) > max($ay1, $by1)} {
+                    set gap [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
+                    set width [expr {$bx1 - $ax2}]
+                } elseif {$by1 >= $ay2 && min($ax2, $bx2) > max($ax1, $bx1)} {
+                    set gap [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+                    set width [expr {$by1 - $ay2}]
+                } else {
+                    continue
+                }
+                set blocked 0
+                foreach other $macros {
+                    if {$other ne $a && $other ne $b && [rects_overlap [box_um [$other getBBox]] $gap]} {
+                        set blocked 1
+                    }
+                }
+                foreach rect $target_keepouts {
+                    if {[rects_overlap $rect $gap]} {
+                        set blocked 1
+                    }
+                }
+                if {$blocked} {
+                    continue
+                }
+                incr channels
+                set widest [expr {max($widest, $width)}]
+                if {$width > $target_channel_max + 0.001} {
+                    lappend wide [format "%s-%s %.3f um" [$a getName] [$b getName] $width]
+                }
+            }
+        }
+        expect {$channels > 0 && [llength $wide] == 0} \
+            [format "%d channels between blocks, widest %.3f um (at most %.1f) %s" $channels $widest \
+                 $target_channel_max [join $wide {, }]]
+    }
+
+    # ------------------------------------------------------------------------
     # Keep-outs and halos
     # ------------------------------------------------------------------------
     set intruders 0
@@ -322,6 +462,60 @@ if {[catch {
         }
     }
     expect {$intruders == 0} "$intruders cells inside keep-outs or within $target_macro_halo um of a macro"
+
+    # Keep-outs for routing: every layer below the top one is obstructed over
+    # the whole rectangle, and no wire or via of any net lies in it.
+    if {[info exists target_routing_keepouts]} {
+        set layers [keepout_layers $target_keepout_top]
+        foreach rect $target_routing_keepouts {
+            set open {}
+            foreach layer $layers {
+                set covered 0
+                foreach obstruction [$block getObstructions] {
+                    set box [$obstruction getBBox]
+                    lassign [box_um $box] x1 y1 x2 y2
+                    lassign $rect rx1 ry1 rx2 ry2
+                    if {[[$box getTechLayer] getName] eq $layer &&
+                        $x1 <= $rx1 + 0.001 && $y1 <= $ry1 + 0.001 && $x2 >= $rx2 - 0.001 && $y2 >= $ry2 - 0.001} {
+                        set covered 1
+                    }
+                }
+                if {!$covered} {
+                    lappend open $layer
+                }
+            }
+            expect {[llength $open] == 0} "routing keep-out {$rect} obstructed on [llength $layers] layers below $target_keepout_top (open: $open)"
+
+            set inside {}
+            foreach net [$block getNets] {
+                set shapes [wire_shapes $net]
+                foreach swire [$net getSWires] {
+                    foreach sbox [$swire getWires] {
+                        if {[$sbox isVia]} {
+                            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                            foreach box [$via getBoxes] {
+                                if {[[$box getTechLayer] getType] eq "CUT"} {
+                                    lassign [$sbox getViaXY] x y
+                                    lappend shapes [list [[$box getTechLayer] getName] [um $x] [um $y] [um $x] [um $y]]
+                                }
+                            }
+                        } else {
+                            lappend shapes [list [[$sbox getTechLayer] getName] {*}[box_um $sbox]]
+                        }
+                    }
+                }
+                foreach shape $shapes {
+                    lassign $shape layer x1 y1 x2 y2
+                    lassign $rect rx1 ry1 rx2 ry2
+                    if {$layer in $layers && $x2 > $rx1 && $x1 < $rx2 && $y2 > $ry1 && $y1 < $ry2} {
+                        lappend inside "[$net getName] on $layer"
+                    }
+                }
+            }
+            expect {[llength $inside] == 0} \
+                "[llength $inside] wires or vias below $target_keepout_top in {$rect}: [join [lrange $inside 0 9] {, }]"
+        }
+    }
 
     # ------------------------------------------------------------------------
     # Pins

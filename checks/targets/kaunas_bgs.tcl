@@ -22,11 +22,12 @@ set target_macro_pairs   0
 set target_macro_halo    1.0
 set target_mouth_blocks  0
 
-# Orientation of each slice by its index, and the widest channel between
-# neighbouring slices and between the rows
+# Orientation of each slice: the bottom row is turned, so both rows face the
+# channel between them. No channel between neighbouring slices, or between
+# the rows, is wider than the specification's 12 um.
 set target_block_orients {
-    0 R180  1 R180  6 R180  7 R180
-    2 R0    3 R0    4 R0    5 R0
+    u_slice_0 R180  u_slice_1 R180  u_slice_6 R180  u_slice_7 R180
+    u_slice_2 R0    u_slice_3 R0    u_slice_4 R0    u_slice_5 R0
 }
 set target_channel_max 12.0
 
