@@ -2,7 +2,7 @@
 # rules.mk : kaunas_bgs stages, slice views, sources and picture
 # ============================================================================
 
-STAGES_kaunas_bgs := floorplan pdn place
+STAGES_kaunas_bgs := floorplan pdn place cts
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -12,13 +12,15 @@ STAGES_kaunas_bgs := floorplan pdn place
 SLICE_VIEWS  ?= $(BUILD)/bgs_slice/views
 SLICE_LEF    ?= $(SLICE_VIEWS)/bgs_slice.lef
 SLICE_LIB_SS ?= $(SLICE_VIEWS)/bgs_slice_ss.lib
-export SLICE_LEF SLICE_LIB_SS
+SLICE_LIB_TT ?= $(SLICE_VIEWS)/bgs_slice_tt.lib
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/bgs_slice_ff.lib
+export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF
 
 LIBS_kaunas_bgs ?= $(SLICE_LIB_SS)
 
 $(BUILD)/kaunas_bgs/synth.stamp: $(SLICE_LIB_SS)
 $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
-    flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SS)
+    flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
 # The placement's drop estimate feeds the grid at the sign-off sources
 $(BUILD)/kaunas_bgs/place.stamp: signoff/kaunas_bgs.sources.toml

@@ -107,3 +107,31 @@ set scan_chains {
     {scan_in[18] scan_out[18] clk_stream}
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The register trees are built by the tree builder with the slices taken
+# off. Low-Vt buffers of x4 and up, as in the slice.
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_buffers       {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_max_skew      40
+set cts_max_slew      60
+
+# The eight slice clock pins hang on a tree of their own along the row
+# channel, fed from the port through a trunk of repeaters down the core
+# pin channel. Delay buffers go on the earlier of the two trees until the
+# slices' flops, at the latency their views give, meet the top's registers
+# within the tolerance (ps, at SS).
+set slice_clock_buffer    BUFx16f_ASAP7_75t_L
+set slice_clock_repeat    70.0
+set clock_delay_buffer    BUFx4f_ASAP7_75t_L
+set clock_balance_margin  10.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Margins in ps over the constraints. Repair may spend area freely, since
+# the channels and pockets are far from full.
+set setup_margin      10
+set hold_margin       10
+set area_per_period   20
