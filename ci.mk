@@ -25,7 +25,7 @@ ci-early-bgs_slice: $(BUILD)/bgs_slice/place.odb
 	signoff run signoff/bgs_slice.toml --early $(BUILD)/bgs_slice/place.def --out $(CI_OUT)/early_bgs_slice
 
 ci-synth-kaunas_bgs:
-	$(MAKE) --no-print-directory VIEW_STAGE_bgs_slice=place synth-kaunas_bgs
+	$(MAKE) --no-print-directory VIEW_STAGE_bgs_slice=place views-bgs_slice synth-kaunas_bgs
 
 ci-early-kaunas_bgs: ci-synth-kaunas_bgs
 	signoff run signoff/kaunas_bgs.toml --early $(BUILD)/kaunas_bgs/synth.v --out $(CI_OUT)/early_kaunas_bgs
