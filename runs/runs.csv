@@ -7,3 +7,4 @@ slice-route-1,bgs_slice,route,22.0,0.0,20.0,0,4,8444.3,uncommitted
 slice-signoff-1,bgs_slice,signoff,30.6,0.0,14.6,0,0,8444.3,uncommitted
 slice-signoff-2,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,03714ff
 slice-eco-trial,bgs_slice,eco,29.1,0.0,20.6,0,0,8460.7,114d85b
+slice-signoff-3,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,f5ecdf7

@@ -105,6 +105,10 @@ equal to the RTL, in 7.8 s, 8.5 s and 7.3 s, with scan_en held low and the
 scan outputs left out. A netlist with one AND gate changed to an OR failed
 the same check.
 
+A third whole run, on the committed flow with the GDS written without time
+stamps, ended with SIGNOFF PASS (28 checks passed, six not applicable) in
+14 minutes, with the same figures and the record check passing.
+
 4 What stays unchecked
 ======================
 
