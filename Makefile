@@ -214,4 +214,9 @@ include tools/equiv.mk
 CI_TARGETS += check-floorplan-bgs_slice check-generated equiv-bgs_slice
 include ci.mk
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+include signoff.mk
+
 FORCE:
