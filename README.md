@@ -16,26 +16,32 @@ solver control in the centre pocket.
 
 ## Status
 
-Not signed off. Both levels are placed at full size on the designed
-floorplan, the testbench passes, and the slice is being taken through
-routing. The table below gives each target of the statement of work
-against the measured result, with the run and commit that gave it.
+Not signed off. The slice `bgs_slice` passes its whole sign-off run
+(SIGNOFF PASS); the top level `kaunas_bgs` has its clock tree and is being
+routed. The table below gives each target of the statement of work
+against the measured result, with the run and commit that gave it. Runs are
+described in [runs/](runs/), and every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Iteration time | at most 6,200 cycles | 6,193 cycles | bench `test=workload` (4ef3308) |
 | Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` (4ef3308) |
-| Slice setup at SS, placed | WNS at least -50 ps | +52.5 ps | slice-first-place (8584b11) |
-| Top setup at SS, placed | WNS at least -50 ps | -66 ps | top placement (317e8e0) |
-| Slice utilization | 54% | 54.2% synthesized, 57.6% placed | slice-first-place (8584b11) |
-| Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | top placement (317e8e0) |
-| SLVT share | at most 35% | slice 26.9% placed | slice-first-place (8584b11) |
-| Static IR drop | 3% at 1.25 x peak | not measured | -- |
-| Hold at SS and FF | met | not measured | -- |
-| Sign-off | SIGNOFF PASS at both levels | not run | -- |
+| Slice setup, SS, 5% OCV | met | +37.7 ps | slice-signoff-3 (f5ecdf7) |
+| Slice hold, SS and FF | met | +11.6 ps (FF) | slice-signoff-3 (f5ecdf7) |
+| Top setup, SS, after clock tree | met | +11.5 ps, not routed | top clock tree (11e0e72) |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.52% | slice-signoff-3 (f5ecdf7) |
+| Top IR drop | 1.8% of the 2.4% at peak | not measured | -- |
+| Slice utilization | 54% at RTL freeze | 54.2% synthesized | rtl_freeze (4ef3308) |
+| Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | top floorplan (e0b319f) |
+| SLVT share | at most 35% | slice 13.1%, top 5.0% | own check, slice final and top clock tree |
+| Clock arrival at SRAM pins | own bound of 5% | 6.7% (bank 5, -67 ps) | own check, slice clock tree (f5ecdf7) |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | bench-mutants-2 (eb24e23) |
+| Coverage | 90% lines and branches | 99.8% and 99.1% | coverage run (eb24e23) |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS, top not run | slice-signoff-3 (f5ecdf7) |
 
-Open items stand in [signoff/pending](signoff/pending), and each decided
-run has a record in [runs/](runs/).
+The RTL is frozen at 4ef3308 (record `rtl_freeze`). Figures that rest on the
+SRAM's typical-only timing view are estimates.
 
 ## Building
 
@@ -50,6 +56,7 @@ created on first use.
 | `make synth-bgs_slice`, `make place-bgs_slice` | slice netlist and placed slice |
 | `make views-bgs_slice` | slice LEF and one Liberty view a corner |
 | `make place-kaunas_bgs` | placed top level |
+| `make signoff` | both levels rebuilt to GDS, signed off, then the own checks |
 | `make ci` | the continuous-integration checks (the test command) |
 
 The test command is `make ci`, which `.ci/run` calls.
