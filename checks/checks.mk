@@ -7,6 +7,7 @@ include tools/checks.mk
 CHECKS_DIR    := $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_ENV      = CHECK_SIM_COMMAND='$(CHECK_SIM_COMMAND)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+LAYOUT_ENV     = CHECK_LAYOUT_COMMAND='$(CHECK_TIMER)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -84,6 +85,42 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Checks across the levels
+# ----------------------------------------------------------------------------
+# The check reads the levels' sign-off runs. Until the top is routed,
+# FLAT_TOP_DB can name an earlier stage of it, whose parasitics are then
+# estimated from its placement (FLAT_CLOCKS=ideal before its clock tree).
+SIGNOFF_OUT_bgs_slice  ?= $(BUILD)/signoff/bgs_slice
+SIGNOFF_OUT_kaunas_bgs ?= $(BUILD)/signoff/kaunas_bgs
+FLAT_TOP_DB      ?=
+FLAT_CLOCKS      ?= propagated
+
+flat_timing_args = --top kaunas_bgs --block $(CHECK_BLOCK) \
+    $(if $(FLAT_TOP_DB),--top-database $(FLAT_TOP_DB) --block-views $(SLICE_VIEWS), \
+        --top-netlist $(SIGNOFF_OUT_kaunas_bgs)/layout/final.v --top-parasitics $(SIGNOFF_OUT_kaunas_bgs)/parasitics) \
+    --block-netlist $(SIGNOFF_OUT_bgs_slice)/layout/final.v --block-parasitics $(SIGNOFF_OUT_bgs_slice)/parasitics \
+    --clocks $(FLAT_CLOCKS)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(SDC_kaunas_bgs) \
+	    --out $(CHECKS_DIR)/flat_timing
+
+# A functional core period cut from 1,000 to 700 ps in a copy of the top's
+# constraints, and a missing input. Each must give FAIL or ERROR as due.
+FAULTS_FLAT := $(CHECKS_DIR)/flat_timing/fault
+
+.PHONY: check-faults-flat-timing
+check-faults-flat-timing:
+	mkdir -p $(FAULTS_FLAT)
+	sed 's/^\( *func *{\)1000 /\1700  /' $(SDC_kaunas_bgs) > $(FAULTS_FLAT)/kaunas_bgs.sdc
+	grep -q 'func *{700 ' $(FAULTS_FLAT)/kaunas_bgs.sdc
+	status=0; $(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(FAULTS_FLAT)/kaunas_bgs.sdc \
+	    --mode func --corner ss --out $(FAULTS_FLAT)/period || status=$$?; test $$status -eq 1
+	status=0; $(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(SDC_kaunas_bgs) \
+	    --block-netlist $(FAULTS_FLAT)/missing.v --out $(FAULTS_FLAT)/missing || status=$$?; test $$status -eq 2
+
+# ----------------------------------------------------------------------------
 # Seen to fail
 # ----------------------------------------------------------------------------
 # Self-tests on small inputs that each check writes for itself, and the
@@ -107,7 +144,8 @@ check-self-test: $(CELL_MODELS)
 # The same faults on the real design: a reset term taken out of the top's
 # RTL, and a scan input and a scan enable rewired in each level's netlist
 .PHONY: check-faults check-faults-reset
-check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(level))
+check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(level)) \
+              check-faults-flat-timing
 
 check-faults-reset:
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
@@ -138,7 +176,9 @@ own_check_list = \
     $(call check_entry,check-slvt-share-kaunas_bgs,$(call check_last,kaunas_bgs).def) \
     $(call check_entry,check-port-skew-bgs_slice,$(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb) \
     $(call check_entry,check-port-skew-kaunas_bgs,$(BUILD)/kaunas_bgs/$(CLOCKED_STAGE).odb \
-                                                  $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS))
+                                                  $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS)) \
+    $(call check_entry,check-flat-timing,$(SIGNOFF_OUT_bgs_slice)/layout/final.v \
+                                         $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v))
 
 .PHONY: check-own
 check-own:
