@@ -17,6 +17,10 @@ LAYOUT_ENV     = CHECK_LAYOUT_COMMAND='$(CHECK_TIMER)' CHECK_TIMEOUT=$(CHECK_TIM
 SLVT_LIMIT_PCT      := 35
 PORT_SKEW_LIMIT_PCT := 5
 
+# The specification's 3% a rail at 1.25 times peak power, at the measured
+# power, bump to cell
+IR_SLICE_LIMIT_PCT  := 2.4
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -87,30 +91,43 @@ $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Checks across the levels
 # ----------------------------------------------------------------------------
-# The check reads the levels' sign-off runs. Until the top is routed,
-# FLAT_TOP_DB can name an earlier stage of it, whose parasitics are then
-# estimated from its placement (FLAT_CLOCKS=ideal before its clock tree).
+# Both read the levels' sign-off runs. Until the top is routed, FLAT_TOP_DB
+# can name an earlier stage of it, whose parasitics are then estimated from
+# its placement (FLAT_CLOCKS=ideal before its clock tree), and IR_TOP_DB any
+# stage that holds its grid, with IR_TOP_POWER left empty.
 SIGNOFF_OUT_bgs_slice  ?= $(BUILD)/signoff/bgs_slice
 SIGNOFF_OUT_kaunas_bgs ?= $(BUILD)/signoff/kaunas_bgs
 FLAT_TOP_DB      ?=
 FLAT_CLOCKS      ?= propagated
+IR_TOP_DB        ?= $(call check_last,kaunas_bgs).odb
+IR_TOP_POWER     ?= $(SIGNOFF_OUT_kaunas_bgs)/power/instances.tsv
+IR_SOURCES       ?= signoff/kaunas_bgs.sources.toml
 
 flat_timing_args = --top kaunas_bgs --block $(CHECK_BLOCK) \
     $(if $(FLAT_TOP_DB),--top-database $(FLAT_TOP_DB) --block-views $(SLICE_VIEWS), \
         --top-netlist $(SIGNOFF_OUT_kaunas_bgs)/layout/final.v --top-parasitics $(SIGNOFF_OUT_kaunas_bgs)/parasitics) \
     --block-netlist $(SIGNOFF_OUT_bgs_slice)/layout/final.v --block-parasitics $(SIGNOFF_OUT_bgs_slice)/parasitics \
     --clocks $(FLAT_CLOCKS)
+ir_slices_args = --top-database $(IR_TOP_DB) $(if $(IR_TOP_POWER),--top-power $(IR_TOP_POWER)) --block $(CHECK_BLOCK) \
+    --block-report $(SIGNOFF_OUT_bgs_slice)/report.json --block-def $(BUILD)/bgs_slice/final.def \
+    --block-liberty $(SLICE_LIB_TT) --sdc $(SDC_kaunas_bgs) --mode func --corner tt --limit $(IR_SLICE_LIMIT_PCT)
 
-.PHONY: check-flat-timing
+.PHONY: check-flat-timing check-ir-slices
 check-flat-timing:
 	$(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(SDC_kaunas_bgs) \
 	    --out $(CHECKS_DIR)/flat_timing
 
-# A functional core period cut from 1,000 to 700 ps in a copy of the top's
-# constraints, and a missing input. Each must give FAIL or ERROR as due.
-FAULTS_FLAT := $(CHECKS_DIR)/flat_timing/fault
+check-ir-slices:
+	$(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(IR_SOURCES) \
+	    --out $(CHECKS_DIR)/ir_slices
 
-.PHONY: check-faults-flat-timing
+# A functional core period cut from 1,000 to 700 ps in a copy of the top's
+# constraints, the west half of the bumps taken out of a copy of the
+# sources, and a missing input for each. Each must give FAIL or ERROR as due.
+FAULTS_FLAT := $(CHECKS_DIR)/flat_timing/fault
+FAULTS_IR   := $(CHECKS_DIR)/ir_slices/fault
+
+.PHONY: check-faults-flat-timing check-faults-ir-slices
 check-faults-flat-timing:
 	mkdir -p $(FAULTS_FLAT)
 	sed 's/^\( *func *{\)1000 /\1700  /' $(SDC_kaunas_bgs) > $(FAULTS_FLAT)/kaunas_bgs.sdc
@@ -119,6 +136,14 @@ check-faults-flat-timing:
 	    --mode func --corner ss --out $(FAULTS_FLAT)/period || status=$$?; test $$status -eq 1
 	status=0; $(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(SDC_kaunas_bgs) \
 	    --block-netlist $(FAULTS_FLAT)/missing.v --out $(FAULTS_FLAT)/missing || status=$$?; test $$status -eq 2
+
+check-faults-ir-slices:
+	mkdir -p $(FAULTS_IR)
+	awk -F', *' '/\["M9"/ && $$2 + 0 < 292.5 { next } { print }' $(IR_SOURCES) > $(FAULTS_IR)/sources.toml
+	status=0; $(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(FAULTS_IR)/sources.toml \
+	    --out $(FAULTS_IR)/west || status=$$?; test $$status -eq 1
+	status=0; $(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(FAULTS_IR)/missing.toml \
+	    --out $(FAULTS_IR)/missing || status=$$?; test $$status -eq 2
 
 # ----------------------------------------------------------------------------
 # Seen to fail
@@ -145,7 +170,7 @@ check-self-test: $(CELL_MODELS)
 # RTL, and a scan input and a scan enable rewired in each level's netlist
 .PHONY: check-faults check-faults-reset
 check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(level)) \
-              check-faults-flat-timing
+              check-faults-flat-timing check-faults-ir-slices
 
 check-faults-reset:
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
@@ -178,7 +203,8 @@ own_check_list = \
     $(call check_entry,check-port-skew-kaunas_bgs,$(BUILD)/kaunas_bgs/$(CLOCKED_STAGE).odb \
                                                   $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS)) \
     $(call check_entry,check-flat-timing,$(SIGNOFF_OUT_bgs_slice)/layout/final.v \
-                                         $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v))
+                                         $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v)) \
+    $(call check_entry,check-ir-slices,$(IR_TOP_DB) $(IR_TOP_POWER) $(SIGNOFF_OUT_bgs_slice)/report.json)
 
 .PHONY: check-own
 check-own:
