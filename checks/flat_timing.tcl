@@ -4,7 +4,7 @@
 
 set check_dir [file dirname [info script]]
 source $check_dir/common.tcl
-source $check_dir/layout_session.tcl
+source $check_dir/layout_run.tcl
 
 # Parasitics of a level for a corner, as the sign-off run names them
 proc spef_of {folder corner} {
@@ -51,7 +51,7 @@ proc main {argv} {
             check_require_file $view
             set spef $check_out/estimate/top_$corner.spef
             set netlist [expr {[file exists $top_netlist] ? "" : $top_netlist}]
-            check_layout_session $check_dir/flat_timing_estimate.tcl $check_out/estimate_$corner.log [dict create \
+            check_layout_run $check_dir/flat_timing_estimate.tcl $check_out/estimate_$corner.log [dict create \
                 CHECK_CORNER $corner CHECK_DB $database CHECK_BLOCK_LIB $view CHECK_SPEF $spef CHECK_NETLIST $netlist]
             check_require_file $spef
             dict set top_spefs $corner $spef
@@ -71,13 +71,13 @@ proc main {argv} {
         puts "flat_timing: clocks are ideal at every register, the slices' own trees included"
     }
 
-    # One session for each mode and corner
+    # One run for each mode and corner
     set results {}
     foreach mode $modes {
         foreach corner $corners {
             set scene ${mode}_$corner
             file delete -force $check_out/$scene
-            check_layout_session $check_dir/flat_timing_scene.tcl $check_out/$scene.log [dict create \
+            check_layout_run $check_dir/flat_timing_scene.tcl $check_out/$scene.log [dict create \
                 CHECK_OUT $check_out/$scene CHECK_MODE $mode CHECK_CORNER $corner CHECK_CLOCKS $clocks \
                 CHECK_TOP $top CHECK_TOP_NETLIST $top_netlist \
                 CHECK_TOP_SPEF [dict get $top_spefs $corner] CHECK_BLOCK $block \
@@ -86,7 +86,7 @@ proc main {argv} {
             set figures [check_read_figures $check_out/$scene/figures.txt]
             foreach key {instances unannotated setup_worst setup_crossing setup_tns hold_worst hold_crossing hold_tns} {
                 if {![dict exists $figures $key]} {
-                    check_error "the $scene session wrote no $key (log $check_out/$scene.log)"
+                    check_error "the $scene run wrote no $key (log $check_out/$scene.log)"
                 }
             }
             dict set results $scene $figures

@@ -23,9 +23,13 @@ foreach lib [kit_liberty $corner] {
 }
 read_verilog $::env(CHECK_TOP_NETLIST)
 read_verilog $::env(CHECK_BLOCK_NETLIST)
-tee -variable link_log "link_design $::env(CHECK_TOP)"
-foreach {match master} [regexp -all -inline {STA-0198 [^:]*: (\S+) is neither} $link_log] {
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+link_design $::env(CHECK_TOP)
+set masters {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    dict set masters [get_property $cell ref_name] 1
+}
+foreach master [dict keys $masters] {
+    if {[llength [get_lib_cells -quiet */$master]] == 0 && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         error "$master has no timing view"
     }
 }

@@ -4,7 +4,7 @@
 
 set check_dir [file dirname [info script]]
 source $check_dir/common.tcl
-source $check_dir/layout_session.tcl
+source $check_dir/layout_run.tcl
 package require json
 
 set method "top grid from the bumps to each slice's worst M7 landing, with every slice\
@@ -111,16 +111,16 @@ proc main {argv} {
     # Top grid with a probe at every landing
     set grid_out $check_out/grid
     file delete -force $grid_out
-    check_layout_session $check_dir/ir_slices_grid.tcl $check_out/grid.log [dict create \
+    check_layout_run $check_dir/ir_slices_grid.tcl $check_out/grid.log [dict create \
         CHECK_OUT $grid_out CHECK_DB $database CHECK_CORNER [check_option $options corner] \
         CHECK_SDC [check_option $options sdc] CHECK_MODE [check_option $options mode] \
         CHECK_BLOCK $block CHECK_BLOCK_LIB $block_liberty \
         CHECK_BLOCK_POWER [dict get $slice power_w] CHECK_TOP_POWER $top_power \
         CHECK_SOURCES [check_option $options sources]]
     set figures [check_read_figures $grid_out/figures.txt]
-    foreach key {supply_v top_power landing_drop top_cells_drop grid_drop} {
+    foreach key {supply_v top_power landing_drop top_cells_drop} {
         if {![dict exists $figures $key]} {
-            check_error "the grid session wrote no $key (log $check_out/grid.log)"
+            check_error "the grid run wrote no $key (log $check_out/grid.log)"
         }
     }
     # The slice's run must have been at the same supply, within the rounding

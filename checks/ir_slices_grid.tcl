@@ -292,14 +292,12 @@ foreach net_name {VDD VSS} volts [list $supply 0.0] {
 # Solution
 # ----------------------------------------------------------------------------
 foreach net_name {VDD VSS} {
-    tee -variable log "analyze_power_grid -net $net_name -corner $corner -vsrc $out/$net_name.vsrc\
-                       -voltage_file $out/${net_name}_voltage.csv"
-    if {![regexp {Worstcase IR drop: ([0-9.e+-]+) V} $log -> drop]} {
-        error "the solver reported no drop for $net_name"
+    file delete $out/${net_name}_voltage.csv
+    analyze_power_grid -net $net_name -corner $corner -vsrc $out/$net_name.vsrc \
+        -voltage_file $out/${net_name}_voltage.csv
+    if {![file exists $out/${net_name}_voltage.csv]} {
+        error "the solver wrote no voltages for $net_name"
     }
-    regexp {Total power\s*: ([0-9.e+-]+) W} $log -> total
-    puts $figures "grid_drop $net_name $drop"
-    puts $figures "total_power $net_name $total"
 
     # Worst landing of each slice, and worst of the top's own cells
     set worst {}
@@ -312,6 +310,9 @@ foreach net_name {VDD VSS} {
     while {[gets $channel line] >= 0} {
         lassign [split $line ,] name terminal layer x y volts
         set name [string map {\\ {}} $name]
+        if {![string is double -strict $volts]} {
+            error "unread line of the $net_name voltages: $line"
+        }
         set drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
         if {[dict exists $probes $name]} {
             set slice [lindex [dict get $probes $name] 0]

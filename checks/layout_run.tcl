@@ -1,12 +1,12 @@
 # ============================================================================
-# layout_session.tcl : layout tool sessions started by a check
+# layout_run.tcl : layout tool runs started by a check
 # ============================================================================
 # CHECK_LAYOUT_COMMAND holds the layout tool's command line, to which the
-# session script is added. CHECK_TIMEOUT bounds each session in seconds.
+# script of a run is added. CHECK_TIMEOUT bounds each run in seconds.
 
-# Runs one session with the given CHECK_* settings in its environment. A
-# session that does not start, fails or runs too long stops the check.
-proc check_layout_session {script log settings} {
+# Runs one script with the given CHECK_* settings in its environment. A run
+# that does not start, fails or takes too long stops the check.
+proc check_layout_run {script log settings} {
     if {![info exists ::env(CHECK_LAYOUT_COMMAND)] || [string trim $::env(CHECK_LAYOUT_COMMAND)] eq ""} {
         check_error "CHECK_LAYOUT_COMMAND is not set"
     }
@@ -44,7 +44,7 @@ proc check_layout_session {script log settings} {
     check_error "[file tail $script] failed with exit code $exit_code (log $log): $reason"
 }
 
-# Figures that a session wrote, a key and its values a line. A key that
+# Figures that a run wrote, a key and its values a line. A key that
 # repeats gathers a list.
 proc check_read_figures {path} {
     check_require_file $path
