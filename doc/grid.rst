@@ -111,5 +111,5 @@ own cells at the timer's default activity in place of the top's workload
 run (``make check-ir-slices IR_TOP_DB=DB IR_TOP_POWER=``). The slice part
 and the slice power come from the slice's third whole sign-off run
 (``slice-signoff-3``, commit f5ecdf7), whose SRAM power rests on the kit's
-typical-only view. The check ran at commit 77bc0d0. The table must be made
+typical-only view. The check ran at commit fc1644e. The table must be made
 again on the routed top with the top's own power run.
