@@ -90,23 +90,13 @@ proc main {argv} {
 
     set slice [slice_figures [check_option $options block-report] [check_option $options block-def]]
     set stage [file rootname [file tail $database]]
-    set estimate [expr {$stage ne "final"}]
-    puts "ir_slices: method: $method"
-    if {$estimate} {
-        puts "ir_slices: the top is at its $stage stage, not routed, so every figure is an estimate"
-    }
-
-    # The routed top's cells take the power of the top's own run
     set top_power [check_option $options top-power none]
     if {$top_power eq "none"} {
-        if {!$estimate} {
-            check_error "the routed top needs the power table of its own run (--top-power)"
-        }
         set top_power ""
-        puts "ir_slices: the top's own cells draw the timer's default activity, an estimate"
     } else {
         check_require_file $top_power
     }
+    puts "ir_slices: method: $method"
 
     # Top grid with a probe at every landing
     set grid_out $check_out/grid
@@ -118,10 +108,24 @@ proc main {argv} {
         CHECK_BLOCK_POWER [dict get $slice power_w] CHECK_TOP_POWER $top_power \
         CHECK_SOURCES [check_option $options sources]]
     set figures [check_read_figures $grid_out/figures.txt]
-    foreach key {supply_v top_power landing_drop top_cells_drop} {
+    foreach key {supply_v routed top_power landing_drop top_cells_drop} {
         if {![dict exists $figures $key]} {
             check_error "the grid run wrote no $key (log $check_out/grid.log)"
         }
+    }
+
+    # A routed top is judged only with the power of its own run. Before
+    # routing every figure is an estimate.
+    set routed [lindex [dict get $figures routed] 0 0]
+    if {$routed && $top_power eq ""} {
+        check_error "the routed top needs the power table of its own run (--top-power)"
+    }
+    set estimate [expr {!$routed || $top_power eq ""}]
+    if {!$routed} {
+        puts "ir_slices: the top's $stage database is not routed, so every figure is an estimate"
+    }
+    if {$top_power eq ""} {
+        puts "ir_slices: the top's own cells draw the timer's default activity, an estimate"
     }
     # The slice's run must have been at the same supply, within the rounding
     # of its millivolts
@@ -139,7 +143,7 @@ proc main {argv} {
     set table [open $check_out/drop.txt w]
     puts $table "# ir_slices: $method"
     if {$estimate} {
-        puts $table "# top at its $stage stage, not routed: estimates"
+        puts $table "# top's $stage database[expr {$routed ? "" : ", not routed"}]: estimates"
     }
     puts $table [format "# slice power %.2f mW an instance, supply %.2f V, limit %.2f%% at that power" \
                      [expr {1000 * [dict get $slice power_w]}] $supply $limit]
@@ -186,7 +190,7 @@ proc main {argv} {
     set margin [expr {$limit - $worst_pct}]
     set text [format "worst %s against %.2f%%, margin %.2f%%, %d instance rails" $worst $limit $margin $count]
     if {$estimate} {
-        append text ", top at $stage (estimate)"
+        append text ", top's $stage database (estimate)"
     }
     if {[llength $misses] > 0} {
         check_finish FAIL "[llength $misses] over the limit ([join $misses {, }]), $text"

@@ -36,6 +36,16 @@ set dbu   [$block getDbUnitsPerMicron]
 set figures [open $out/figures.txt w]
 puts $figures "supply_v $supply"
 
+# A database whose signal nets have wires is routed
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+puts $figures "routed $routed"
+
 # ----------------------------------------------------------------------------
 # Layer resistances
 # ----------------------------------------------------------------------------
