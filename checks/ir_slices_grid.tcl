@@ -173,7 +173,8 @@ proc slice_landings {inst net} {
                 }
             }
             if {!$joined} {
-                error "the [$net getName] landing at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) on\
+                set dbu [[$inst getBlock] getDbUnitsPerMicron]
+                error "the [$net getName] landing at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) on\
                        [$inst getName] meets no slice strap of its net"
             }
             lappend landings [list $x $y]
