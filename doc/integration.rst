@@ -224,67 +224,80 @@ estimates.
 8 Hand-off views
 ================
 
-The views planned for the hand-off are listed in the table below, with the
-make target that builds each one so far.
+Both levels are handed off, the slice too, because the top contains it as
+a hardened partition. ``make handoff`` writes the views of both, and
+``make handoff-bgs_slice`` or ``make handoff-kaunas_bgs`` those of one
+level. Each level's views are written from its final database and GDS
+(``build/LEVEL/final.odb`` and ``final.gds``) into ``build/handoff/LEVEL/``,
+together with a ``README.rst`` that lists the files, the commit they were
+written at and their checksums. The views of the top time its slices by
+the hand-off views of the slice. The files are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 22 40 29
+   :widths: 10 26 64
 
    * - View
-     - Files
+     - File
      - Content
-     - Built so far by
    * - GDS
-     - ``kaunas_bgs.gds``
-     - full layout, slices and SRAM cells merged in
-     - none for the top, ``gds-bgs_slice`` for the slice
+     - ``LEVEL.gds``
+     - copy of the level's final GDS, with the kit's cell layouts and, at
+       the top, the slice layout merged in. The SRAMs are empty cells,
+       because the kit has no layout of them.
    * - LEF
-     - ``kaunas_bgs.lef``
-     - outline, signal pins, obstructions of M1 to M9 except over the
-       keep-out, where only the M8 straps are obstructed. The block has no
-       supply pins, because its bumps are its only supply entry.
-     - none for the top, ``views-bgs_slice`` for the slice
+     - ``LEVEL.lef``
+     - outline, pins and obstructions. The top obstructs M1 to M9 over the
+       whole outline except the keep-out square, where only its M8 straps
+       are drawn. Its supply pins ``VDD`` and ``VSS`` hold its own grid,
+       which is supplied through the bumps alone (section 6.3).
+       The slice's abstract is the one that the top reads, with the M6
+       straps as supply pins.
    * - Liberty
-     - ``kaunas_bgs_ss.lib``, ``kaunas_bgs_tt.lib``, ``kaunas_bgs_ff.lib``
-     - timing of the ports at each corner, each written with only that
-       corner loaded
-     - none for the top, ``views-bgs_slice`` for the slice
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the functional mode at one corner
    * - netlist
-     - ``kaunas_bgs.v``, ``bgs_slice.v``
-     - final netlist with the scan chains, the slice as a module of its own
-     - ``final-bgs_slice`` for the slice, ``synth-kaunas_bgs`` for the top
-       before scan insertion
+     - ``LEVEL.v``
+     - final netlist with the scan chains and the tap, fill and decap
+       cells. The top instantiates ``bgs_slice``, whose netlist is in the
+       slice's folder.
    * - SPEF
-     - ``kaunas_bgs_CORNER.spef``, ``bgs_slice_CORNER.spef``
-     - extracted parasitics of each level at each corner
-     - none
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics extracted from the final database with the kit's rules,
+       couplings included
    * - SDC
-     - ``kaunas_bgs_func.sdc``, ``kaunas_bgs_shift.sdc``
-     - constraints of the functional and the shift mode
-     - ``constraints/kaunas_bgs.sdc``, which serves both modes
+     - ``LEVEL.sdc``
+     - the committed constraints of both modes
 
-A hand-off target that collects these views from the final routed layouts
-of the top and of the solver slice is still open, because the flow of the
-top ends at placement. Until then the views are built by the targets that
-exist. The flow of the slice reaches a routed layout, and for it
-``make final-bgs_slice`` writes the final database, DEF and netlist,
-``make gds-bgs_slice`` the GDS, and ``make views-bgs_slice`` the LEF
-abstract and one Liberty view a corner. ``make synth-LEVEL`` writes the
-synthesized netlist of a level, and each stage target (``make
-place-kaunas_bgs``, for example) writes the database and a DEF of its stage
-under ``build/LEVEL/``.
+Each timing model is written in a session with only its corner loaded, in
+the functional mode (``SDC_MODE=func``), with propagated clocks, the wires
+of the SPEF file of the same corner and no driving cell on any input. A
+net that has a load but no parasitics stops the target. Because
+``scan_en`` is held low in the functional mode, the models have no arcs on
+it. The top's own flow reads the views of ``make views-bgs_slice``, which
+leave the test pins free and differ from the hand-off models of the slice
+only by the setup and hold arcs of ``scan_en``. A timing model cannot hold
+an exception to a port, so the model of the top also times ``scan_out``
+against the clock of its chain, which is only pessimistic. The kit has one
+set of extraction rules, so the three SPEF files of a level hold the same
+values.
 
-The constraints of the block take the mode from the environment variable
-``SDC_MODE`` and use a procedure of the sign-off installation to count port
-delays from the mean clock arrival. The SDC files of the hand-off must
-therefore be written out for each mode with those delays resolved.
+The constraints take the mode from the environment variable ``SDC_MODE``
+(``func`` or ``shift``, ``func`` when unset). They count the port delays
+from the mean clock arrival at the registers through ``at_mean_arrival``,
+a procedure of the sign-off installation (``/opt/signoff/sdc.tcl``). A
+reader without that installation can define the procedure to return
+``-clock`` and the clock name, which counts the delays from the clock
+edge. The slice's constraints leave out the input drivers when
+``SDC_NO_DRIVERS`` is set. The top's always set them, and the hand-off
+session ignores them while it writes the timing models.
 
 9 Status
 ========
 
 The status table in the README is the current one, and it supersedes
 anything in this section. When these notes were written, both levels had
-been placed at full size, the slice had been routed, no level had been
-signed off, and the hand-off target was open (section 8). The SRAM timing and power figures will
-remain estimates for as long as the SRAM has a typical view only.
+been placed at full size, the slice had been routed, and no level had been
+signed off. The hand-off views of the slice had been written, and those of
+the top waited for its final database. The SRAM timing and power figures
+will remain estimates for as long as the SRAM has a typical view only.
