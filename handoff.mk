@@ -93,7 +93,7 @@ handoff: handoff-bgs_slice handoff-kaunas_bgs
 # ----------------------------------------------------------------------------
 handoff_gds                 := layout, copied from the final GDS
 handoff_lef_bgs_slice       := abstract that the top reads: outline, signal and supply pins, obstructions
-handoff_lef_kaunas_bgs      := abstract: outline, signal pins, obstructions
+handoff_lef_kaunas_bgs      := abstract: outline, signal and supply pins, obstructions around the keep-out
 handoff_lib                 := functional timing model at corner
 handoff_netlist_bgs_slice   := final netlist, scan chains included
 handoff_netlist_kaunas_bgs  := final netlist, scan chains included, each slice an instance of ``bgs_slice``

@@ -272,7 +272,9 @@ the hand-off views of the slice. The files are listed in the table below.
 Each timing model is written in a session with only its corner loaded, in
 the functional mode (``SDC_MODE=func``), with propagated clocks, the wires
 of the SPEF file of the same corner and no driving cell on any input. A
-net that has a load but no parasitics stops the target. Because
+fault that the extraction finds in the layout (an open net, for example)
+stops the target, and so does a net that has a load but no parasitics.
+Because
 ``scan_en`` is held low in the functional mode, the models have no arcs on
 it. The top's own flow reads the views of ``make views-bgs_slice``, which
 leave the test pins free and differ from the hand-off models of the slice
