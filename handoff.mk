@@ -15,7 +15,7 @@ HANDOFF_FROM_bgs_slice  ?= $(BUILD)/bgs_slice
 HANDOFF_FROM_kaunas_bgs ?= $(BUILD)/kaunas_bgs
 
 # The slice's abstract is the one that the top reads, taken from the slice
-# views. The top's is written by the hand-off session.
+# views. The top's is written by the hand-off run.
 HANDOFF_LEF_bgs_slice  ?= $(BUILD)/bgs_slice/views/bgs_slice.lef
 HANDOFF_LEF_kaunas_bgs ?=
 
@@ -27,9 +27,9 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 # ----------------------------------------------------------------------------
-# One session a corner
+# One run a corner
 # ----------------------------------------------------------------------------
-# The slow corner's session also writes the netlist, and the abstract where
+# The slow corner's run also writes the netlist, and the abstract where
 # the level has none of its own.
 # $(call handoff_corner_rules,level,corner)
 define handoff_corner_rules
@@ -37,7 +37,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef \
 $(if $(filter ss,$(2)),$(HANDOFF)/$(1)/$(1).v $(if $(HANDOFF_LEF_$(1)),,$(HANDOFF)/$(1)/$(1).lef)) &: \
         $(HANDOFF_FROM_$(1))/final.odb $(call handoff_blocks_$(1),$(2)) $$(SDC_$(1)) \
         flow/$(1)/settings.tcl flow/common/handoff.tcl flow/common/stage.tcl flow/common/kit.tcl tools/handoff.mk
-	$$(call handoff_session,LEVEL=$(1) BUILD_DIR=$(HANDOFF_FROM_$(1)) SDC='$$(SDC_$(1))' \
+	$$(call handoff_run,LEVEL=$(1) BUILD_DIR=$(HANDOFF_FROM_$(1)) SDC='$$(SDC_$(1))' \
 	    SDC_MODE=func SDC_NO_DRIVERS=1 HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
 	    HANDOFF_BLOCK_LIBS='$(call handoff_blocks_$(1),$(2))' HANDOFF_LEF=$(if $(HANDOFF_LEF_$(1)),0,1),$(HANDOFF)/logs/$(1)_$(2).log)
 	test -s $(HANDOFF)/$(1)/$(1)_$(2).lib
@@ -131,7 +131,7 @@ $(call handoff_row,$(1)_ff.spef,$(handoff_spef) FF)
 $(call handoff_row,$(1).sdc,$(handoff_sdc))
 $(handoff_rule)
 
-Each timing model was written in a session with only its corner loaded,
+Each timing model was written in a run with only its corner loaded,
 with propagated clocks and the wires of the SPEF file of the same corner.
 The kit has one set of extraction rules, so the three SPEF files hold the
 same values.

@@ -269,12 +269,11 @@ the hand-off views of the slice. The files are listed in the table below.
      - ``LEVEL.sdc``
      - the committed constraints of both modes
 
-Each timing model is written in a session with only its corner loaded, in
-the functional mode (``SDC_MODE=func``), with propagated clocks, the wires
-of the SPEF file of the same corner and no driving cell on any input. A
-fault that the extraction finds in the layout (an open net, for example)
-stops the target, and so does a net that has a load but no parasitics.
-Because
+Each timing model is written in a run with only its corner loaded, in the
+functional mode (``SDC_MODE=func``), with propagated clocks, the wires of
+the SPEF file of the same corner and no driving cell on any input. A fault
+that the extraction finds in the layout (an open net, for example) stops
+the target, and so does a net that has a load but no parasitics. Because
 ``scan_en`` is held low in the functional mode, the models have no arcs on
 it. The top's own flow reads the views of ``make views-bgs_slice``, which
 leave the test pins free and differ from the hand-off models of the slice
@@ -292,7 +291,7 @@ reader without that installation can define the procedure to return
 ``-clock`` and the clock name, which counts the delays from the clock
 edge. The slice's constraints leave out the input drivers when
 ``SDC_NO_DRIVERS`` is set. The top's always set them, and the hand-off
-session ignores them while it writes the timing models.
+run ignores them while it writes the timing models.
 
 9 Status
 ========

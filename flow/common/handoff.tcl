@@ -84,7 +84,7 @@ write_timing_model -corner $corner -library_name ${level}_$corner $name.lib
 # ----------------------------------------------------------------------------
 # Netlist and abstract
 # ----------------------------------------------------------------------------
-# Neither depends on the corner, so the slow session writes them.
+# Neither depends on the corner, so the slow corner's run writes them.
 if {$corner ne "ss"} {
     exit
 }
@@ -96,7 +96,7 @@ if {$::env(HANDOFF_LEF) ne "1"} {
 # The reader routes nothing across the top but the keep-out, which it owns
 # below the top's M8 straps. The routing blockages that keep the top's own
 # router out of it would close it in the abstract, so they are dropped from
-# this session, and every routing layer is obstructed around the keep-out
+# this run, and every routing layer is obstructed around the keep-out
 # in their place. The bloat is kept small, so the abstract shows the gaps
 # between the straps.
 set bloat {}
