@@ -56,6 +56,7 @@ created on first use.
 | `make synth-bgs_slice`, `make place-bgs_slice` | slice netlist and placed slice |
 | `make views-bgs_slice` | slice LEF and one Liberty view a corner |
 | `make place-kaunas_bgs` | placed top level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | both levels rebuilt to GDS, signed off, then the own checks |
 | `make ci` | the continuous-integration checks (the test command) |
 
