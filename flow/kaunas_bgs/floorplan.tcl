@@ -296,7 +296,12 @@ set centre_box     [list [expr {[lindex [dict get $boxes bottom 1] 2] + $halo_x}
 # not. A logic cell joins a pocket when every register, block or port that
 # it feeds belongs to that pocket's units.
 proc unit_of {inst} {
-    global pockets
+    global pockets pocket_north_west_registers
+    foreach pattern $pocket_north_west_registers {
+        if {[string match $pattern [$inst getName]]} {
+            return north_west
+        }
+    }
     if {![regexp {^([^./]+)[./]} [$inst getName] -> unit]} {
         return ""
     }
@@ -394,9 +399,24 @@ foreach {pocket box patterns} $pockets {
         }
     }
 
+    # Every wire from the west enters the centre pocket at its top west
+    # corner, beside u_slice_0, and every wire from the east at the other.
+    # The pocket's own cells keep out of both corners, which the turning
+    # wires fill.
     set region [odb::dbRegion_create $block $pocket]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    lassign $box llx lly urx ury
+    if {$pocket eq "centre"} {
+        lassign $centre_corner corner_w corner_h
+        set parts [list [list $llx $lly [expr {$llx + $corner_w}] [expr {$ury - $corner_h}]] \
+                        [list [expr {$llx + $corner_w}] $lly [expr {$urx - $corner_w}] $ury] \
+                        [list [expr {$urx - $corner_w}] $lly $urx [expr {$ury - $corner_h}]]]
+    } else {
+        set parts [list $box]
+    }
+    foreach part $parts {
+        odb::dbBox_create $region {*}[lmap value $part {expr {round($value * $dbu)}}]
+    }
     set group [odb::dbGroup_create $region $pocket]
     set area 0.0
     foreach inst [dict get $members $pocket] {

@@ -84,6 +84,15 @@ set m7_core_pitch    10.8
 set pocket_north_west_units {u_stream_port* u_*fifo* u_reset_ctrl*}
 set pocket_centre_units     {u_cfg_decoder* u_solver_ctrl* u_reduce* u_divider* u_splat_dist* u_slicer*}
 
+# The FIFOs' read data is not registered in the FIFO, so the registers that
+# take it stand in the north-west pocket. The row multiplexers then stay
+# beside their rows, and one word crosses to the centre in place of sixteen.
+set pocket_north_west_registers {u_cfg_decoder.beat_* u_slicer.beat*}
+
+# Width and height (um) of the centre pocket's top corners, which its cells
+# leave to the wires that turn into it from the row channel
+set centre_corner {6.0 20.0}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -135,3 +144,4 @@ set clock_balance_margin  10.0
 set setup_margin      10
 set hold_margin       10
 set area_per_period   20
+
