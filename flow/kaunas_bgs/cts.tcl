@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 source flow/kaunas_bgs/settings.tcl
 source flow/kaunas_bgs/views.tcl
+source flow/kaunas_bgs/clocks.tcl
 
 open_top_stage place {ss ff}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -122,116 +123,74 @@ proc tree_node {leaves name input} {
     }
 }
 
-# Trunk from the port down the core pin channel to the row channel, then
-# along it to the root, with a repeater every slice_clock_repeat um
-set root_x   [node_x $leaves]
+# Each half of the arch gets a trunk of its own from a stem at the port,
+# with a repeater every slice_clock_repeat um. The east trunk runs down the
+# core pin channel. The west trunk keeps off the row channel west of the
+# centre pocket, the most crowded place of the top, where it came out 40 ps
+# slower once routed: it runs along the north edge and down the channel
+# between u_slice_2 and u_slice_3.
+proc trunk {name input points} {
+    global slice_clock_buffer slice_clock_repeat
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set repeaters [expr {max(1, int(ceil($length / $slice_clock_repeat)))}]
+    set net $input
+    for {set i 1} {$i <= $repeaters} {incr i} {
+        set distance [expr {($i - 1) * $length / $repeaters}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$distance <= $step} {
+                set t [expr {$step > 0 ? $distance / $step : 0.0}]
+                set x [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}]
+                set y [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]
+                break
+            }
+            set distance [expr {$distance - $step}]
+        }
+        set output [add_clock_net ${name}_$i]
+        add_buffer ${name}_${i}_buffer $slice_clock_buffer $x $y $net $output
+        set net $output
+    }
+    return $net
+}
+
 set port_net [[$block findBTerm clk_core] getNet]
 set port_box [[$block findBTerm clk_core] getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y   [expr {[$port_box yMin] / double($dbu) - 2.0}]
-set trunk_length [expr {($port_y - $channel_y) + abs($port_x - $root_x)}]
-set repeaters [expr {max(1, int(ceil($trunk_length / $slice_clock_repeat)))}]
+set stem     [add_clock_net slice_clock_stem]
+add_buffer slice_clock_stem_buffer $slice_clock_buffer $port_x $port_y $port_net $stem
 
-proc trunk_point {fraction} {
-    global port_x port_y root_x channel_y trunk_length
-    set distance [expr {$fraction * $trunk_length}]
-    set down [expr {$port_y - $channel_y}]
-    if {$distance <= $down} {
-        return [list $port_x [expr {$port_y - $distance}]]
+set top_row {}
+foreach iterm $slice_pins {
+    if {[[$iterm getInst] getOrient] eq "R0"} {
+        set box [[$iterm getInst] getBBox]
+        lappend top_row [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                              [expr {[$box yMax] / double($dbu)}]]
     }
-    set along [expr {$distance - $down}]
-    return [list [expr {$port_x + ($root_x < $port_x ? -$along : $along)}] $channel_y]
 }
+set top_row [lsort -real -index 0 $top_row]
+set gap_x   [expr {([lindex $top_row 0 1] + [lindex $top_row 1 0]) / 2.0}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set strip_y [expr {([lindex $top_row 0 2] + $core_top) / 2.0}]
 
-set trunk_net $port_net
-for {set i 1} {$i <= $repeaters} {incr i} {
-    set output [add_clock_net slice_clock_trunk_$i]
-    add_buffer slice_clock_trunk_${i}_buffer $slice_clock_buffer \
-        {*}[trunk_point [expr {double($i - 1) / $repeaters}]] $trunk_net $output
-    set trunk_net $output
-}
-tree_node $leaves slice_clock $trunk_net
-set first_trunk_pin [[$block findInst slice_clock_trunk_1_buffer] findITerm A]
+set west_leaves [lrange $leaves 0 3]
+set east_leaves [lrange $leaves 4 end]
+set west_x [node_x $west_leaves]
+set east_x [node_x $east_leaves]
+tree_node $west_leaves slice_clock_west \
+    [trunk slice_clock_west_trunk $stem [list [list $port_x $strip_y] [list $gap_x $strip_y] \
+                                              [list $gap_x $channel_y] [list $west_x $channel_y]]]
+tree_node $east_leaves slice_clock_east \
+    [trunk slice_clock_east_trunk $stem [list [list $port_x $port_y] [list $port_x $channel_y] \
+                                              [list $east_x $channel_y]]]
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Balance against the latency inside the slices
 # ----------------------------------------------------------------------------
-# The slice view gives the tree delay inside the slice as a table over the
-# slew at its clock pin. The latency of a flop in the slice is taken as the
-# pin arrival plus that delay, against the mean arrival at the top's
-# registers; arrivals are midway between early and late, as the port budgets
-# count them.
-proc internal_latency {lib slew} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set table {pin\("clk_core"\).*?timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)[^"]*"([^"]+)"}
-    if {![regexp $table $text -> template values]} {
-        error "$lib gives no max_clock_tree_path for clk_core"
-    }
-    set axis "lu_table_template\\($template\\)\[^\"\]*index_1\\(\"(\[^\"\]+)\""
-    if {![regexp $axis $text -> index]} {
-        error "$lib has no template $template"
-    }
-    set slews  [split $index ,]
-    set delays [split $values ,]
-    for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
-    set s0 [lindex $slews [expr {$i - 1}]]
-    set s1 [lindex $slews $i]
-    set d0 [lindex $delays [expr {$i - 1}]]
-    set d1 [lindex $delays $i]
-    return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-}
-
-# Arrival of the rising clock at a pin at one corner, midway between early
-# and late, read off the timer's arrival report
-proc corner_arrival {pin corner {clock clk_core}} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no $clock arrival at [get_full_name $pin] at $corner"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-# Register clock pins of a clock, without the slices and the clock gates
-proc register_clock_pins {{clock clk_core}} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-# Mean over every step-th register, enough for the balance
-proc register_latency {corner {step 1}} {
-    set sum 0.0
-    set count 0
-    set pins [register_clock_pins]
-    for {set i 0} {$i < [llength $pins]} {incr i $step} {
-        set sum [expr {$sum + [corner_arrival [lindex $pins $i] $corner]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-
-proc slice_latency {corner} {
-    global slice_pins
-    set sum 0.0
-    foreach iterm $slice_pins {
-        set pin [get_pins [[$iterm getInst] getName]/clk_core]
-        set slew [get_property $pin slew_max_rise]
-        set lib $::env(SLICE_LIB_[string toupper $corner])
-        set sum [expr {$sum + [corner_arrival $pin $corner] + [internal_latency $lib $slew]}]
-    }
-    return [expr {$sum / [llength $slice_pins]}]
-}
-
 # Put a delay buffer in front of a tree: between the net that feeds it and
 # the given input pin, next to that pin
 proc delay_in_front {iterm name} {
@@ -248,78 +207,44 @@ set ::clock_tree_built 1
 read_top_timing
 set balance_report [open $build_dir/reports/cts_balance.txt w]
 set register_root [$block findInst clk_core_port_buffer]
-for {set round 0} {$round < 16} {incr round} {
+set fronts [dict create \
+    all  [[$block findInst slice_clock_stem_buffer] findITerm A] \
+    west [[$block findInst slice_clock_west_trunk_1_buffer] findITerm A] \
+    east [[$block findInst slice_clock_east_trunk_1_buffer] findITerm A]]
+set west_pins [lmap leaf $west_leaves {lindex $leaf 1}]
+set east_pins [lmap leaf $east_leaves {lindex $leaf 1}]
+
+# The halves are evened out first, then the slices against the registers.
+for {set round 0} {$round < 24} {incr round} {
     estimate_parasitics -placement
     set registers [register_latency ss 8]
-    set slices    [slice_latency ss]
-    set line [format "round %2d: registers %6.1f ps, slice flops %6.1f ps" $round $registers $slices]
+    set west      [slice_latency ss $west_pins]
+    set east      [slice_latency ss $east_pins]
+    set slices    [expr {($west + $east) / 2.0}]
+    set line [format "round %2d: registers %6.1f ps, slice flops %6.1f ps in the west and %6.1f ps in the east" \
+                  $round $registers $west $east]
     puts $line
     puts $balance_report $line
-    if {abs($registers - $slices) <= $clock_balance_margin} {
+    if {abs($west - $east) > $clock_balance_margin} {
+        set side [expr {$west < $east ? "west" : "east"}]
+    } elseif {abs($registers - $slices) > $clock_balance_margin} {
+        set side [expr {$registers > $slices ? "all" : "registers"}]
+    } else {
         break
     }
-    if {$registers > $slices} {
-        delay_in_front $first_trunk_pin slice_clock_delay_$round
-        set first_trunk_pin [[$block findInst slice_clock_delay_${round}_buffer] findITerm A]
-    } else {
+    if {$side eq "registers"} {
         delay_in_front [$register_root findITerm A] clk_core_delay_$round
         set register_root [$block findInst clk_core_delay_${round}_buffer]
+    } else {
+        delay_in_front [dict get $fronts $side] slice_clock_delay_$round
+        dict set fronts $side [[$block findInst slice_clock_delay_${round}_buffer] findITerm A]
     }
     detailed_placement
 }
 close $balance_report
-if {abs($registers - $slices) > $clock_balance_margin} {
-    error [format "the slices stay %.1f ps off the registers after %d rounds" [expr {$slices - $registers}] $round]
-}
-
-# ----------------------------------------------------------------------------
-# Skew at the slices and the port registers
-# ----------------------------------------------------------------------------
-set port_inputs  {s_match_t* s_guide_t* m_depth_tready scan_in*}
-set port_outputs {s_match_tready s_guide_tready m_depth_t* stat_phase* scan_out*}
-
-proc clock_report {file} {
-    global slice_pins build_dir port_inputs port_outputs
-    set channel [open $build_dir/reports/$file w]
-    foreach corner {ss ff} {
-        set lib $::env(SLICE_LIB_[string toupper $corner])
-        foreach iterm $slice_pins {
-            set name [[$iterm getInst] getName]
-            set pin [get_pins $name/clk_core]
-            set arrival [corner_arrival $pin $corner]
-            set slew [get_property $pin slew_max_rise]
-            puts $channel [format "%s %-12s pin %6.1f ps, flops %6.1f ps" $corner $name $arrival \
-                               [expr {$arrival + [internal_latency $lib $slew]}]]
-        }
-
-        # Registers on port paths: behind the stream, status and scan ports,
-        # leaving out the resets and test pins, which reach every register
-        set ports {}
-        foreach cell [concat [get_fanout -from [get_ports $port_inputs] -endpoints_only -only_cells] \
-                             [get_fanin -to [get_ports $port_outputs] -startpoints_only -only_cells]] {
-            dict set ports [get_full_name $cell] 1
-        }
-        foreach clock {clk_core clk_stream} {
-            set all {}
-            set port {}
-            foreach pin [register_clock_pins $clock] {
-                set arrival [corner_arrival $pin $corner $clock]
-                lappend all $arrival
-                if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
-                    lappend port $arrival
-                }
-            }
-            set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-            puts $channel [format "%s %-10s %5d registers, mean %6.1f ps, from %6.1f to %6.1f ps" $corner $clock \
-                               [llength $all] $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-            if {[llength $port] > 0} {
-                puts $channel [format "%s %-10s %5d port registers, from %+6.1f to %+6.1f ps of the mean" $corner \
-                                   $clock [llength $port] [expr {[tcl::mathfunc::min {*}$port] - $mean}] \
-                                   [expr {[tcl::mathfunc::max {*}$port] - $mean}]]
-            }
-        }
-    }
-    close $channel
+if {abs($west - $east) > $clock_balance_margin || abs($registers - $slices) > $clock_balance_margin} {
+    error [format "the slices stay %.1f and %.1f ps off the registers after %d rounds" \
+               [expr {$west - $registers}] [expr {$east - $registers}] $round]
 }
 
 # ----------------------------------------------------------------------------
