@@ -2,7 +2,7 @@
 # rules.mk : kaunas_bgs stages, slice views, sources and picture
 # ============================================================================
 
-STAGES_kaunas_bgs := floorplan pdn place cts
+STAGES_kaunas_bgs := floorplan pdn place cts route final
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -26,6 +26,29 @@ $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
 $(BUILD)/kaunas_bgs/place.stamp: signoff/kaunas_bgs.sources.toml
 
 # ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+# The routed DEF merged by KLayout with the kit's cell layouts and the
+# slice's own GDS, in which the SRAMs stay empty cells
+SLICE_GDS ?= $(BUILD)/bgs_slice/final.gds
+
+$(BUILD)/kaunas_bgs/final.gds: $(BUILD)/kaunas_bgs/final.odb $(SLICE_GDS) $(SLICE_LEF) flow/common/gds_merge.py flow/common/kit.tcl
+	@test -n '$(KIT_GDS)' || { echo "no kit GDS files: FLOW_HOME unset or kit.tcl unreadable"; exit 1; }
+	klayout -zz -r flow/common/gds_merge.py -rd design=$(BUILD)/kaunas_bgs/final.def -rd lyt=$(KIT_LYT) \
+	    -rd lefs='$(KIT_LEFS) $(SLICE_LEF)' -rd gds='$(KIT_GDS) $(SLICE_GDS)' -rd empty='$(KIT_EMPTY)' -rd out=$@.new \
+	    > $(BUILD)/kaunas_bgs/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/kaunas_bgs/logs/gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: gds-kaunas_bgs handoff-kaunas_bgs
+gds-kaunas_bgs: $(BUILD)/kaunas_bgs/final.gds
+
+# The final stage writes the netlist, the constraints as read and the SPEF
+handoff-kaunas_bgs: $(BUILD)/kaunas_bgs/final.gds
+	test -s $(BUILD)/kaunas_bgs/final.v
+	test -s $(BUILD)/kaunas_bgs/final.sdc
+	test -s $(BUILD)/kaunas_bgs/final.spef
+
+# ----------------------------------------------------------------------------
 # Supply sources for sign-off
 # ----------------------------------------------------------------------------
 signoff/kaunas_bgs.sources.toml: flow/kaunas_bgs/bump_sources.tcl flow/kaunas_bgs/settings.tcl
@@ -35,7 +58,7 @@ signoff/kaunas_bgs.sources.toml: flow/kaunas_bgs/bump_sources.tcl flow/kaunas_bg
 sources-kaunas_bgs: signoff/kaunas_bgs.sources.toml
 
 # ----------------------------------------------------------------------------
-# Picture of the placed top
+# Pictures of the placed and the routed top
 # ----------------------------------------------------------------------------
 doc/figures/kaunas_bgs_placed.png: $(BUILD)/kaunas_bgs/place.odb flow/kaunas_bgs/picture.tcl
 	mkdir -p doc/figures $(BUILD)/kaunas_bgs/logs
@@ -44,5 +67,12 @@ doc/figures/kaunas_bgs_placed.png: $(BUILD)/kaunas_bgs/place.odb flow/kaunas_bgs
 	    > $(BUILD)/kaunas_bgs/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/kaunas_bgs/logs/picture.log; exit 1; }
 
+doc/figures/kaunas_bgs.png: $(BUILD)/kaunas_bgs/final.odb flow/kaunas_bgs/picture.tcl
+	mkdir -p doc/figures $(BUILD)/kaunas_bgs/logs
+	LEVEL=kaunas_bgs BUILD_DIR=$(BUILD)/kaunas_bgs PICTURE_STAGE=final PICTURE_OUT=$@ PICTURE_WIDTH=640 \
+	PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/kaunas_bgs/picture.tcl \
+	    > $(BUILD)/kaunas_bgs/logs/picture_final.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/kaunas_bgs/logs/picture_final.log; exit 1; }
+
 .PHONY: picture-kaunas_bgs
-picture-kaunas_bgs: doc/figures/kaunas_bgs_placed.png
+picture-kaunas_bgs: doc/figures/kaunas_bgs_placed.png doc/figures/kaunas_bgs.png

@@ -145,3 +145,17 @@ set setup_margin      10
 set hold_margin       10
 set area_per_period   20
 
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. About 590 nets pass the west side of the centre pocket in the row
+# channel, which has some 680 free tracks on M2, M4 and M6 there, so those
+# layers give up almost none. Signal wires stop at M7.
+set route_adjustments {M2 0.05 M3 0.15 M4 0.0 M5 0.15 M6 0.0 M7 0.15}
+set route_top_layer   M7
+
+# Rounds of moving cells at the violations that the router leaves, and the
+# sites they move by in each
+set route_repair_rounds 3
+set route_repair_sites  8
