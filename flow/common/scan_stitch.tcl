@@ -149,13 +149,14 @@ foreach domain [dict keys $domains] {
         }
 
         # The RTL drives scan_out with a constant, which a buffer from the
-        # last cell replaces.
+        # last cell replaces. The tie cell or buffer that drove the constant
+        # loses its only load and is removed.
         set out_net [[$block findBTerm $scan_out] getNet]
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
                 $iterm disconnect
-                if {[regexp {^TIE} [[$driver getMaster] getName]]} {
+                if {[regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
                     odb::dbInst_destroy $driver
                 }
             }
