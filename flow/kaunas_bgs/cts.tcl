@@ -312,6 +312,25 @@ foreach chain $scan_chains {
     puts "scan chain $scan_in: [llength $cells] cells on [dict size $leaves] clock leaves"
 }
 
+# Hold of the scan inputs in shift, which the repair below does not see:
+# buffers between each top chain's scan input and its first cell
+foreach chain $scan_chains {
+    set scan_in [lindex $chain 0]
+    set net [[$block findBTerm $scan_in] getNet]
+    set first [lindex [scan_loads $net] 0]
+    set si [$first findITerm SI]
+    lassign [$first getLocation] x y
+    for {set i 0} {$i < $scan_input_delay} {incr i} {
+        set name "[string map {[ _ ] {}} $scan_in]_delay_$i"
+        set output [odb::dbNet_create $block $name]
+        set buffer [add_buffer ${name}_buffer $scan_input_delay_buffer [expr {$x / double($dbu)}] \
+                        [expr {$y / double($dbu)}] [$si getNet] $output]
+        $buffer setDoNotTouch 1
+        $si disconnect
+        $si connect $output
+    }
+}
+
 # Buffers that served only the old shift paths now drive nothing
 set removed 1
 while {$removed > 0} {
@@ -337,6 +356,10 @@ puts "scan inputs joined anew: $reordered"
 read_top_timing
 estimate_parasitics -placement
 clock_report cts_clocks_before_repair.txt
+
+# The chains ordered by leaf and the scan input delays left long shift wires
+# with slews up to 870 ps, which no later stage repairs.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

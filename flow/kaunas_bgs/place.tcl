@@ -159,6 +159,9 @@ global_placement -incremental -timing_driven -density $place_density
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Several stream and reset ports meet logic straight away, so every port
+# gets a buffer of its own.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 foreach object $scan_enable_tree {
@@ -173,8 +176,11 @@ optimize_mirroring
 
 # The improvement pass moves buffers of the long nets into the north-west
 # pocket, so the design rules are repaired once more on the final places.
+# Slews keep a margin here, since no later stage repairs them and routed
+# wires came out longer: the scan enables of the guide FIFO rows reached
+# 373 ps at sign-off against 320 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 detailed_placement
 check_placement
 

@@ -58,6 +58,11 @@ if {$antenna_violations > 0} {
 detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
     -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
+# The checker finds a few markers that the router's last count does not,
+# such as a wire into the obstruction over a slice, so the repair below
+# works from its report.
+detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
+
 # ----------------------------------------------------------------------------
 # Violations left by the router
 # ----------------------------------------------------------------------------
@@ -80,7 +85,7 @@ proc router_violations {report} {
                 }
             }
         } elseif {[regexp {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $line -> x y]} {
-            lappend violations [list $type $nets $x $y]
+            lappend violations [list $type $nets $x $y $sources]
         }
     }
     close $channel
@@ -90,10 +95,17 @@ proc router_violations {report} {
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+# Markers against a slice's own obstructions, at the slice pins, come from
+# the abstract, which covers the pins; routing again does not move them.
+proc repairable {violations} {
+    return [lsearch -all -inline -not -regexp $violations {inst:u_slice_}]
+}
+
 set report $build_dir/reports/route_drc.rpt
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-    set violations [router_violations $report]
-    puts "router violations before repair round $round: [llength $violations]"
+    set violations [repairable [router_violations $report]]
+    puts "router violations before repair round $round: [llength [router_violations $report]],\
+          [llength $violations] away from the slices' pins"
     if {[llength $violations] == 0} {
         break
     }
@@ -103,7 +115,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     set moved {}
     set touched {}
     foreach violation $violations {
-        lassign $violation type nets x y
+        lassign $violation type nets x y sources
         foreach name $nets {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -152,9 +164,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
         -output_drc $report -verbose 1 -first_nets [dict keys $touched]
+    detailed_route -check_only -output_drc $report
 
-    set after [llength [router_violations $report]]
-    if {$after >= [llength $violations]} {
+    set after [llength [repairable [router_violations $report]]]
+    if {$after > [llength $violations]} {
         end_trial -undo
         file copy -force $report.before $report
         puts "repair round $round left $after violations and is taken back"

@@ -108,6 +108,7 @@ set pin_layer_v  M5
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.60
+set repair_slew_margin 20
 set tap_distance    25
 set async_ports     {rst_core_n rst_stream_n}
 set scan_chains {
@@ -135,6 +136,12 @@ set slice_clock_buffer    BUFx16f_ASAP7_75t_L
 set slice_clock_repeat    70.0
 set clock_delay_buffer    BUFx4f_ASAP7_75t_L
 set clock_balance_margin  10.0
+
+# The tester may change a scan input at the clock edge, a hold budget of 0 ps
+# that the functional constraints, which cut the scan inputs, do not show.
+# Each top chain takes its scan input through this many buffers.
+set scan_input_delay        5
+set scan_input_delay_buffer BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Timing repair
