@@ -99,10 +99,11 @@ modes  = ["func"]
 reason = "bgs_reset_sync ANDs the reset pin with its last stage, so a domain enters reset at once without a clock and leaves it only after two of its own edges"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_stream_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while the chains shift"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "in functional mode scan_en is held low, so a slice's scan input reaches only the scan pin of its first chain cell, which the cell's multiplexer does not select"
 
 # ----------------------------------------------------------------------------
 # Scan
