@@ -4,15 +4,34 @@ bgs_slice,bench_slice_cycles,4116
 bgs_slice,bench_slice_pixels,4096
 bgs_slice,bench_solve_end_ns,27738.5
 bgs_slice,bench_solve_start_ns,2966.5
-bgs_slice,cell_area_um2,2784.17
+bgs_slice,cell_area_um2,2867.78
 bgs_slice,core_area_um2,14234
 bgs_slice,die_area_um2,14234
 bgs_slice,excepted_endpoints,0
 bgs_slice,exceptions,2
-bgs_slice,hold_slack_ns,0.011582
+bgs_slice,hold_slack_ns,0.014744
 bgs_slice,period_ns,1
-bgs_slice,power_mw,26.6058
-bgs_slice,setup_slack_ns,0.037737
+bgs_slice,power_mw,26.6679
+bgs_slice,setup_slack_ns,0.032885
 bgs_slice,synth_cells,15832
 bgs_slice,timed_endpoints,13722
-bgs_slice,wire_length_um,127918
+bgs_slice,wire_length_um,128677
+kaunas_bgs,bench_iteration_cycles,6193
+kaunas_bgs,bench_slice_cycles,4116
+kaunas_bgs,bench_slice_pixels,4096
+kaunas_bgs,bench_solve_end_ns,27738.5
+kaunas_bgs,bench_solve_start_ns,2966.5
+kaunas_bgs,cell_area_um2,5403.3
+kaunas_bgs,core_area_um2,161925
+kaunas_bgs,die_area_um2,163800
+kaunas_bgs,excepted_endpoints,1692
+kaunas_bgs,exceptions,10
+kaunas_bgs,hold_slack_ns,0.00479
+kaunas_bgs,max_delays_ns,1
+kaunas_bgs,period_ns,1
+kaunas_bgs,power_mw,2.75773
+kaunas_bgs,setup_slack_ns,0.051784
+kaunas_bgs,slice_cycles_per_pixel,1.00488
+kaunas_bgs,synth_cells,22340
+kaunas_bgs,timed_endpoints,36348
+kaunas_bgs,wire_length_um,423870
