@@ -8,3 +8,5 @@ slice-signoff-1,bgs_slice,signoff,30.6,0.0,14.6,0,0,8444.3,uncommitted
 slice-signoff-2,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,03714ff
 slice-eco-trial,bgs_slice,eco,29.1,0.0,20.6,0,0,8460.7,114d85b
 slice-signoff-3,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,f5ecdf7
+slice-signoff-4,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,7ead1dd
+top-signoff-1,kaunas_bgs,signoff,51.8,0.0,4.8,0,31,119275.4,1925b8c
