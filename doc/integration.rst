@@ -16,11 +16,12 @@ the table below.
 ===================  ===========================================================
 Item                 Value
 ===================  ===========================================================
-outline              612 x 292 um, with an 80 x 80 um keep-out for the SoC
-cells                163,857 placed before the clock tree, about 188,000 expected
-                     with the SRAM hold buffers, and 64 ``fakeram_256x64`` macros
+outline              585 x 280 um, with an 80 x 80 um keep-out for the SoC
+cells                196,428 in the routed layout (28,980 at the top and 20,931 in
+                     each slice, without tap, fill and decap cells), and 64
+                     ``fakeram_256x64`` macros
 clocks               ``clk_core`` 1.0 GHz, ``clk_stream`` 600 MHz, asynchronous
-supply               VDD and VSS through 68 bumps, no other supply pin
+supply               VDD and VSS through 56 bumps, no other supply pin
 routing              signals on M1 to M7, power on M8 and M9
 test                 full scan, 19 chains, shift at 100 MHz
 ===================  ===========================================================
@@ -169,17 +170,17 @@ operation.
 6.1 Outline and pins
 --------------------
 
-The block is a rectangle of 612 x 292 um. The pins are placed as in the table
+The block is a rectangle of 585 x 280 um. The pins are placed as in the table
 below, on M4 and M5.
 
 ==========  ============================================================================
 Edge        Pins
 ==========  ============================================================================
 north       stream ports, ``clk_stream`` and ``rst_stream_n`` over the north-west
-            corner (x = 2 to 101 um), then ``clk_core``, ``rst_core_n`` and
-            ``stat_phase`` between about x = 340 and 352 um
+            corner (x = 2 to 88 um), then ``clk_core``, ``rst_core_n`` and
+            ``stat_phase`` at about x = 327 um
 west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` between about
-            y = 140 and 152 um
+            y = 135 and 146 um
 ==========  ============================================================================
 
 The block routes signals on M1 to M7 and its power grid on M8 and M9 over the
@@ -188,11 +189,11 @@ whole outline, so the SoC routes nothing across it.
 6.2 Keep-out
 ------------
 
-The keep-out is 80 x 80 um at the middle of the south edge, from x = 266 um
-to 346 um and from y = 0 to 80 um in block coordinates. It is reserved for
+The keep-out is 80 x 80 um at the middle of the south edge, from x = 252.5 um
+to 332.5 um and from y = 0 to 80 um in block coordinates. It is reserved for
 the thermal sensor of the SoC and its analog supply. The block places no cell
 in it and routes nothing below M8 over it, and it keeps a further 6 um free on
-its three inner sides. The M8 power straps of the block cross the keep-out,
+its three inner sides. The M8 power straps of the block cross the keep-out
 horizontally, so anything of the SoC that must pass from above M8 into the
 keep-out goes between them. The M9 straps of the block stop at its edge.
 
@@ -200,10 +201,10 @@ keep-out goes between them. The M9 straps of the block stop at its edge.
 ---------
 
 The bump array has sites at (25 + 50i, 25 + 50j) um in block coordinates, for
-i = 0 to 11 and j = 0 to 5, each taken as a 20 um square pad. VDD is at the
+i = 0 to 11 and j = 0 to 4, each taken as a 20 um square pad. VDD is at the
 sites where i + j is even and VSS at the others. The four sites whose pads
 touch the keep-out, (275, 25), (275, 75), (325, 25) and (325, 75), belong to
-the sensor and its analog supply. The other 68 sites, 34 VDD and 34 VSS, are
+the sensor and its analog supply. The other 56 sites, 28 VDD and 28 VSS, are
 the only supply entry of the block.
 
 7 Power
@@ -296,9 +297,8 @@ run ignores them while it writes the timing models.
 9 Status
 ========
 
-The status table in the README is the current one, and it supersedes
-anything in this section. When these notes were written, both levels had
-been placed at full size, the slice had been routed, and no level had been
-signed off. The hand-off views of the slice had been written, and those of
-the top waited for its final database. The SRAM timing and power figures
-will remain estimates for as long as the SRAM has a typical view only.
+The sign-off state of each level and the measured figure of every target
+are given in the status table of the README. The figures of these notes
+are those of the routed layout of both levels. The SRAM timing and power
+figures will remain estimates for as long as the SRAM has a typical view
+only.

@@ -703,10 +703,10 @@ Row              First           Second          Third           Fourth         
 ===============  ==============  ==============  ==============  ==============  ==============
 north, R0        north-west      ``u_slice_2``   ``u_slice_3``   ``u_slice_4``   ``u_slice_5``
                  pocket
-                 21.7 to 101.7   101.7 to 214.9  226.9 to 340.0  352.0 to 465.1  477.1 to 590.3
+                 8.2 to 88.2     88.2 to 201.4   213.4 to 326.5  338.5 to 451.6  463.6 to 576.8
 south, R180      ``u_slice_1``   ``u_slice_0``   keep-out and    ``u_slice_7``   ``u_slice_6``
                                                  margins
-                 21.7 to 134.9   146.9 to 260.0  260.0 to 352.0  352.0 to 465.1  477.1 to 590.3
+                 8.2 to 121.4    133.4 to 246.5  246.5 to 338.5  338.5 to 451.6  463.6 to 576.8
 ===============  ==============  ==============  ==============  ==============  ==============
 
 The north row is R0 and the south row R180, so the south edge of each slice,
@@ -722,18 +722,19 @@ chain, ``u_slice_0`` and ``u_slice_7``, stand beside the keep-out.
 Both rows span the same width. The south row has the keep-out and its
 margins (92 um) between its second and third slice, and the north row has
 the 80 um pocket at its west end and a third channel, because
-80 + 12 = 92 um. The north row therefore has no gap at its centre. The die
-was set at 612 x 292 um from the earlier slice estimate of 120 x 132 um with
-edge margins of 8 um. It was kept when the slice shrank, and the floorplan
-centres the arch in it. The sums of widths and heights are given in the
-table below.
+80 + 12 = 92 um. The north row therefore has no gap at its centre. The arch
+is 568.52 x 263.64 um, and the floorplan centres it in the die of
+585 x 280 um, which leaves edges of 8.24 um to the west and east and 8.18 um
+to the south and north. The floorplan stops with an error if an edge is
+narrower than the core margin and the slice halo together (2.16 um). The
+sums of widths and heights are given in the table below.
 
 ================  ==============================================================================  ===========
 Direction         Sum, um                                                                         Total
 ================  ==============================================================================  ===========
-width, south row  21.74 + 113.13 + 12 + 113.13 + (6 + 80 + 6) + 113.13 + 12 + 113.13 + 21.74      612.00 um
-width, north row  21.74 + 80 (pocket) + 113.13 + 12 + 113.13 + 12 + 113.13 + 12 + 113.13 + 21.74  612.00 um
-height            14.18 + 125.82 + 12 + 125.82 + 14.18                                            292.00 um
+width, south row  8.24 + 113.13 + 12 + 113.13 + (6 + 80 + 6) + 113.13 + 12 + 113.13 + 8.24          585.00 um
+width, north row  8.24 + 80 (pocket) + 113.13 + 12 + 113.13 + 12 + 113.13 + 12 + 113.13 + 8.24      585.00 um
+height            8.18 + 125.82 + 12 + 125.82 + 8.18                                              280.00 um
 ================  ==============================================================================  ===========
 
 The die is 2.1 times as wide as tall. The slices are then placed on the site
@@ -742,24 +743,23 @@ top. The channels between slices are 12 um before this snapping, the largest
 that the specification allows, and the placed top has channels of 11.72 um
 between slices and 11.88 um between the rows.
 
-The north-west pocket, about 100 x 140 um between the west edge of the core
+The north-west pocket, about 86 x 133 um between the west edge of the core
 and ``u_slice_2``, lies under the stream pins. It holds the stream port
 registers and the three FIFOs, so the port registers stay close to their pins
 and on one clock branch.
 
-The 80 x 80 um keep-out sits at the middle of the south edge, from x = 266 um
-to 346 um and from y = 0 to 80 um, with a 6 um margin on its three inner
-sides. It takes no cells and no routing below M8. The centre pocket above it,
-92 x 54 um between ``u_slice_0`` and ``u_slice_7``, holds the configuration
-decoder, solver control, reductions, divider, splat distributor and slicer,
-next to the ``res_*`` buses that they read. The decoder stands there, and not
-under the stream pins, because its configuration registers feed the
-arithmetic of the splat distributor directly. From the north-west pocket
-that path missed 1 GHz by 317 ps at placement (TNS -4.2 ns), and in the
-centre pocket the worst slack became -33 ps (TNS -0.2 ns). The registered
-read port of the match FIFO spans the distance instead. A logic cell joins a
-pocket when every register, block or port that it feeds belongs to that
-pocket's units.
+The 80 x 80 um keep-out sits at the middle of the south edge, from
+x = 252.5 um to 332.5 um and from y = 0 to 80 um, with a 6 um margin on its
+three inner sides. It takes no cells and no routing below M8. The centre pocket above it,
+about 90 x 55 um between ``u_slice_0`` and ``u_slice_7``, holds the
+configuration decoder, solver control, reductions, divider, splat distributor
+and slicer, next to the ``res_*`` buses that they read. The decoder stands
+there, and not under the stream pins, because its configuration registers feed
+the arithmetic of the splat distributor directly. From the north-west pocket
+that path missed 1 GHz by 317 ps at placement (TNS -4.2 ns), and in the centre
+pocket the worst slack became -33 ps (TNS -0.2 ns). The registered read port
+of the match FIFO spans the distance instead. A logic cell joins a pocket when
+every register, block or port that it feeds belongs to that pocket's units.
 
 The pins of the top are placed as in the table below.
 
@@ -812,9 +812,9 @@ for the 53 signals of the match FIFO read port.
 
 VDD and VSS bumps alternate on a 50 um staggered array over the die, at sites
 (25 + 50i, 25 + 50j) um, VDD where i + j is even. Each bump is taken as a
-20 um square pad. The die holds 12 x 6 = 72 sites. The four sites whose pads
+20 um square pad. The die holds 12 x 5 = 60 sites. The four sites whose pads
 touch the keep-out, (275, 25), (275, 75), (325, 25) and (325, 75), belong to
-the thermal sensor, which leaves 68 bumps, 34 of each net. The bumps are the
+the thermal sensor, which leaves 56 bumps, 28 of each net. The bumps are the
 only supply entry.
 
 8.2 Straps
