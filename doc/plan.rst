@@ -750,16 +750,17 @@ and on one clock branch.
 
 The 80 x 80 um keep-out sits at the middle of the south edge, from
 x = 252.5 um to 332.5 um and from y = 0 to 80 um, with a 6 um margin on its
-three inner sides. It takes no cells and no routing below M8. The centre pocket above it,
-about 90 x 55 um between ``u_slice_0`` and ``u_slice_7``, holds the
-configuration decoder, solver control, reductions, divider, splat distributor
-and slicer, next to the ``res_*`` buses that they read. The decoder stands
-there, and not under the stream pins, because its configuration registers feed
-the arithmetic of the splat distributor directly. From the north-west pocket
-that path missed 1 GHz by 317 ps at placement (TNS -4.2 ns), and in the centre
-pocket the worst slack became -33 ps (TNS -0.2 ns). The registered read port
-of the match FIFO spans the distance instead. A logic cell joins a pocket when
-every register, block or port that it feeds belongs to that pocket's units.
+three inner sides. It takes no cells and no routing below M8. The centre
+pocket above it, about 90 x 55 um between ``u_slice_0`` and ``u_slice_7``,
+holds the configuration decoder, solver control, reductions, divider, splat
+distributor and slicer, next to the ``res_*`` buses that they read. The
+decoder stands there, and not under the stream pins, because its configuration
+registers feed the arithmetic of the splat distributor directly. From the
+north-west pocket that path missed 1 GHz by 317 ps at placement (TNS -4.2 ns),
+and in the centre pocket the worst slack became -33 ps (TNS -0.2 ns). The
+registered read port of the match FIFO spans the distance instead. A logic
+cell joins a pocket when every register, block or port that it feeds belongs
+to that pocket's units.
 
 The pins of the top are placed as in the table below.
 
