@@ -8,7 +8,7 @@ source flow/kaunas_bgs/views.tcl
 source flow/kaunas_bgs/clocks.tcl
 
 set ::clock_tree_built 1
-open_top_stage route {ss ff}
+open_top_stage eco {ss ff}
 set slice_pins [slice_clock_pins]
 
 # ----------------------------------------------------------------------------

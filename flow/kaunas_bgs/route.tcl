@@ -54,9 +54,18 @@ if {$antenna_violations > 0} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# M8 and M9 carry the supply alone, so signals stop at M7.
+# M8 and M9 carry the supply alone, so signals stop at M7. The clock nets
+# go first: routed with the rest, a leaf net of 22 pins in a 4 um square
+# beside the centre pocket's corner took a way of 595 um round it and held
+# its registers 110 ps late, which broke hold by 20 ps.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets [$net getName]
+    }
+}
 detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
-    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+    -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -first_nets $clock_nets
 
 # The checker finds a few markers that the router's last count does not,
 # such as a wire into the obstruction over a slice, so the repair below
@@ -95,8 +104,8 @@ proc router_violations {report} {
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
-# Markers against a slice's own obstructions, at the slice pins, come from
-# the abstract, which covers the pins; routing again does not move them.
+# Markers against a slice's own obstructions, at the slice pins, are not
+# mended by moving cells at the top, so the repair rounds leave them.
 proc repairable {violations} {
     return [lsearch -all -inline -not -regexp $violations {inst:u_slice_}]
 }
@@ -111,7 +120,6 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     }
     file copy -force $report $report.before
     begin_trial
-    global_route -start_incremental
     set moved {}
     set touched {}
     foreach violation $violations {
@@ -144,16 +152,22 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         }
     }
 
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+    # Nets whose pins stay put keep their global routes. Where cells move,
+    # the global route is brought up to date, which may also move the nets
+    # around them.
+    if {[dict size $moved] > 0} {
+        global_route -start_incremental
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
         }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
@@ -161,7 +175,9 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         }
     }
     puts "repair round $round: [dict size $moved] cells moved, [dict size $touched] nets routed again"
-    global_route -end_incremental
+    if {[dict size $moved] > 0} {
+        global_route -end_incremental
+    }
     detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
         -output_drc $report -verbose 1 -first_nets [dict keys $touched]
     detailed_route -check_only -output_drc $report
@@ -205,3 +221,8 @@ set antenna_violations [check_antennas -report_file $build_dir/reports/route_ant
 puts "antenna violations: $antenna_violations"
 
 save_stage route
+
+# The repair on the routed top reads these wires. Extraction drops the
+# router's patches from the database in hand, so it comes after the save.
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef

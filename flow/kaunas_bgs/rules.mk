@@ -2,7 +2,7 @@
 # rules.mk : kaunas_bgs stages, slice views, sources and picture
 # ============================================================================
 
-STAGES_kaunas_bgs := floorplan pdn place cts route final
+STAGES_kaunas_bgs := floorplan pdn place cts route eco final
 
 # ----------------------------------------------------------------------------
 # Slice views

@@ -29,7 +29,7 @@ set slice_arch {
 # Rows stop this far from a slice (x, y)
 set slice_halo        {1.08 1.08}
 
-# Top-level routing below M7 stops this far inside a slice's outline
+# Top-level routing on the slice pin layers stops this far inside its outline
 set slice_route_inset  0.5
 
 # ----------------------------------------------------------------------------
