@@ -169,8 +169,17 @@ $(BUILD)/bgs_slice/views/bgs_slice_%.lib: $(BUILD)/bgs_slice/$(VIEW_STAGE_bgs_sl
 	    || { tail -n 30 $(BUILD)/bgs_slice/logs/views_$*.log; exit 1; }
 	test -s $@
 
-$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_ss.lib
+$(BUILD)/bgs_slice/views/bgs_slice_drawn.lef: $(BUILD)/bgs_slice/views/bgs_slice_ss.lib
 	test -s $@
+
+# Each pin takes the metal of its net that touches it on its layer, which the
+# drawn abstract holds as obstruction, and the obstructions are kept within
+# 1 um of the edges, where the top may route on the pin layers.
+$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef flow/bgs_slice/abstract_pins.py
+	python3 flow/bgs_slice/abstract_pins.py --band 1.0 $< $@.new > $(BUILD)/bgs_slice/logs/abstract_pins.log 2>&1 \
+	    || { cat $(BUILD)/bgs_slice/logs/abstract_pins.log; rm -f $@.new; exit 1; }
+	cat $(BUILD)/bgs_slice/logs/abstract_pins.log
+	mv $@.new $@
 
 .PHONY: views-bgs_slice
 views-bgs_slice: $(BUILD)/bgs_slice/views/bgs_slice.lef \

@@ -29,11 +29,11 @@ set views $build_dir/views
 file mkdir $views
 
 write_timing_model -corner $corner -library_name bgs_slice_$corner $views/bgs_slice_$corner.lib
-# The abstract keeps the slice's shapes as drawn within 1 um of its edges,
-# where the top's wires reach its pins, and closes each busy layer further
-# in. Grown until they merged, as by default, the shapes came too near the
-# top's wires at some pins, and the router marked spacing and end-of-line
-# keep-out against them.
+# The abstract holds the slice's metal as drawn, without growing or merging
+# it. Grown until they merged, as by default, the shapes came too near the
+# top's wires at some pins, and the checker marked spacing and end-of-line
+# keep-out against them. The pins then get their nets' metal from this file
+# (abstract_pins.py), which gives the abstract that the top reads.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $views/bgs_slice.lef
+    write_abstract_lef -bloat_factor 0 $views/bgs_slice_drawn.lef
 }

@@ -27,6 +27,7 @@ set before $build_dir/reports/eco_before.txt
 report_worst_slack -max > $before
 report_worst_slack -min >> $before
 report_check_types -min_delay -violators >> $before
+report_check_types -max_slew -max_capacitance -violators >> $before
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -41,7 +42,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Slew is repaired first: on the routed wires the scan enable nets of the
+# match FIFO rows reached 361 ps at SS against the 320 ps limit, where the
+# estimate after the clock tree had them within the margin.
 global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -90,3 +95,4 @@ source flow/common/report_stage.tcl
 report_stage eco
 report_worst_slack -min > $build_dir/reports/eco_hold.txt
 report_check_types -min_delay -violators >> $build_dir/reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_drv.txt
