@@ -59,7 +59,7 @@ foreach inst $locked {
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets, fill and checks
 # ----------------------------------------------------------------------------
-detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
 set fill_cells {}

@@ -64,7 +64,7 @@ foreach net [[ord::get_db_block] getNets] {
         lappend clock_nets [$net getName]
     }
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -first_nets $clock_nets
 
 # The checker finds a few markers that the router's last count does not,
@@ -178,7 +178,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     if {[dict size $moved] > 0} {
         global_route -end_incremental
     }
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $route_top_layer \
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $report -verbose 1 -first_nets [dict keys $touched]
     detailed_route -check_only -output_drc $report
 

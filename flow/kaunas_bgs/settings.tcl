@@ -163,6 +163,10 @@ set area_per_period   20
 # layers give up almost none. Signal wires stop at M7.
 set route_adjustments {M2 0.05 M3 0.15 M4 0.0 M5 0.15 M6 0.0 M7 0.15}
 set route_top_layer   M7
+# Signals are not routed on M1, whose wire over a cell's pin changed the M1
+# width at the cell's V0 (rule V0.M1.AUX.3 at sign-off). Pins on M1 are
+# reached through V1, as in the slice.
+set route_bottom_layer M2
 
 # Rounds of moving cells at the violations that the router leaves, and the
 # sites they move by in each
