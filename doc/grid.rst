@@ -78,38 +78,38 @@ sum at 1.25 times peak power                   3.0%    21.0 mV
 
 The drop of each slice instance is the sum of two parts (Kaunas-BGS own
 checks, section 4.2). The top's grid is solved from the bumps with every
-slice drawing the power of the slice's sign-off run, 26.61 mW, and the worst
-landing of each instance gives the top part. The slice part is the worst
-drop of the slice's own sign-off run, fed at its landings, which is 3.63 mV
-(0.52%) on VDD and 3.47 mV (0.50%) on VSS. The results are given in the
-table below, with the margin to 2.4%.
+slice drawing the power of the slice's sign-off run, 26.67 mW, and the top's
+own cells the power of the top's sign-off run; the worst landing of each
+instance gives the top part. The slice part is the worst drop of the slice's
+own sign-off run, fed at its landings, which is 3.55 mV (0.51%) on VDD and
+3.28 mV (0.47%) on VSS. The results are given in the table below, with the
+margin to 2.4%.
 
 ==========  =========  =========  =========  ======  =========  =========  =========  ======
 Instance    VDD top    VDD sum    VDD        VDD     VSS top    VSS sum    VSS        VSS
             (mV)       (mV)       (%)        margin  (mV)       (mV)       (%)        margin
 ==========  =========  =========  =========  ======  =========  =========  =========  ======
-u_slice_0   4.74       8.37       1.20       1.20    2.94       6.41       0.92       1.48
-u_slice_1   2.04       5.67       0.81       1.59    2.57       6.05       0.86       1.54
-u_slice_2   4.07       7.71       1.10       1.30    3.57       7.05       1.01       1.39
-u_slice_3   4.33       7.97       1.14       1.26    3.71       7.18       1.03       1.37
-u_slice_4   4.27       7.90       1.13       1.27    3.82       7.30       1.04       1.36
-u_slice_5   4.23       7.87       1.12       1.28    3.73       7.20       1.03       1.37
-u_slice_6   2.05       5.68       0.81       1.59    2.00       5.47       0.78       1.62
-u_slice_7   3.31       6.94       0.99       1.41    3.74       7.21       1.03       1.37
+u_slice_0   2.39       5.94       0.85       1.55    2.70       5.97       0.85       1.55
+u_slice_1   2.04       5.59       0.80       1.60    2.58       5.85       0.84       1.56
+u_slice_2   4.05       7.60       1.09       1.31    3.50       6.78       0.97       1.43
+u_slice_3   4.34       7.89       1.13       1.27    3.71       6.99       1.00       1.40
+u_slice_4   4.28       7.83       1.12       1.28    3.83       7.11       1.02       1.38
+u_slice_5   4.24       7.79       1.11       1.29    3.73       7.01       1.00       1.40
+u_slice_6   2.05       5.60       0.80       1.60    2.00       5.27       0.75       1.65
+u_slice_7   3.23       6.78       0.97       1.43    2.81       6.09       0.87       1.53
 ==========  =========  =========  =========  ======  =========  =========  =========  ======
 
-The worst instance is ``u_slice_0`` on VDD, at 1.20% with a margin of 1.20%,
-or 1.50% of 3% at 1.25 times the power. Its worst landing is at its east
-edge (243.9, 91.0 um), beside the centre pocket. ``u_slice_1`` and
-``u_slice_6`` at the die's corners have the most margin. In the same run the
-top's own cells drop 2.06% on VDD, more than the top's 1.8%, and 1.66% on
-VSS, worst in the centre pocket above the keep-out.
+The worst instance is ``u_slice_3`` on VDD, at 1.13% with a margin of
+1.27%, or 1.41% of 3% at 1.25 times the power. Its worst landing is on its
+north edge (270.0, 271.9 um); the slices of the north row, fed from the
+die's north edge only, have the least margin. ``u_slice_1`` and
+``u_slice_6`` at the die's south corners have the most. In the same run the
+top's own cells drop 0.69% on VDD and 0.62% on VSS. The sign-off run of the
+top, with each slice at 26.67 mW, found 0.51% on VDD and 0.91% on VSS from
+bump to cell against its 1.8%.
 
-All figures of this section are estimates. The top is not routed, and the
-run took the top's clock tree database built at commit 11e0e72, with its
-own cells at the timer's default activity in place of the top's workload
-run (``make check-ir-slices IR_TOP_DB=DB IR_TOP_POWER=``). The slice part
-and the slice power come from the slice's third whole sign-off run
-(``slice-signoff-3``, commit f5ecdf7), whose SRAM power rests on the kit's
-typical-only view. The check ran at commit fc1644e. The table must be made
-again on the routed top with the top's own power run.
+The check ran on the routed top at commit ec88d8f, with the top's power from
+its fourth whole sign-off run (``top-signoff-4``) and the slice part and
+power from the slice's fifth (``slice-signoff-5``). The SRAM power in both
+rests on the kit's typical-only view, so these figures are estimates of the
+SRAM's share.
