@@ -10,3 +10,7 @@ slice-eco-trial,bgs_slice,eco,29.1,0.0,20.6,0,0,8460.7,114d85b
 slice-signoff-3,bgs_slice,signoff,37.7,0.0,11.6,0,0,8402.1,f5ecdf7
 slice-signoff-4,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,7ead1dd
 top-signoff-1,kaunas_bgs,signoff,51.8,0.0,4.8,0,31,119275.4,1925b8c
+slice-signoff-5,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,973eb9e
+top-signoff-2,kaunas_bgs,signoff,77.7,0.0,9.4,0,1436,119418.0,d98e1ed
+top-signoff-3,kaunas_bgs,signoff,39.7,0.0,9.6,0,0,119600.7,9c8175f
+top-signoff-4,kaunas_bgs,signoff,39.4,0.0,9.3,0,0,119610.1,ec88d8f
