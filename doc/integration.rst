@@ -253,7 +253,12 @@ the hand-off views of the slice. The files are listed in the table below.
        are drawn. Its supply pins ``VDD`` and ``VSS`` hold its own grid,
        which is supplied through the bumps alone (section 6.3).
        The slice's abstract is the one that the top reads, with the M6
-       straps as supply pins.
+       straps as supply pins. Each of its signal pins holds all the metal
+       of its net that touches the pin on the pin's layer, and its
+       obstructions are the drawn shapes within 1 um of the outline. A
+       level that places the slice must block M1 to M6 over the rest of
+       the outline, as the top does (to 0.5 um inside on M4 and M5, the pin
+       layers, and over the whole outline on the others).
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model of the functional mode at one corner

@@ -10,44 +10,61 @@ level (`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock.
 
 ![Routed top level](doc/figures/kaunas_bgs.png)
 
-The routed top level: slices in two rows around the keep-out at the middle
-of the south edge, stream logic in the north-west pocket, the solver control
-in the centre pocket and the buses in the channel between the rows.
+The routed top level (run top-signoff-4, commit ec88d8f): slices in two rows
+around the keep-out at the middle of the south edge, stream logic in the
+north-west pocket, the solver control in the centre pocket and the buses in
+the channel between the rows.
 
 ## Status
 
-Not signed off. The slice `bgs_slice` passes its whole sign-off run
-(SIGNOFF PASS, run slice-signoff-4 at 7ead1dd). The top level `kaunas_bgs`
-is routed to GDS, and its first whole run (top-signoff-1 at 1925b8c) passed
-25 checks and failed four: crossings (mended in the configuration since,
-and passing alone on the same layout), routing (31 end-of-line markers at
-slice pins), DRC (one V4 spacing marker) and levels (the slice's passing run
-ended after the top read it). The table below gives each target against the
-measured result. Runs are described in [runs/](runs/), and every open item
-stands in [signoff/pending](signoff/pending).
+Both levels are signed off. The slice `bgs_slice` passes its whole
+sign-off run (SIGNOFF PASS, run slice-signoff-5, flow unchanged since
+7ead1dd, rebuilt at 973eb9e), and the top level `kaunas_bgs` passes its
+fourth whole run (SIGNOFF PASS, run top-signoff-4 at ec88d8f), which read
+the slice's verdict and power. The project's own checks (`make check-own`)
+all pass on the same databases. The table below gives each target against
+the measured result. Runs are described in [runs/](runs/), the last ones in
+[runs/top_abstract_signoff.rst](runs/top_abstract_signoff.rst), and
+[signoff/pending](signoff/pending) holds one row, a locked limit that
+misstates the specification (below).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Iteration time | at most 6,200 cycles | 6,193 cycles | bench `test=workload` (4ef3308) |
 | Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` (4ef3308) |
-| Slice setup, SS, 5% OCV | met | +32.9 ps | slice-signoff-4 (7ead1dd) |
-| Slice hold, SS and FF | met | +14.7 ps | slice-signoff-4 (7ead1dd) |
-| Top setup, SS | met | +51.8 ps | top-signoff-1 (1925b8c) |
-| Top hold, SS and FF | met | +4.8 ps (FF) | top-signoff-1 (1925b8c) |
-| Flat timing, whole engine | met | setup +25.0 ps, hold +4.1 ps | own check on the routed top (4bee69d) |
-| Slice IR drop | 0.6% of the 2.4% at peak | 0.52% | slice-signoff-3 (f5ecdf7) |
-| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.20%, an estimate on the unrouted top | own check (fc1644e) |
-| Top IR drop | 1.8% | 0.33%, top cells only (slices' power left out) | top-signoff-1 (1925b8c) |
+| Slice setup, SS, 5% OCV | met | +32.9 ps | slice-signoff-5 (973eb9e) |
+| Slice hold, SS and FF | met | +14.7 ps | slice-signoff-5 (973eb9e) |
+| Top setup, SS | met | +39.4 ps | top-signoff-4 (ec88d8f) |
+| Top hold, SS and FF | met | +9.3 ps | top-signoff-4 (ec88d8f) |
+| Flat timing, whole engine | met | setup +16.0 ps, hold +9.7 ps | own check on top-signoff-4 (ec88d8f) |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.51% | slice-signoff-5 (973eb9e) |
+| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.13% (`u_slice_3`, VDD) | own check on top-signoff-4 (ec88d8f) |
+| Top IR drop, slices at 26.67 mW each | 1.8% | 0.51% VDD, 0.91% VSS | top-signoff-4 (ec88d8f) |
+| Power, workload at TT | none | 216.2 mW | top-signoff-4 (ec88d8f) |
 | Slice utilization | 54% at RTL freeze | 54.2% synthesized | rtl_freeze (4ef3308) |
 | Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | floorplan check (e0b319f) |
-| SLVT share | at most 35% | slice 16.1%, top 9.2% | final databases (7ead1dd, 1925b8c) |
-| Clock arrival at SRAM pins | own bound of 5% | 6.7% (bank 5) | own check, slice clock tree (f5ecdf7) |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-signoff-1 (1925b8c) |
-| Coverage | 90% lines and branches | 99.8% and 99.1% | coverage run (eb24e23) |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS, top FAIL (4 checks) | slice-signoff-4, top-signoff-1 |
+| SLVT share | at most 35% | slice 16.1%, top 9.7% | own check on final databases (ec88d8f) |
+| Clock arrival at SRAM and slice pins | own bound of 5% | 3.6% (slice), 2.0% (top) | own check on clock tree databases (ec88d8f) |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-signoff-4 (ec88d8f) |
+| Coverage | 90% lines and branches | 99.8% and 99.6% | top-signoff-4 (ec88d8f) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | slice-signoff-5, top-signoff-4 |
 
-The RTL is frozen at 4ef3308 (record `rtl_freeze`). Figures that rest on the
-SRAM's typical-only timing view are estimates.
+What stays open or unchecked:
+
+- The locked limit `cells` is twice the specification's cell estimates at
+  both levels (52,000 and 32,000 for 26,000 and 16,000); it stands in
+  signoff/pending as `lock-cells`. The measured counts (15,832 and 22,340
+  synthesized cells) lie within 1.5 times the estimates.
+- The sign-off DRC ran on 331 of the top's 1,652 windows, as the command
+  draws them; the rest of the die was not checked by the deck in this run.
+- Figures that rest on the SRAM's typical-only timing view and its power
+  are estimates, the IR drops among them.
+- The slice abstract that the top reads gives each pin the metal of its
+  net on the pin's layer and holds obstructions only within 1 um of the
+  slice's edges; a level that places the slice must block M1 to M6 over
+  the rest (Kaunas-BGS integration notes, section 8).
+
+The RTL is frozen at 4ef3308 (record `rtl_freeze`).
 
 ## Building
 
