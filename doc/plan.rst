@@ -62,6 +62,13 @@ The top is larger than planned because of the slicer. Its column ring holds
 8 x 8 x 64 = 4,096 flip-flops (section 4.2), and the slicer alone takes about
 12,500 of the synthesized cells.
 
+The slice is smaller than the estimate. It keeps every vertex in its SRAM
+banks, so it holds 3,075 registers, and pass B shares its multipliers with
+pass C and prepare (section 3.2). With the clock tree, the SRAM hold buffers
+and the timing repair, the final databases hold 20,931 placed cells a slice
+and 31,860 at the top, 199,308 for the engine, against the 187,537 derived
+in section 1.2.
+
 1.2 Slice count
 ---------------
 
@@ -804,6 +811,21 @@ routing risk of the top, and global routing overflow in this channel is the
 figure to watch. Moving the decoder to the centre pocket took its decoded
 matches (51) and working configuration (68) out of the channel, in exchange
 for the 53 signals of the match FIFO read port.
+
+7.4 Outline goals
+-----------------
+
+The outlines of both levels were fixed at RTL freeze and are held as goals
+on the die area in the specification's limits. They are given in the table
+below beside the die area that the sign-off placement check measured
+(runs slice-signoff-5 and top-signoff-4).
+
+==============  ======================  ============  ============
+Level           Outline                 Goal          Measured
+==============  ======================  ============  ============
+``bgs_slice``   113.130 x 125.820 um    14,300 um2    14,234 um2
+``kaunas_bgs``  585.000 x 280.000 um    164,000 um2   163,800 um2
+==============  ======================  ============  ============
 
 8 Power grid
 ============

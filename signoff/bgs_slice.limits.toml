@@ -26,3 +26,7 @@ uncertainty_ns = [0.010, 0.030]
 workload = "test=workload"
 from_ns = "solve_start_ns"
 to_ns = "solve_end_ns"
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 54% utilization of cells and macros, 14,283 um2
+max = 14300

@@ -61,3 +61,7 @@ max = 6200
 figure = "slice_cycles_per_pixel"
 value = "bench_slice_cycles / bench_slice_pixels"
 max = 1.02
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: two rows of four slices, 12 um channels, keep-out gap
+max = 164000
