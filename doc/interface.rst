@@ -101,6 +101,19 @@ the request is synchronized into ``clk_stream``. Beats taken at those edges
 count as taken for section 6.3. The first beat after a reset ends can
 be taken in the first ``clk_stream`` cycle in which ``tready`` is high.
 
+With ``test_mode`` low, both inputs are shut at the first seven
+``clk_stream`` edges after ``rst_stream_n`` rises, so no beat is taken
+before the eighth edge. After a stream reset that is low at eight or
+more ``clk_stream`` edges, with ``rst_core_n`` high throughout,
+``s_match_tready`` and ``s_guide_tready`` are high at the eighth edge and
+a waiting beat is taken there. The clear handshake that the reset starts
+is complete within those eight edges. The seven edges are made up as
+follows: two in the stream reset synchronizer, one in which the stream
+side withdraws its clear request, one that covers the two ``clk_core``
+synchronizer stages and the release register at the nominal clock
+periods, two in the synchronizer that returns the release to
+``clk_stream``, and one in the ready register.
+
 2.3 Test mode
 -------------
 

@@ -64,3 +64,7 @@ No bench run catches them, and they stay listed as weaknesses of the bench:
   ``ends_seen`` in every state after the splat phase instead of in idle.
   The register is read only in the splat phase, so the mutant changes no
   output, but the proof did not finish within its time.
+
+The record "Mutant survivors and stream reset release" gives the test that
+now catches the stream reset survivor and the reason that each of the
+others stays.

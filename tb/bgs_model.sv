@@ -29,6 +29,17 @@ package bgs_model_pkg;
   localparam logic [1:0]  KIND_END      = 2'b10;
   localparam logic [1:0]  KIND_RESERVED = 2'b11;
 
+  // ==========================================================================
+  // Stream reset release
+  // ==========================================================================
+
+  // clk_stream edges after rst_stream_n rises at which both inputs stay shut
+  localparam int STREAM_RELEASE_EDGES = 7;
+
+  // clk_stream edges with rst_stream_n low, at the fewest, after which the
+  // inputs are open at exactly the edge that follows those above
+  localparam int STREAM_RESET_SETTLED = 8;
+
   typedef struct packed {
     int width;
     int height;

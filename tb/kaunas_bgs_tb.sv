@@ -201,6 +201,10 @@ module kaunas_bgs_tb;
   int          core_high_edges;
   int          core_low_cycles;
   int          stream_low_cycles;
+  int          stream_low_edges;
+  int          stream_high_edges;
+  int          stream_held_edges;
+  bit          stream_open_seen;
   realtime     last_progress_ns;
 
   function automatic void add_frame(bgs_frame frame);
@@ -588,6 +592,22 @@ module kaunas_bgs_tb;
         fail($sformatf("guide beat taken %0d clk_stream edges into core reset", core_low_edges));
     end
 
+    // Stream reset release, with the synchronizers in use
+    if (rst_stream_n && !test_mode && stream_high_edges <= STREAM_RELEASE_EDGES &&
+        (s_match_tready === 1'b1 || s_guide_tready === 1'b1))
+      fail($sformatf("inputs open at clk_stream edge %0d after rst_stream_n rose: s_match_tready %b s_guide_tready %b",
+                     stream_high_edges, s_match_tready, s_guide_tready));
+    if (rst_stream_n && !test_mode && stream_high_edges == STREAM_RELEASE_EDGES + 1 &&
+        stream_held_edges >= STREAM_RESET_SETTLED && core_high_edges > stream_high_edges + stream_held_edges &&
+        (s_match_tready !== 1'b1 || s_guide_tready !== 1'b1))
+      fail($sformatf("inputs still shut at clk_stream edge %0d after a stream reset of %0d edges: s_match_tready %b s_guide_tready %b",
+                     stream_high_edges, stream_held_edges, s_match_tready, s_guide_tready));
+    if (rst_stream_n && !stream_open_seen && s_match_tready === 1'b1) begin
+      stream_open_seen = 1;
+      $display("rst_stream_n released after %0d clk_stream edges low: s_match_tready high at edge %0d", stream_held_edges,
+               stream_high_edges);
+    end
+
     // Depth beat held until taken
     if (last_depth_valid && !last_depth_ready && !stream_reset_between && rst_stream_n) begin
       if (m_depth_tvalid !== 1'b1)
@@ -701,6 +721,17 @@ module kaunas_bgs_tb;
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+    end
+    if (!rst_stream_n) begin
+      stream_low_edges++;
+      stream_high_edges = 0;
+      stream_open_seen  = 0;
+    end else begin
+      if (stream_high_edges == 0) begin
+        stream_held_edges = stream_low_edges;
+        stream_low_edges  = 0;
+      end
+      stream_high_edges++;
     end
     if (checks_on && !finishing) begin
       stream_checks();
@@ -952,7 +983,7 @@ module kaunas_bgs_tb;
     scene_frame("queued", 72, 64, 24, 1, 200, 7);
     wait_phase(PHASE_SLICE);
     wait_depth_beats(0, 100);
-    pulse_stream_reset(12.0);
+    pulse_stream_reset(15.0);
 
     // Configuration kept: no header
     frame_begin("kept");
@@ -1247,6 +1278,10 @@ module kaunas_bgs_tb;
     core_high_edges      = 0;
     core_low_cycles      = 0;
     stream_low_cycles    = 0;
+    stream_low_edges     = 0;
+    stream_high_edges    = 0;
+    stream_held_edges    = 0;
+    stream_open_seen     = 0;
 
     // Inputs quiet and both resets low from the start
     rst_core_n     = 1'b0;
