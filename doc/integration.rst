@@ -10,300 +10,498 @@ Kaunas-BGS refines sparse stereo matches into a dense depth map for the image
 signal processor. It takes matches and a guide image on two AXI4-Stream
 inputs and returns the depth map on a third, all on the 600 MHz stream clock
 of the fabric, and it computes on its own 1.0 GHz core clock. The block is a
-hard macro of ASAP7 with its own supply bumps. Its main figures are given in
-the table below.
+hard macro of ASAP7 with its own supply bumps. Its main design values are
+given in the table below. Every figure measured on the layout is given once,
+with the run that made it, in section 9.
 
 ===================  ===========================================================
 Item                 Value
 ===================  ===========================================================
 outline              585 x 280 um, with an 80 x 80 um keep-out for the SoC
-cells                196,428 in the routed layout (28,980 at the top and 20,931 in
-                     each slice, without tap, fill and decap cells), and 64
-                     ``fakeram_256x64`` macros
+hierarchy            ``kaunas_bgs`` with eight hardened ``bgs_slice`` instances,
+                     64 ``fakeram_256x64`` SRAM macros in all
 clocks               ``clk_core`` 1.0 GHz, ``clk_stream`` 600 MHz, asynchronous
-supply               VDD and VSS through 56 bumps, no other supply pin
-routing              signals on M1 to M7, power on M8 and M9
+supply               VDD and VSS through 56 bumps, no other supply entry
+routing              signals on M2 to M7, power on M1, M2 and M5 to M9
 test                 full scan, 19 chains, shift at 100 MHz
 ===================  ===========================================================
 
 The ports, formats and behaviour are specified in the Kaunas-BGS interface,
 and the structure and budgets in the Kaunas-BGS plan.
 
-1 Clocks and resets
-===================
+1 Ports
+=======
 
-1.1 Clocks
-----------
+1.1 Port list
+-------------
 
-The clocks are listed in the table below. Neither clock is divided or
-generated inside the block. The two functional clocks are asynchronous, and
-the paths between them are bounded in delay rather than timed against either
-clock.
+The ports are listed by group in the table below. Every output is driven by
+a register, except the three handshake outputs, which are also forced low
+by ``rst_stream_n`` through logic (section 3.1).
 
-==============  =========  ===========  ===================================================
-Clock           func       shift        Domain
-==============  =========  ===========  ===================================================
-``clk_core``    1.000 ns   10 ns        the engine and the core side of the FIFOs
-``clk_stream``  1.667 ns   10 ns        the stream port registers and the stream side of
-                                        the FIFOs
-==============  =========  ===========  ===================================================
+==================  =====  =====  ============  ==================================================
+Ports               Dir    Bits   Clock         Use
+==================  =====  =====  ============  ==================================================
+``clk_core``        in     1      --            core clock
+``clk_stream``      in     1      --            stream clock
+``rst_core_n``      in     1      async         core reset, active low
+``rst_stream_n``    in     1      async         stream (interface) reset, active low
+``s_match_*``       in     64     clk_stream    matches, configuration words and one
+                                                end-of-matches beat with ``tlast`` a frame
+``s_guide_*``       in     32     clk_stream    guide image, four 8-bit luma pixels a beat
+``m_depth_*``       out    64     clk_stream    depth map, four 16-bit pixels a beat,
+                                                ``m_depth_tuser`` high on the beat that
+                                                closes a frame cut by a core reset
+``stat_phase``      out    3      clk_core      engine phase
+``scan_en``         in     1      --            shift enable, also opens every clock gate
+``test_mode``       in     1      --            reset ports act directly on their registers
+``scan_in``         in     19     --            chain inputs
+``scan_out``        out    19     --            chain outputs
+==================  =====  =====  ============  ==================================================
 
-1.2 Resets
-----------
+Beat formats are given in the Kaunas-BGS interface, section 3, and
+back-pressure in section 6.1. The block reads no match of the next frame
+until the last depth beat of the current frame has entered its output FIFO,
+so once the match FIFO has filled, the match input stalls from the end of
+the matches of a frame until that frame has been sliced. The fabric may
+stall the depth output at any time without loss.
 
-Both resets are active low and may be asserted at any time, asynchronously to
-either clock. Each can be used alone, and the block needs no order of release.
-What each reset alone does is given in short in the table below. The
-Kaunas-BGS interface, sections 2.2 and 6.3, gives the full rules.
+1.2 Port timing
+---------------
+
+The block is signed off with the port delays in the table below, counted
+from the mean clock arrival at the block's own port registers (section 7.2).
+The SoC must meet the input delays and may use the output delays. The
+scan ports are timed in the shift mode only (section 4.1).
+
+======================================  ==============  ===========================================
+Ports                                   Clock           Delay outside the block
+======================================  ==============  ===========================================
+stream inputs                           ``clk_stream``  input 0 to 750 ps
+stream outputs                          ``clk_stream``  output 0 to 830 ps
+``stat_phase``                          ``clk_core``    output 0 to 500 ps
+``scan_in[17:0]``, ``scan_out[17:0]``   ``clk_core``    0 ps to 40% of the 10 ns shift period
+``scan_in[18]``, ``scan_out[18]``       ``clk_stream``  0 ps to 40% of the 10 ns shift period
+======================================  ==============  ===========================================
+
+Each input is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and each
+output loads 5 fF. A heavier load or a weaker driver must be agreed before
+the timing views are used. The minimum delays are 0 ps, so the block meets
+hold on its own for an input that changes right at the clock edge.
+
+``stat_phase`` changes more than one bit at a time. A reader in another
+clock domain must synchronize it and take a value only when two successive
+samples agree.
+
+1.3 Configuration
+-----------------
+
+Configuration travels in-band on the match stream as configuration words.
+The registers (map size, steps, lambda and iteration count) and their reset
+values are listed in the Kaunas-BGS interface, section 4.1. A word written
+before the first match or end-of-matches beat of a frame applies to that
+frame, and one sent among the matches of a frame applies to the next. The
+host computes the x and y steps from the map size.
+
+2 Clocks
+========
+
+The clocks are listed in the table below. Neither is divided or generated
+inside the block. The two clocks are asynchronous in both modes and cross
+only at the three stream FIFOs and the reset and clear synchronizers. The
+paths between them, and from the reset ports, are bounded to 1.0 ns without
+clock latency instead of being timed against either clock.
+
+==============  =========  ========  ===================  ====================================
+Clock           func       shift     Setup uncertainty    Domain
+==============  =========  ========  ===================  ====================================
+``clk_core``    1.000 ns   10 ns     30 ps                slices and the engine, core side of
+                                                          the FIFOs, chains 0 to 17
+``clk_stream``  1.667 ns   10 ns     50 ps                stream port registers, stream side
+                                                          of the FIFOs, chain 18
+==============  =========  ========  ===================  ====================================
+
+Hold uncertainty is 10 ps on both clocks, and every corner takes 5% on-chip
+variation, early and late. The Liberty views include the clock insertion
+delay of the block, and section 9 gives its mean value at the port
+registers for the SoC's clock balancing.
+
+3 Resets
+========
+
+3.1 One domain alone
+--------------------
+
+Both resets are active low and may be asserted at any time, asynchronously
+to either clock, with both clocks running. What each does alone is given in
+short in the table below. The Kaunas-BGS interface, sections 2.2 and 6.3,
+gives the full rules, and no port accepts a transfer while the logic behind
+it is in reset.
 
 ==================  =========================================================================
 Reset               Effect
 ==================  =========================================================================
-``rst_stream_n``    Interface reset. The three stream ports close at once, the FIFOs are
-                    emptied, and a frame in progress is abandoned. The configuration is kept.
-                    After the reset the next beat on each input starts a new packet.
+``rst_stream_n``    Interface reset. ``s_match_tready``, ``s_guide_tready`` and
+                    ``m_depth_tvalid`` fall at once, through logic and without a clock
+                    edge. The FIFOs are emptied, a frame in progress is abandoned and a
+                    pending depth beat is dropped. The configuration is kept. After the
+                    reset the next beat on each input starts a new packet.
 ``rst_core_n``      Engine reset, configuration included. The inputs close within three
-                    ``clk_stream`` edges. A depth beat already presented stays valid until it
-                    is taken, and a cut depth packet is closed by one beat with
-                    ``m_depth_tlast`` and ``m_depth_tuser`` high. The inputs then discard
-                    beats up to a frame boundary, so matches and guide stay paired.
-                    A frame that either input has already begun is discarded on both.
+                    ``clk_stream`` edges. A depth beat already presented stays valid until
+                    it is taken, and a cut depth packet is then closed by one beat with
+                    ``m_depth_tlast`` and ``m_depth_tuser`` high and zero data. The inputs
+                    then discard beats up to a frame boundary, so that matches and guide
+                    stay paired. A frame that either input has already begun is
+                    discarded on both.
 ==================  =========================================================================
 
-Either reset clears the FIFOs through a handshake between the two clock
-domains. Both clocks must therefore run while a reset is asserted or shortly
-after it, and the ports stay closed until the clear has completed. A core
-reset between frames discards nothing, unless one input has already begun
-the packet of the next frame. That frame is then discarded on both inputs
-(Kaunas-BGS interface, section 6.3), and no depth map is returned for it.
+A core reset between frames discards nothing, unless one input has already
+begun the packet of the next frame. That frame is then discarded on both
+inputs and no depth map is returned for it.
 
-2 Stream interfaces
-===================
+3.2 Both together
+-----------------
 
-The three stream ports follow AXI4-Stream and are registered at the pins. They
-are listed in the table below.
+When both resets are low at once, the block ends in the state of its first
+reset at power-up. The stream reset clears the packet counters, so after the
+clear no input discards anything. It also drops a pending depth beat, and no
+closing beat is sent for a cut packet. The core reset returns the
+configuration to its reset values.
+The two may be released in either order, and the ports stay closed until
+both have ended and the FIFO clear has completed. At power-up both resets
+must be held low while both clocks run.
 
-==============  =========  =====  ============================================================
-Port group      Direction  Bits   Content
-==============  =========  =====  ============================================================
-``s_match_*``   in         64     matches, configuration words and one end-of-matches beat
-                                  with ``tlast`` a frame
-``s_guide_*``   in         32     guide image, four 8-bit luma pixels a beat, raster order,
-                                  ``tlast`` on the last beat of the frame
-``m_depth_*``   out        64     depth map, four 16-bit pixels a beat, raster order,
-                                  ``tlast`` on the last beat, ``m_depth_tuser`` high on the
-                                  beat that closes a frame cut by a core reset
-==============  =========  =====  ============================================================
+3.3 Assertion and release
+-------------------------
 
-Beat formats are given in the Kaunas-BGS interface, section 3, and
-back-pressure in section 6.1. The block reads no match of the next frame
-until the last depth beat of the current frame has entered its output FIFO.
-Once the match FIFO has filled, the match input therefore stalls from the end
-of the matches of a frame until that frame has been sliced. The fabric may
-stall the depth output at any time without loss.
+Either reset empties the FIFOs through a handshake between the two clock
+domains, so both clocks must run while a reset is low and until the ports
+open again. A reset reaches the registers of its domain through a
+synchronizer of two flip-flops, whose release waits for two edges of its
+clock. A reset must therefore stay low for at least two ``clk_stream``
+cycles (3.4 ns), so that each synchronizer samples it, and the testbench
+holds it low for 6 to 13 ns. After a release, the first beat can be taken
+in the first ``clk_stream`` cycle in which ``tready`` is high. The Kaunas-BGS
+interface, section 2.2, gives when that is.
 
-The port timing that the block is signed off with is given in the table
-below, against ``clk_stream`` at the port registers. The SoC must meet the
-input delay and may use the output delay.
-
-==========  ===================================================================
-Direction   Timing at the pins
-==========  ===================================================================
-inputs      arrive between 0 and 750 ps after the launching clock edge
-outputs     valid at most 837 ps after the clock edge, which leaves 830 ps to
-            the fabric before the next edge
-==========  ===================================================================
-
-Each port is driven in the constraints by a ``BUFx4_ASAP7_75t_R`` and loads
-5 fF. A heavier load or a weaker driver must be agreed before the timing
-views are used.
-
-3 Configuration
-===============
-
-Configuration travels in-band on the match stream as configuration words.
-The registers (map size, steps, lambda and iteration count) are listed in the
-Kaunas-BGS interface, section 4.1, where their reset values are also given.
-A word written before the first match or end-of-matches beat of a frame
-applies to that frame. A word sent among the matches of a frame applies to
-the next frame. The host computes the x and y steps from the map size.
-
-4 Status port
-=============
-
-``stat_phase`` gives the phase of the engine as a 3-bit code (Kaunas-BGS
-interface, section 4.2). It is driven by a register on ``clk_core``, and the
-block is signed off with an output delay of 500 ps, so a reader on
-``clk_core`` has 500 ps of each cycle. Because more than one bit can change
-at once, a reader in another clock domain must synchronize it and take a
-value only when two successive samples agree.
-
-5 Test
+4 Test
 ======
 
-The test ports are listed in the table below. ``scan_en`` and ``test_mode``
-must be held low in functional operation.
-
-=================  =========  =====  ==========================================================
-Port               Direction  Bits   Use
-=================  =========  =====  ==========================================================
-``scan_en``        in         1      shift enable, also opens every clock gate
-``test_mode``      in         1      both reset ports act directly on their registers
-``scan_in``        in         19     chain inputs
-``scan_out``       out        19     chain outputs
-=================  =========  =====  ==========================================================
-
-Chains 0 to 15 run through the slices, two a slice, chains 16 and 17 through
-the core registers of the top, and chain 18 through its stream registers. No
-chain mixes the two clocks, and both clock ports run at 10 ns during
-shift. The scan flop of the kit has only an inverted output, so
-data inverts at each flop, and the order and polarity of every chain follow
-from the hand-off netlist. SRAM contents are not on any chain. In the shift
-mode the block is timed with 40% of the 10 ns shift period outside it at
-every scan port, against the clock of the chain (``clk_stream`` for chain
-18, ``clk_core`` for the others). The scan ports are not timed in functional
-operation.
-
-6 Physical integration
-======================
-
-6.1 Outline and pins
---------------------
-
-The block is a rectangle of 585 x 280 um. The pins are placed as in the table
-below, on M4 and M5.
-
-==========  ============================================================================
-Edge        Pins
-==========  ============================================================================
-north       stream ports, ``clk_stream`` and ``rst_stream_n`` over the north-west
-            corner (x = 2 to 88 um), then ``clk_core``, ``rst_core_n`` and
-            ``stat_phase`` at about x = 327 um
-west        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` between about
-            y = 135 and 146 um
-==========  ============================================================================
-
-The block routes signals on M1 to M7 and its power grid on M8 and M9 over the
-whole outline, so the SoC routes nothing across it.
-
-6.2 Keep-out
-------------
-
-The keep-out is 80 x 80 um at the middle of the south edge, from x = 252.5 um
-to 332.5 um and from y = 0 to 80 um in block coordinates. It is reserved for
-the thermal sensor of the SoC and its analog supply. The block places no cell
-in it and routes nothing below M8 over it, and it keeps a further 6 um free on
-its three inner sides. The M8 power straps of the block cross the keep-out
-horizontally, so anything of the SoC that must pass from above M8 into the
-keep-out goes between them. The M9 straps of the block stop at its edge.
-
-6.3 Bumps
+4.1 Modes
 ---------
 
-The bump array has sites at (25 + 50i, 25 + 50j) um in block coordinates, for
-i = 0 to 11 and j = 0 to 4, each taken as a 20 um square pad. VDD is at the
-sites where i + j is even and VSS at the others. The four sites whose pads
-touch the keep-out, (275, 25), (275, 75), (325, 25) and (325, 75), belong to
-the sensor and its analog supply. The other 56 sites, 28 VDD and 28 VSS, are
-the only supply entry of the block.
+The block is timed in two modes, each with its own constraint file in the
+hand-off folder. The pin values of each are given in the table below.
 
-7 Power
-=======
+==========  ===========  =============  ========================================================
+Mode        ``scan_en``  ``test_mode``  Clocks and timing
+==========  ===========  =============  ========================================================
+func        0            0              1.000 and 1.667 ns, scan ports not timed
+shift       1            1              both clocks at 10 ns, scan ports at 40% of the period,
+                                        stream ports as in func
+capture     0            1              not a signed-off mode of its own, see below
+==========  ===========  =============  ========================================================
 
-The block is designed to keep static IR drop within 3% of the supply per rail
-at 1.25 times peak power. It is counted from the bumps, so the drop in the
-package and the bump connection is outside the budget of the block. At peak
-power the budget is 2.4%, of which 1.8% is taken by the grid of the top level
-and 0.6% by the grid inside each solver slice.
+The tester enters test by raising ``test_mode``, which connects both reset
+ports straight to their registers, bypassing the synchronizers. It then
+raises ``scan_en`` to shift, which also makes every clock gate transparent,
+and pulses both clock ports at 100 MHz. A capture cycle, with ``scan_en``
+low, times the same register paths as func, which covers them at the
+functional periods. ``scan_en`` and ``test_mode`` must be held low in
+functional operation, and the timing views carry no arcs on them.
+
+4.2 Scan chains
+---------------
+
+The chains are listed in the table below. No chain mixes the two clocks,
+and no chain ends on the first stage of a synchronizer. The scan flop of the
+kit has only an inverted output, so data inverts at every cell, and a chain
+of odd length returns its input inverted. The lengths are those that the
+project's scan shift check counted in the final netlist of the top, the one
+that ``top-signoff-4`` signed off, with the pattern shifted through every
+chain at 100 MHz. SRAM contents are not on any chain.
+
+==========  =================  ==============  =====================  ======  ==========
+Chains      Level              Clock           Ports                  Cells   Out
+==========  =================  ==============  =====================  ======  ==========
+2k          ``u_slice_k``      ``clk_core``    ``scan_in[2k]``,       1,538   true
+                                               ``scan_out[2k]``
+2k + 1      ``u_slice_k``      ``clk_core``    ``scan_in[2k+1]``,     1,537   inverted
+                                               ``scan_out[2k+1]``
+16          top                ``clk_core``    ``scan_in[16]``,       3,495   inverted
+                                               ``scan_out[16]``
+17          top                ``clk_core``    ``scan_in[17]``,       3,494   true
+                                               ``scan_out[17]``
+18          top                ``clk_stream``  ``scan_in[18]``,       1,490   true
+                                               ``scan_out[18]``
+==========  =================  ==============  =====================  ======  ==========
+
+The longest chain sets a load of 3,495 shift cycles, 34.95 us at 100 MHz.
+The order of the cells of each chain follows from the hand-off netlist.
+
+5 Physical integration
+======================
+
+5.1 Outline and pins
+--------------------
+
+The block is a rectangle of 585 x 280 um. Its pins are 0.024 x 0.084 um
+shapes at the die edge, placed as in the table below.
+
+==========  =====  ==============================================================================
+Edge        Layer  Pins
+==========  =====  ==============================================================================
+north       M5     stream ports, ``clk_stream`` and ``rst_stream_n`` from x = 2.0 to 88.0 um,
+                   over the north-west corner, and ``clk_core``, ``rst_core_n`` and
+                   ``stat_phase`` from x = 327.1 to 327.5 um
+west        M4     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from y = 135.1 to
+                   145.9 um
+==========  =====  ==============================================================================
+
+5.2 Keep-out
+------------
+
+The keep-out is 80 x 80 um at the middle of the south edge, from x = 252.5
+to 332.5 um and from y = 0 to 80 um in block coordinates. It is reserved for
+the thermal sensor of the SoC and its analog supply. The block places no
+cell in it and routes nothing below M8 over it, and it keeps a further 6 um
+free on its three inner sides. The M8 power straps of the block cross the
+keep-out horizontally, 1.5 um wide with 1 um gaps, so anything of the SoC that
+must pass from above M8 into the keep-out goes between them. The M9 straps
+stop at its edge.
+
+5.3 Bumps
+---------
+
+The bump array has sites at (25 + 50i, 25 + 50j) um in block coordinates,
+for i = 0 to 11 and j = 0 to 4, each taken as a 20 um square pad. VDD is at
+the sites where i + j is even and VSS at the others. The four sites whose
+pads touch the keep-out, (275, 25), (275, 75), (325, 25) and (325, 75),
+belong to the sensor and its analog supply. The other 56 sites, 28 VDD and
+28 VSS, are the only supply entry of the block. Each pad covers four M9 and
+four M8 straps of its net.
+
+5.4 Layers
+----------
+
+The layers are used as given in the table below. The SoC routes nothing
+across the block, whose LEF obstructs M1 to M9 over the whole outline but
+the keep-out square. The pad layer above M9 is left free for the bump pads.
+
+=========  ==========================================  =======================================
+Layers     Over the block                              Over the keep-out square
+=========  ==========================================  =======================================
+M1, M2     cell pins and supply rails, signals on M2   free
+M3, M4     signals (pins of the west edge on M4)       free
+M5, M6     signals and power straps (north pins on     free
+           M5, slice supply pins on M6)
+M7         top signals and power straps                free
+M8         power straps, horizontal                    the block's power straps
+M9         power straps, vertical                      free
+Pad        free, for the bump pads                     free
+=========  ==========================================  =======================================
+
+The slices route signals on M2 to M6 and the top on M2 to M7. No signal is
+routed on M1, M8 or M9.
+
+6 Supply and power
+==================
+
+The block has one supply, VDD at 0.70 V typical, with VSS. It is signed off
+at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). It has no
+power switch or retention, and its grid is fed only from the bumps of
+section 5.3.
+
+Static IR drop must stay within 3% of the supply per rail at 1.25 times
+peak power. It is counted from the bumps, so the drop in the package and the
+bump connection is outside the budget of the block. At peak power the budget
+is 2.4%, of which 1.8% is taken by the grid of the top and 0.6% by the grid
+inside each slice. The drop of each slice instance is given in the
+Kaunas-BGS grid note.
 
 Peak power is drawn while the engine iterates, with all 64 SRAM macros
-accessed every cycle. The macros account for 160 mW at that rate, and the
-cells add the rest, which is measured on the sustained testbench run.
-Figures that include the macros rest on their typical-only library and are
-estimates.
+accessed every cycle. It is measured on the sustained testbench run at TT
+over the iterate phase. The SRAM power comes from the kit's typical-only
+Liberty view, so the SRAM share, and every power and IR figure that includes
+it, is an estimate. Section 9 gives the peak power, its SRAM share and the
+drops.
 
-8 Hand-off views
+7 Hand-off views
 ================
 
-Both levels are handed off, the slice too, because the top contains it as
-a hardened partition. ``make handoff`` writes the views of both, and
-``make handoff-bgs_slice`` or ``make handoff-kaunas_bgs`` those of one
-level. Each level's views are written from its final database and GDS
-(``build/LEVEL/final.odb`` and ``final.gds``) into ``build/handoff/LEVEL/``,
-together with a ``README.rst`` that lists the files, the commit they were
-written at and their checksums. The views of the top time its slices by
-the hand-off views of the slice. The files are listed in the table below.
+7.1 Files
+---------
+
+Both levels are handed off, the slice too, because the top contains it as a
+hardened partition. ``make handoff`` writes the views of both from the final
+database and GDS of each level (``build/LEVEL/final.odb`` and ``final.gds``)
+into ``build/handoff/LEVEL/``, together with a ``README.rst`` that lists the
+files, the commit they were written at and their checksums. The files and
+the checks that each was compared with are given in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 64
+   :widths: 10 22 34 34
 
    * - View
      - File
      - Content
+     - Checked with
    * - GDS
      - ``LEVEL.gds``
-     - copy of the level's final GDS, with the kit's cell layouts and, at
-       the top, the slice layout merged in. The SRAMs are empty cells,
-       because the kit has no layout of them.
+     - copy of the final GDS, with the kit's cell layouts and, at the top,
+       the slice layout merged in. The SRAMs are empty cells, because the
+       kit has no layout of them.
+     - the sign-off DRC deck on a sample of windows and the sign-off LVS
+       trace (section 8)
    * - LEF
      - ``LEVEL.lef``
-     - outline, pins and obstructions. The top obstructs M1 to M9 over the
-       whole outline except the keep-out square, where only its M8 straps
-       are drawn. Its supply pins ``VDD`` and ``VSS`` hold its own grid,
-       which is supplied through the bumps alone (section 6.3).
-       The slice's abstract is the one that the top reads, with the M6
-       straps as supply pins. Each of its signal pins holds all the metal
-       of its net that touches the pin on the pin's layer, and its
-       obstructions are the drawn shapes within 1 um of the outline. A
-       level that places the slice must block M1 to M6 over the rest of
-       the outline, as the top does (to 0.5 um inside on M4 and M5, the pin
-       layers, and over the whole outline on the others).
+     - outline, pins and obstructions. The top's supply pins ``VDD`` and
+       ``VSS`` hold its grid, which is supplied through the bumps alone.
+       The top's obstructions cover M1 to M9 outside the keep-out and stop
+       one track (0.048 um) short of each signal pin on its layer. The
+       slice's is the abstract that the top reads, with the M6 straps as
+       supply pins.
+     - the view check (outline, pin edges, supply pins, obstructions). The
+       top's is compared with the committed one by the rebuilt check, and
+       the slice's is the one the top was built and signed off with.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model of the functional mode at one corner
+     - SS: the view check against the routed block. All three of the top:
+       the rebuilt check. The slice's views time the slices in the top's
+       sign-off, and the flat timing check times the engine without them.
    * - netlist
      - ``LEVEL.v``
      - final netlist with the scan chains and the tap, fill and decap
        cells. The top instantiates ``bgs_slice``, whose netlist is in the
        slice's folder.
+     - on the netlist of the same database: the sign-off equivalence check
+       and testbench, and the project's scan shift and four-state reset
+       checks
    * - SPEF
      - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - parasitics extracted from the final database with the kit's rules,
        couplings included
+     - the hand-off run stops on any loaded net without parasitics
    * - SDC
-     - ``LEVEL.sdc``
-     - the committed constraints of both modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of one mode each, read on the final layout at SS and
+       written back by the timer, so that they stand alone
+     - the sign-off timing of both modes, which ran on the committed file
+
+The view check is the project's own check of the hand-off views
+(``make check-views``). It times the Liberty view at SS in a wrapper with the
+stream budgets of section 1.2, compares the port slacks with those of the
+routed block under the same constraints, and requires every port of the
+netlist. It also checks that the LEF has the die outline, every signal pin
+on its edge of section 5.1, the supply pins, and obstructions over every
+layer that the block uses outside the pins and the keep-out. The released
+LEF and Liberty views of the top are committed in the project under
+``views/kaunas_bgs/``. The sign-off's rebuilt check compares them with the
+views that ``make handoff`` has just built, so a release whose layout
+differs from the committed views fails. The view check and the rebuilt
+check were added after ``top-signoff-4`` and have no result in that run.
+
+7.2 Timing models and constraints
+---------------------------------
 
 Each timing model is written in a run with only its corner loaded, in the
-functional mode (``SDC_MODE=func``), with propagated clocks, the wires of
-the SPEF file of the same corner and no driving cell on any input. A fault
-that the extraction finds in the layout (an open net, for example) stops
-the target, and so does a net that has a load but no parasitics. Because
-``scan_en`` is held low in the functional mode, the models have no arcs on
-it. The top's own flow reads the views of ``make views-bgs_slice``, which
-leave the test pins free and differ from the hand-off models of the slice
-only by the setup and hold arcs of ``scan_en``. A timing model cannot hold
-an exception to a port, so the model of the top also times ``scan_out``
-against the clock of its chain, which is only pessimistic. The kit has one
-set of extraction rules, so the three SPEF files of a level hold the same
-values.
+functional mode, with propagated clocks, the wires of the SPEF file of the
+same corner and no driving cell on any input. Because ``scan_en`` is held
+low in the functional mode, the models have no arcs on it. The top's model
+has combinational arcs from ``rst_stream_n`` to the three handshake outputs.
+A timing model cannot hold an exception to a port, so the model of the top
+also times ``scan_out`` against the clock of its chain, which is only
+pessimistic. The top's own flow reads the slice views of
+``make views-bgs_slice``, which leave the test pins free and differ from the
+hand-off models of the slice only by the arcs of ``scan_en``. The kit has
+one set of extraction rules, so the three SPEF files of a level hold the
+same values.
 
-The constraints take the mode from the environment variable ``SDC_MODE``
-(``func`` or ``shift``, ``func`` when unset). They count the port delays
-from the mean clock arrival at the registers through ``at_mean_arrival``,
-a procedure of the sign-off installation (``/opt/signoff/sdc.tcl``). A
-reader without that installation can define the procedure to return
-``-clock`` and the clock name, which counts the delays from the clock
-edge. The slice's constraints leave out the input drivers when
-``SDC_NO_DRIVERS`` is set. The top's always set them, and the hand-off
-run ignores them while it writes the timing models.
+The specification counts the port delays from the mean clock arrival at
+the block's port registers, not from the clock edge at the port. The
+hand-off constraints therefore give each port delay with ``-reference_pin``
+on the port register whose arrival lies nearest that mean, chosen at SS.
+Read back on the final layout with the SS parasitics, they give the same
+slacks as the constraints of the sign-off. A team that counts the same
+delays from the clock edge instead will see misses that the block does not
+have: ``stat_phase`` then lacks 216 ps of setup, and 88 stream inputs lack
+up to 100 ps of hold, because the port registers sit behind 124 to 146 ps
+of ``clk_stream`` tree and 312 to 432 ps of ``clk_core`` tree.
 
-9 Status
-========
+The timing models hold no on-chip variation on their clock to output arcs,
+and they give the clock insertion as paths of the clock tree. They match
+the routed block only when timed with propagated clocks and the reader's
+own 5% derate. Without the derate the outputs read about 30 ps optimistic,
+and with ideal clocks they are off by 125 to 460 ps.
 
-The sign-off state of each level and the measured figure of every target
-are given in the status table of the README. The figures of these notes
-are those of the routed layout of both levels. The SRAM timing and power
-figures will remain estimates for as long as the SRAM has a typical view
-only.
+8 What is not checked
+=====================
+
+The following is not checked, or rests on estimates:
+
+- The DRC deck of the sign-off command runs on a sample of windows that the
+  command draws, and the rest of the die is not checked in that run
+  (section 9 gives the sample of each level). Markers in the rules that
+  stock blocks of the kit also break (15 rules at the top, 12 in the slice)
+  are not judged.
+- ASAP7 has no LVS deck. The sign-off traces the metal and vias of the GDS
+  to the cell pins and extracts no device. At the top the slices are traced
+  to their pins and checked inside only in the slice's own run.
+- The kit has no antenna rules, so antennas are not checked.
+- The SRAMs have no layout, and DRC and LVS take them as their LEF pins.
+- The SRAM view is typical only. Its delays are derated by 10% at every
+  corner, a rule of the sign-off and not a characterization, so the SRAM timing
+  margins are estimates. The SRAM power, its share of the peak power and
+  every IR figure are estimates too.
+- Power comes from a simulation without cell delays, so glitch power is
+  left out.
+- The TT and FF timing models are not compared with the routed block. The
+  view check compares only the SS model.
+- The capture cycle of test is not timed as a mode of its own (section 4.1).
+- Equivalence is proven with ``scan_en`` and ``test_mode`` low. The chains
+  are covered by the scan shift simulation.
+
+9 Measured figures
+==================
+
+The figures measured on the layout are given in the table below, each with
+the run that made it. ``top-signoff-4`` is the fourth whole sign-off run of
+the top (commit ec88d8f) and ``slice-signoff-5`` the fifth of the slice
+(commit 973eb9e). Own checks ran on the databases of those runs. The scan
+chain lengths are given in section 4.2.
+
+=============================================  ==================================  ======================
+Figure                                         Value                               Run
+=============================================  ==================================  ======================
+cells of the top, without tap, fill, decap     31,860                              top-signoff-4
+cells of each slice, without tap, fill, decap  20,931                              slice-signoff-5
+cells of the engine (top and eight slices)     199,308                             both, summed
+setup slack at SS, top                         +39.4 ps                            top-signoff-4
+hold slack at FF, top                          +9.3 ps, ``s_match_tdata[23]``      top-signoff-4
+                                               into the match FIFO
+worst stream output setup at SS                +57.2 ps, ``rst_stream_n`` to       top-signoff-4
+                                               ``s_guide_tready``
+setup and hold slack, slice                    +32.9 ps, +14.7 ps                  slice-signoff-5
+flat timing of the engine, setup and hold      +16.0 ps, +9.7 ps                   own check,
+                                                                                   top-signoff-4
+mean ``clk_core`` arrival, SS, TT, FF          408.6, 323.5, 275.7 ps              top-signoff-4
+mean ``clk_stream`` arrival, SS, TT, FF        151.7, 114.0, 93.5 ps               top-signoff-4
+``clk_stream`` port registers from the mean    5.7 ps at SS, 1,444 registers       top-signoff-4
+peak power, iterate phase at TT                216.2 mW                            top-signoff-4
+of which the 64 SRAMs (estimate)               181.5 mW (84%), 2.84 mW each        slice-signoff-5,
+                                                                                   8 x 22.69 mW
+of which the slices' cells                     31.8 mW, 3.98 mW a slice            slice-signoff-5
+of which the top's own cells                   2.8 mW                              top-signoff-4
+supply current at peak, 0.70 V                 309 mA, 11.0 mA a VDD bump          from the peak power
+IR drop of the top, bump to cell               0.51% VDD, 0.91% VSS (1.8%)         top-signoff-4
+IR drop of the slice, landing to cell          0.51% VDD, 0.47% VSS (0.6%)         slice-signoff-5
+IR drop, worst slice instance                  1.13% (2.4%), ``u_slice_3`` VDD     own check,
+                                                                                   top-signoff-4
+DRC windows checked, top                       331 of 1,652                        top-signoff-4
+DRC windows checked, slice                     36 of 156                           slice-signoff-5
+=============================================  ==================================  ======================
+
+The sign-off state of each level and every target against its measured
+figure are given in the status table of the README.

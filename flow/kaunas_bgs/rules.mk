@@ -39,14 +39,8 @@ $(BUILD)/kaunas_bgs/final.gds: $(BUILD)/kaunas_bgs/final.odb $(SLICE_GDS) $(SLIC
 	    > $(BUILD)/kaunas_bgs/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/kaunas_bgs/logs/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-.PHONY: gds-kaunas_bgs handoff-kaunas_bgs
+.PHONY: gds-kaunas_bgs
 gds-kaunas_bgs: $(BUILD)/kaunas_bgs/final.gds
-
-# The final stage writes the netlist, the constraints as read and the SPEF
-handoff-kaunas_bgs: $(BUILD)/kaunas_bgs/final.gds
-	test -s $(BUILD)/kaunas_bgs/final.v
-	test -s $(BUILD)/kaunas_bgs/final.sdc
-	test -s $(BUILD)/kaunas_bgs/final.spef
 
 # ----------------------------------------------------------------------------
 # Supply sources for sign-off
