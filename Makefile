@@ -111,7 +111,8 @@ $(foreach level,$(LEVELS),\
 # ----------------------------------------------------------------------------
 # The check reads the placed layout, before the clock tree and fill change
 # what it measures. A level without CHECK_STAGE takes its last stage.
-CHECK_STAGE_bgs_slice ?= place
+CHECK_STAGE_bgs_slice  ?= place
+CHECK_STAGE_kaunas_bgs ?= place
 last_result = $(BUILD)/$(1)/$(or $(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1))))
 
 define check_rules

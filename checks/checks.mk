@@ -177,6 +177,46 @@ check-faults-reset:
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
 
+# The floorplan check on the built DEF, with the stage's database taken as
+# old. The sign-off plants its faults in a copy whose file dates differ from
+# the build's, and a stage must never be remade there.
+define floorplan_built_rules
+.PHONY: check-floorplan-built-$(1)
+check-floorplan-built-$(1):
+	$$(MAKE) --no-print-directory -o $$(call last_result,$(1)).odb check-floorplan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
+
+# The sign-off's copy of the build keeps only report.json of a sign-off run,
+# so the slice's netlist and parasitics that flat timing reads are copied out
+# of the slice's run for the top's planted faults. Make this after the
+# slice's sign-off and before the top's.
+FAULT_INPUTS := $(CHECKS_DIR)/fault_inputs
+
+.PHONY: check-fault-inputs
+check-fault-inputs:
+	rm -rf $(FAULT_INPUTS)/bgs_slice
+	mkdir -p $(FAULT_INPUTS)/bgs_slice/layout $(FAULT_INPUTS)/bgs_slice/parasitics
+	cp $(SIGNOFF_OUT_bgs_slice)/layout/final.v $(FAULT_INPUTS)/bgs_slice/layout/
+	cp $(SIGNOFF_OUT_bgs_slice)/parasitics/SS.spef $(SIGNOFF_OUT_bgs_slice)/parasitics/FF.spef \
+	    $(FAULT_INPUTS)/bgs_slice/parasitics/
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's Liberty view at SS against its final layout, and its abstract
+# against the layout and the plan. The views are read where make handoff
+# wrote them and are never remade here, so a damaged copy stays damaged.
+VIEW_SLACK_LIMIT_PS := 10
+
+.PHONY: check-views
+check-views:
+	$(LAYOUT_ENV) tclsh checks/view_check.tcl --level kaunas_bgs --views $(HANDOFF)/kaunas_bgs \
+	    --database $(BUILD)/kaunas_bgs/final.odb --def $(BUILD)/kaunas_bgs/final.def \
+	    --block-liberty $(HANDOFF)/bgs_slice/bgs_slice_ss.lib --targets checks/targets/kaunas_bgs.tcl \
+	    --settings flow/kaunas_bgs/settings.tcl --tolerance $(VIEW_SLACK_LIMIT_PS) \
+	    --out $(CHECKS_DIR)/view_check/kaunas_bgs
+
 # ----------------------------------------------------------------------------
 # All checks whose inputs exist
 # ----------------------------------------------------------------------------
@@ -204,7 +244,10 @@ own_check_list = \
                                                   $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS)) \
     $(call check_entry,check-flat-timing,$(SIGNOFF_OUT_bgs_slice)/layout/final.v \
                                          $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v)) \
-    $(call check_entry,check-ir-slices,$(IR_TOP_DB) $(IR_TOP_POWER) $(SIGNOFF_OUT_bgs_slice)/report.json)
+    $(call check_entry,check-ir-slices,$(IR_TOP_DB) $(IR_TOP_POWER) $(SIGNOFF_OUT_bgs_slice)/report.json) \
+    $(call check_entry,check-views,$(HANDOFF)/kaunas_bgs/README.rst $(BUILD)/kaunas_bgs/final.def) \
+    $(call check_entry,check-floorplan-built-bgs_slice,$(call last_result,bgs_slice).def $(BUILD)/bgs_slice/synth.v) \
+    $(call check_entry,check-floorplan-built-kaunas_bgs,$(call last_result,kaunas_bgs).def $(BUILD)/kaunas_bgs/synth.v)
 
 .PHONY: check-own
 check-own:

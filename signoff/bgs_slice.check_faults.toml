@@ -1,0 +1,49 @@
+# ============================================================================
+# bgs_slice.check_faults.toml : planted faults of the own checks
+# ============================================================================
+# Each fault damages one input of an own check in the sign-off's copy of the
+# project and build, and the check must then fail. The commands call targets
+# that remake no layout stage.
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The first scan cell of the layout netlist takes its functional input on SI.
+[[fault]]
+name    = "check_scan_shift"
+build   = "tclsh tests/faults/check_scan_input.tcl build/bgs_slice/final.v"
+command = "make --no-print-directory check-scan-shift-bgs_slice"
+says    = "scan_shift: FAIL, bgs_slice: chain"
+needs   = ["build/bgs_slice/final.v", "build/checks/models/asap7_cells.v"]
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# The reset term of splat_ready taken out of the RTL
+[[fault]]
+name    = "check_reset_xcheck"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_splat_accum.sv 'splat_ready\\s*<=\\s*1.b0\\s*;' ''"
+command = "make --no-print-directory check-reset-xcheck-bgs_slice-rtl"
+says    = "reset_xcheck: FAIL, bgs_slice rtl: splat_ready unknown at 1000 of 1000 edges"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# RVT and LVT cells of the final DEF turned SLVT in order, up to 40%
+[[fault]]
+name    = "check_slvt_share"
+build   = "tclsh tests/faults/check_slvt_def.tcl build/bgs_slice/final.def 40"
+command = "make --no-print-directory check-slvt-share-bgs_slice"
+says    = "slvt_share: FAIL, final.def:"
+needs   = ["build/bgs_slice/final.def"]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The first SRAM placed at R0 in the placed DEF turned to R180
+[[fault]]
+name    = "check_floorplan"
+build   = "tclsh tests/faults/check_replace.tcl build/bgs_slice/place.def '(fakeram_256x64 \\+ FIXED \\([^)]*\\)) N ;' '\\1 S ;'"
+command = "make --no-print-directory check-floorplan-built-bgs_slice"
+says    = "FAIL  macro g_bank\\[1\\].u_bank.u_ram orientation R180"
+needs   = ["build/bgs_slice/place.def", "build/bgs_slice/synth.v"]

@@ -1,0 +1,117 @@
+# ============================================================================
+# kaunas_bgs.check_faults.toml : planted faults of the own checks
+# ============================================================================
+# Each fault damages one input of an own check in the sign-off's copy of the
+# project and build, and the check must then fail. The commands call targets
+# that remake no layout stage. The two checks across the levels run at a
+# release.
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The first scan cell of the top's layout netlist takes its functional input
+# on SI.
+[[fault]]
+name    = "check_scan_shift"
+build   = "tclsh tests/faults/check_scan_input.tcl build/kaunas_bgs/final.v"
+command = "make --no-print-directory check-scan-shift-kaunas_bgs"
+says    = "scan_shift: FAIL, kaunas_bgs: chain"
+needs   = ["build/kaunas_bgs/final.v", "build/bgs_slice/final.v", "build/checks/models/asap7_cells.v"]
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# The first reset term of m_depth_tuser taken out of the RTL
+[[fault]]
+name    = "check_reset_xcheck"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' ''"
+command = "make --no-print-directory check-reset-xcheck-kaunas_bgs-rtl"
+says    = "reset_xcheck: FAIL, kaunas_bgs rtl: m_depth_tuser unknown at 1199 of 1199 edges"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# RVT and LVT cells of the final DEF turned SLVT in order, up to 40%
+[[fault]]
+name    = "check_slvt_share"
+build   = "tclsh tests/faults/check_slvt_def.tcl build/kaunas_bgs/final.def 40"
+command = "make --no-print-directory check-slvt-share-kaunas_bgs"
+says    = "slvt_share: FAIL, final.def:"
+needs   = ["build/kaunas_bgs/final.def"]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# u_slice_2 turned from R0 to MY in the placed DEF. The check reads the
+# placed top, because the final one counts its fill cells in the placed
+# utilization.
+[[fault]]
+name    = "check_floorplan"
+build   = "tclsh tests/faults/check_replace.tcl build/kaunas_bgs/place.def '(- u_slice_2 bgs_slice \\+ FIXED \\([^)]*\\)) N ;' '\\1 FN ;'"
+command = "make --no-print-directory check-floorplan-built-kaunas_bgs CHECK_STAGE_kaunas_bgs=place"
+says    = "FAIL  block u_slice_2 orientation MY (target R0)"
+needs   = ["build/kaunas_bgs/place.def", "build/kaunas_bgs/synth.v"]
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+# The slice's latest port register clocked 100 ps later in the figures that
+# the top's check reads from the slice's own run
+[[fault]]
+name    = "check_port_skew"
+build   = "tclsh tests/faults/check_late_ports.tcl build/checks/port_skew/bgs_slice/figures.txt 100"
+command = "make --no-print-directory check-port-skew-kaunas_bgs"
+says    = "port_skew: FAIL, kaunas_bgs:"
+needs   = ["build/kaunas_bgs/cts.odb"]
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# clk_core cut from 1,000 to 700 ps in the functional mode of the constraints.
+# The copy keeps only report.json of a sign-off run, so the top's parasitics
+# are estimated from its final database, and the slice's come from
+# check-fault-inputs.
+[[fault]]
+name    = "check_flat_timing"
+build   = "tclsh tests/faults/check_replace.tcl constraints/kaunas_bgs.sdc '(func\\s+\\{)1000 ' '\\1700 '"
+command = "make --no-print-directory check-flat-timing FLAT_TOP_DB=build/kaunas_bgs/final.odb SIGNOFF_OUT_bgs_slice=build/checks/fault_inputs/bgs_slice"
+says    = "flat_timing: FAIL, setup func_ss"
+release = true
+needs   = ["build/kaunas_bgs/final.odb", "build/checks/fault_inputs/bgs_slice/layout/final.v",
+           "build/checks/fault_inputs/bgs_slice/parasitics/SS.spef",
+           "build/checks/fault_inputs/bgs_slice/parasitics/FF.spef"]
+
+# ----------------------------------------------------------------------------
+# Drop of each slice instance
+# ----------------------------------------------------------------------------
+# The bumps west of the die's centre line taken out of the sign-off sources.
+# The top's own power is that of the timer on its clock tree database, since
+# the copy holds no power of the top's sign-off run.
+[[fault]]
+name    = "check_ir_slices"
+build   = "tclsh tests/faults/check_drop_bumps.tcl signoff/kaunas_bgs.sources.toml 292.5"
+command = "make --no-print-directory check-ir-slices IR_TOP_DB=build/kaunas_bgs/cts.odb IR_TOP_POWER="
+says    = "ir_slices: FAIL"
+release = true
+needs   = ["build/kaunas_bgs/cts.odb", "build/bgs_slice/final.def"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The SS clock to output arcs of m_depth_tvalid slowed by 20 ps in the built
+# Liberty view, and the M3 obstructions taken out of the built abstract
+[[fault]]
+name    = "check_views_liberty"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/handoff/kaunas_bgs/kaunas_bgs_ss.lib --pin m_depth_tvalid --add 20"
+command = "make --no-print-directory check-views"
+says    = "view_check: FAIL, m_depth_tvalid setup slack"
+needs   = ["build/handoff/kaunas_bgs/kaunas_bgs.lef", "build/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
+
+[[fault]]
+name    = "check_views_abstract"
+build   = "tclsh tests/faults/check_view_damage.tcl --lef build/handoff/kaunas_bgs/kaunas_bgs.lef --drop-layer M3"
+command = "make --no-print-directory check-views"
+says    = "view_check: FAIL, M3 is open over"
+needs   = ["build/handoff/kaunas_bgs/kaunas_bgs.lef", "build/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
