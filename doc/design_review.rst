@@ -14,6 +14,11 @@ revised plan. R17 to R22 were found later, in the RTL, the testbench runs, the
 sign-off checks and the first placement of the top, and were fixed in the
 design and in the documents. A serious fault breaks a requirement or loses
 data. A moderate fault gives a wrong rule or figure without that effect.
+Serious findings that a simulation can show have planted faults, each a
+patch that undoes the fix. The faults check of the sign-off applies each one
+to a copy of the project, and the testbench run named in the last column
+must then fail. The asynchronous form of R14 cannot be shown in a zero-delay
+simulation and has no planted fault, as its row says.
 
 1 Findings
 ==========
@@ -40,8 +45,11 @@ testbench run, sign-off check or script that covers each one.
      - A ring of columns fetched ahead in raster order. ``res_*`` is 64 bits
        wide, so a slice returns the four values of a column in one read.
        Maps are 64 to 512 pixels wide. Plan, section 4.2.
-     - goal ``slice_cycles_per_pixel`` at most 1.02 in ``test=workload``,
-       and ``test=wide``
+     - ``test=workload``, which fails above 1.02 cycles a pixel, as every
+       run does for a 64 x 64 frame at the steps of the formula with
+       neither stream held, and ``test=wide``; goal
+       ``slice_cycles_per_pixel``; fault ``review_R1_slicer_rate``
+       (5.38 cycles a pixel)
    * - R2
      - Jacobi reciprocal. The vertex word held 1/w, but the preconditioner
        needs 1/(w + lambda deg). Most vertices get no match, so w = 0 gives
@@ -50,7 +58,7 @@ testbench run, sign-off check or script that covers each one.
      - The 8-bit code holds the reciprocal of w + lambda deg, computed in
        prepare from w, lambda and the neighbours that exist. Interface,
        section 5.3.
-     - ``test=sparse``
+     - ``test=sparse``; fault ``review_R2_jacobi_reciprocal``
    * - R3
      - Splat overflow. An 8-bit w and a 16-bit r clip after two or three
        matches (four matches of confidence 200 give 800 on the 64 x 64 run,
@@ -60,7 +68,7 @@ testbench run, sign-off check or script that covers each one.
      - Splats accumulate 24-bit and 40-bit sums over the whole word, and
        prepare turns them into w and r with the mean disparity kept.
        Interface, sections 5.2 and 5.3.
-     - ``test=pileup``
+     - ``test=pileup``; fault ``review_R3_splat_overflow``
    * - R4
      - Handshakes in reset. With synchronous resets and one synchronizer a
        domain, ``tready`` stayed high for two or three stream edges after
@@ -72,7 +80,8 @@ testbench run, sign-off check or script that covers each one.
        gated by the reset state, and a stream reset also clears the core
        sides of the FIFOs. R12 to R14 refine this. Plan, section 5.2.
      - ``test=stream_reset`` and ``test=core_reset`` with their assertions,
-       and the four-state reset simulation
+       and the four-state reset simulation; fault
+       ``review_R4_tready_in_reset``
    * - R5
      - Framing after a core reset. The FIFOs were emptied and
        ``m_depth_tvalid`` fell without a handshake while the interface was
@@ -83,7 +92,7 @@ testbench run, sign-off check or script that covers each one.
        ``tlast`` beat flagged by ``m_depth_tuser``, and the inputs are
        resynchronized to frame boundaries, by the rule of R11. Interface,
        section 2.2.
-     - ``test=slice_reset``
+     - ``test=slice_reset``; fault ``review_R5_depth_abort``
    * - R6
      - Configuration during a solve. A decoder without state read the
        configuration words of the next frame from the match FIFO during the
@@ -105,7 +114,9 @@ testbench run, sign-off check or script that covers each one.
        landing points as sources, and a script computes the drop of each
        slice instance on the joined grids. Plan, section 8.3.
      - slice sign-off ``ir`` with landing-point sources, the per-instance IR
-       script, and the grid note
+       script, and the grid note. No simulation can show a drop in the
+       grid, so the planted fault ``check_ir_slices`` of the IR script
+       covers it.
    * - R8
      - Macro pin side. The plan put the SRAM pins on a short side, but the
        LEF has all 139 on the 42 um west side. That side sets the channel
@@ -133,7 +144,8 @@ testbench run, sign-off check or script that covers each one.
      - A ring of 8 columns fetched ahead, sized from a round trip of 10 cycles
        by the rule of R18. The slicer RTL records the size it uses. Plan,
        section 4.2.
-     - goal ``slice_cycles_per_pixel`` in ``test=workload``
+     - the slicing rate in ``test=workload``, as at R1; fault
+       ``review_R10_ring_depth`` (1.84 cycles a pixel)
    * - R11
      - Pairing after a core reset. The guide FIFO holds the first beats of
        guide N, and all matches of frame N have been taken. A core reset then
@@ -147,7 +159,8 @@ testbench run, sign-off check or script that covers each one.
        stream reset. After a core reset both inputs discard through the
        latest packet begun on either, and nothing beyond it. Interface,
        section 6.3, and plan, section 5.4.
-     - ``test=slice_reset`` and ``test=core_reset``
+     - ``test=slice_reset`` and ``test=core_reset``; fault
+       ``review_R11_packet_pairing``
    * - R12
      - One-sided FIFO clear. With both pointers of a FIFO at 5, a core reset
        set the write pointer to 0 and left the other side at 5, which then
@@ -159,7 +172,7 @@ testbench run, sign-off check or script that covers each one.
        until both are cleared. A pending depth beat is held in its port
        register. Plan, section 5.3.
      - ``test=core_reset``, with the reset taken while the pointers are away
-       from 0
+       from 0; fault ``review_R12_fifo_clear``
    * - R13
      - ``tready`` at a core reset. The core reset dropped ``tready``
        asynchronously to the running ``clk_stream``, so the fabric could
@@ -169,7 +182,8 @@ testbench run, sign-off check or script that covers each one.
      - The reset request is synchronized into ``clk_stream``, and ``tready``
        and the FIFO write enables follow the same stream registers. Plan,
        section 5.2.
-     - ``test=core_reset`` and its assertions
+     - ``test=core_reset`` and its assertions; fault
+       ``review_R13_tready_request``
    * - R14
      - Stream reset in the core. Asserted asynchronously into core registers
        with synchronous resets, the stream reset reached some registers a
@@ -179,7 +193,13 @@ testbench run, sign-off check or script that covers each one.
      - serious
      - The core side of the stream reset asserts at a ``clk_core`` edge, and
        no FIFO slot is read during the clear. Plan, sections 5.2 and 5.3.
-     - ``test=stream_reset`` (configuration kept), and the crossing check
+     - ``test=stream_reset``, which resets the stream while the decoder
+       reads a header, with a superseded lambda of 2 in FIFO row 0, and
+       accepts only the kept lambda of 8 or the header's 20; fault
+       ``review_R14_fifo_ahead``; the crossing check, which was not tried
+       on the asynchronous form. An asynchronous core-side
+       assertion has no planted fault, because a zero-delay simulation still
+       gives every register the same edge and every run passes with it.
    * - R15
      - Frame start. The point where new configuration applies was not
        defined, so configuration for 128 x 128 followed by its matches could
@@ -189,7 +209,7 @@ testbench run, sign-off check or script that covers each one.
        registers are copied before that beat is processed, and later words
        apply to the next frame. Interface, section 4.2, and plan,
        section 4.3.
-     - ``test=frames``
+     - ``test=frames``; fault ``review_R15_frame_start``
    * - R16
      - Bank count. The plan said that passes A and B read seven banks, but
        one of the two z neighbours is always in the adjacent slice, so they
@@ -212,7 +232,8 @@ testbench run, sign-off check or script that covers each one.
        so nothing sent after a response meets one. Interface, section 7.1,
        and plan, section 3.2.
      - the command sequencing of the slice in every bench run, each of which
-       ends its last pass C with column reads
+       ends its last pass C with column reads; fault
+       ``review_R17_pass_c_response``
    * - R18
      - Ring size rule. The rule D >= 2 + R / 2 of R10 counted the refill
        within a row only and gave 7 columns for R = 10. At the end of a
@@ -224,7 +245,9 @@ testbench run, sign-off check or script that covers each one.
        that 1.02 allows.
      - serious
      - 2D - 5 >= R + 1, which gives D = 8. Plan, section 4.2.
-     - goal ``slice_cycles_per_pixel`` in ``test=workload`` (1.005)
+     - the slicing rate in ``test=workload`` (1.005 cycles a pixel), as at
+       R1; fault ``review_R18_ring_size`` (4,179 cycles, 1.0203 cycles a
+       pixel, against the 4,177.9 that 1.02 allows)
    * - R19
      - Depth packing. The slicer wrote each depth pixel into the packing
        register at a lane chosen by the pixel count. The simulators read it
@@ -246,7 +269,8 @@ testbench run, sign-off check or script that covers each one.
      - The decoder stands in the centre pocket beside its consumers, and the
        registered read port of the match FIFO spans the distance. The worst
        slack became -33 ps (TNS -0.2 ns). Plan, section 7.2.
-     - slow-corner slack of the top placement stage
+     - slow-corner slack of the top placement stage. It is a finding of
+       layout and timing, which no simulation can show.
    * - R21
      - Slicing rate at large steps. The interface promised 1.02 cycles a
        pixel for any step, but a step above the formula makes the pixel

@@ -1,7 +1,8 @@
 # ============================================================================
 # bgs_slice.toml : sign-off configuration of the solver slice
 # ============================================================================
-include = ["signoff/bgs_slice.limits.toml", "flow/bgs_slice/power_sources.toml"]
+include = ["signoff/bgs_slice.limits.toml", "flow/bgs_slice/power_sources.toml",
+           "signoff/bgs_slice.review_faults.toml", "signoff/bgs_slice.check_faults.toml"]
 design  = "designs/bgs_slice.json"
 
 [files]

@@ -1,7 +1,8 @@
 # ============================================================================
 # kaunas_bgs.toml : sign-off configuration of the top level
 # ============================================================================
-include = ["signoff/kaunas_bgs.limits.toml", "signoff/kaunas_bgs.sources.toml"]
+include = ["signoff/kaunas_bgs.limits.toml", "signoff/kaunas_bgs.sources.toml",
+           "signoff/kaunas_bgs.review_faults.toml", "signoff/kaunas_bgs.check_faults.toml"]
 design  = "design.json"
 
 [vars]
@@ -121,3 +122,14 @@ reason = "scan cells are swapped in after the floorplan and stitched after the f
 what   = "unread_input"
 names  = ["s_match_tdata[49]", "s_match_tdata[5*]", "s_match_tdata[60]", "s_match_tdata[61]"]
 reason = "bits 61 to 49 of a match beat are reserved in every kind of beat and are not kept"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/kaunas_bgs/kaunas_bgs.lef"
+built     = "build/handoff/kaunas_bgs/kaunas_bgs.lef"
+
+[[rebuilt]]
+committed = "views/kaunas_bgs/kaunas_bgs_*.lib"
+built     = "build/handoff/kaunas_bgs/kaunas_bgs_*.lib"

@@ -203,6 +203,15 @@ package bgs_model_pkg;
       return decode_config(shadow_size, shadow_step, shadow_solve);
     endfunction
 
+    function bgs_decoder_model copy();
+      bgs_decoder_model other;
+      other              = new();
+      other.shadow_size  = shadow_size;
+      other.shadow_step  = shadow_step;
+      other.shadow_solve = shadow_solve;
+      return other;
+    endfunction
+
     // Header words before the frame's first match or end of matches
     function bgs_config_t start_frame(logic [63:0] beats[$]);
       foreach (beats[i]) begin
@@ -526,6 +535,10 @@ package bgs_model_pkg;
     int          stray_match_tlast;
     bit          guide_tlast_dropped;
 
+    // The same frame run with another configuration that a stream reset
+    // may have left in the decoder
+    bgs_frame    variants[$];
+
     function new(string frame_name);
       name                = frame_name;
       started             = 0;
@@ -564,6 +577,16 @@ package bgs_model_pkg;
 
     function void expect_depth(bgs_engine_model engine);
       engine.run_frame(cfg, match_beats, guide_beats, depth_beats);
+    endfunction
+
+    function void add_variant(bgs_config_t other, bgs_engine_model engine);
+      bgs_frame variant;
+      variant             = new(name);
+      variant.cfg         = other;
+      variant.match_beats = match_beats;
+      variant.guide_beats = guide_beats;
+      variant.expect_depth(engine);
+      variants.push_back(variant);
     endfunction
   endclass
 

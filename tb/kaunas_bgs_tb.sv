@@ -85,6 +85,10 @@ module kaunas_bgs_tb;
   // pending one and those of the three edges before the stream side sees it.
   localparam int DEPTH_AFTER_CORE_RESET = 4;
 
+  // Throughput of the interface
+  localparam int  ITERATION_CYCLES_MAX       = 6200;
+  localparam real SLICE_CYCLES_PER_PIXEL_MAX = 1.02;
+
   localparam int MAX_ERRORS = 10;
 
   string  test_name;
@@ -149,6 +153,7 @@ module kaunas_bgs_tb;
   bgs_engine_model  engine;
   bgs_decoder_model build_decoder;
   bgs_decoder_model run_decoder;
+  bgs_decoder_model other_decoders[$];
 
   // Frame being written by a test
   bgs_frame    building;
@@ -162,6 +167,7 @@ module kaunas_bgs_tb;
   longint      phase_cycles[$];
   longint      iterate_cycles[$];
   longint      slice_cycles[$];
+  bit          slice_held[$];
   realtime     iterate_start_ns[$];
   realtime     iterate_end_ns[$];
 
@@ -179,6 +185,7 @@ module kaunas_bgs_tb;
   int          depth_queue[$];
   int          depth_count;
   bit          depth_closing;
+  bit          depth_live[$];
   int          depth_closing_left;
   longint      depth_beats_total;
 
@@ -215,6 +222,7 @@ module kaunas_bgs_tb;
     phase_cycles.push_back(0);
     iterate_cycles.push_back(0);
     slice_cycles.push_back(0);
+    slice_held.push_back(0);
     iterate_start_ns.push_back(0.0);
     iterate_end_ns.push_back(0.0);
   endfunction
@@ -379,8 +387,25 @@ module kaunas_bgs_tb;
   // Engine view: phases, frame start and end
   // ==========================================================================
 
+  // Drops the decoder states that no longer differ from the bench's own
+  function automatic void prune_decoders();
+    bgs_decoder_model kept[$];
+    bit seen;
+    foreach (other_decoders[i]) begin
+      seen = (other_decoders[i].current() == run_decoder.current());
+      foreach (kept[k])
+        if (kept[k].current() == other_decoders[i].current())
+          seen = 1;
+      if (!seen)
+        kept.push_back(other_decoders[i]);
+    end
+    other_decoders = kept;
+  endfunction
+
   task automatic engine_starts_frame();
     bgs_config_t cfg;
+    bgs_config_t other;
+    bit known;
     int j;
 
     // A head left open by a core reset with no beat shown is closed now
@@ -402,6 +427,26 @@ module kaunas_bgs_tb;
       fail($sformatf("bench: frame %0d runs with %s but was built for %s", j, config_text(cfg),
                      config_text(frames[j].cfg)));
     run_decoder.finish_frame(frames[j].match_beats);
+
+    // Configurations that a stream reset during a header may have left
+    foreach (other_decoders[i]) begin
+      other = other_decoders[i].start_frame(frames[j].match_beats);
+      other_decoders[i].finish_frame(frames[j].match_beats);
+      known = (other == cfg);
+      foreach (frames[j].variants[v])
+        if (frames[j].variants[v].cfg == other)
+          known = 1;
+      if (known)
+        continue;
+      if (other.width != cfg.width || other.height != cfg.height || other.iterations != cfg.iterations) begin
+        fail($sformatf("bench: frame %0d may run with %s or %s, which differ in size or iterations", j,
+                       config_text(cfg), config_text(other)));
+        continue;
+      end
+      frames[j].add_variant(other, engine);
+      $display("frame %0d %s may also run with %s after the stream reset", j, frames[j].name, config_text(other));
+    end
+    prune_decoders();
     frames[j].started = 1;
     frame_state[j]    = FRAME_STARTED;
     engine_frame      = j;
@@ -420,7 +465,34 @@ module kaunas_bgs_tb;
                      frames[j].guide_beats.size()));
     $display("frame %0d %s: iterate %0d cycles, slice %0d cycles, %0d cycles in all", j, frames[j].name,
              iterate_cycles[j], slice_cycles[j], phase_cycles[j]);
+    throughput_checks(j);
     engine_frame = -1;
+  endtask
+
+  // The slicing rate holds for a 64 x 64 map with the steps of the formula,
+  // while the guide stream is fed and the depth stream never stalls
+  function automatic bit slice_rate_applies(int j);
+    bgs_config_t cfg;
+    cfg = frames[j].cfg;
+    if (slice_held[j] || frames[j].variants.size() != 0)
+      return 0;
+    return cfg.width == 64 && cfg.height == 64 && cfg.xstep == step_for(64) && cfg.ystep == step_for(64);
+  endfunction
+
+  task automatic throughput_checks(int j);
+    int  iterations;
+    int  pixels;
+    real per_pixel;
+    iterations = frames[j].cfg.iterations;
+    if (iterations > 0 && iterate_cycles[j] > longint'(ITERATION_CYCLES_MAX) * iterations)
+      fail($sformatf("frame %0d %s: %0d iterations took %0d cycles, %0.2f cycles an iteration, above %0d", j,
+                     frames[j].name, iterations, iterate_cycles[j], real'(iterate_cycles[j]) / real'(iterations),
+                     ITERATION_CYCLES_MAX));
+    pixels    = frames[j].cfg.width * frames[j].cfg.height;
+    per_pixel = real'(slice_cycles[j]) / real'(pixels);
+    if (slice_rate_applies(j) && per_pixel > SLICE_CYCLES_PER_PIXEL_MAX)
+      fail($sformatf("frame %0d %s: slicing took %0d cycles for %0d pixels, %0.4f cycles a pixel, above %0.2f", j,
+                     frames[j].name, slice_cycles[j], pixels, per_pixel, SLICE_CYCLES_PER_PIXEL_MAX));
   endtask
 
   task automatic phase_changes(int from, int to);
@@ -503,6 +575,42 @@ module kaunas_bgs_tb;
   // Depth checker
   // ==========================================================================
 
+  // A frame that may run with more than one configuration passes while its
+  // depth beats match one of them from the first beat on. A beat that none
+  // gives is reported, and the beats after it are held to the same set.
+  task automatic depth_against_variants(int j, logic [63:0] data);
+    bgs_frame candidate;
+    bit       still[$];
+    bit       matched;
+    string    models;
+    if (depth_count == 0) begin
+      depth_live.delete();
+      for (int v = 0; v <= frames[j].variants.size(); v++)
+        depth_live.push_back(1);
+    end
+    matched = 0;
+    models  = "";
+    for (int v = 0; v <= frames[j].variants.size(); v++) begin
+      candidate = (v == 0) ? frames[j] : frames[j].variants[v - 1];
+      models    = {models, (v == 0) ? "" : " or ",
+                   $sformatf("%h with %s", candidate.depth_beats[depth_count], config_text(candidate.cfg))};
+      still.push_back(depth_live[v] && data === candidate.depth_beats[depth_count]);
+      if (still[v])
+        matched = 1;
+    end
+    if (matched)
+      depth_live = still;
+    else
+      fail($sformatf("frame %0d depth beat %0d (pixel %0d, row %0d): got %h, model %s", j, depth_count,
+                     (depth_count * 4) % frames[j].cfg.width, (depth_count * 4) / frames[j].cfg.width, data,
+                     models));
+    if (matched && depth_count == frames[j].depth_beats.size() - 1)
+      for (int v = 0; v <= frames[j].variants.size(); v++)
+        if (depth_live[v])
+          $display("frame %0d %s: depth matches the run with %s", j, frames[j].name,
+                   config_text((v == 0) ? frames[j].cfg : frames[j].variants[v - 1].cfg));
+  endtask
+
   task automatic depth_taken(logic [63:0] data, logic last, logic user);
     int j;
     int total;
@@ -538,10 +646,14 @@ module kaunas_bgs_tb;
     end
 
     expected = frames[j].depth_beats[depth_count];
-    if (data !== expected)
-      fail($sformatf("frame %0d depth beat %0d (pixel %0d, row %0d): got %h, model %h", j, depth_count,
-                     (depth_count * 4) % frames[j].cfg.width, (depth_count * 4) / frames[j].cfg.width,
-                     data, expected));
+    if (frames[j].variants.size() == 0) begin
+      if (data !== expected)
+        fail($sformatf("frame %0d depth beat %0d (pixel %0d, row %0d): got %h, model %h", j, depth_count,
+                       (depth_count * 4) % frames[j].cfg.width, (depth_count * 4) / frames[j].cfg.width,
+                       data, expected));
+    end else begin
+      depth_against_variants(j, data);
+    end
     if (last !== (depth_count == total - 1))
       fail($sformatf("frame %0d depth beat %0d of %0d has tlast %b", j, depth_count, total, last));
     depth_count++;
@@ -734,6 +846,10 @@ module kaunas_bgs_tb;
       stream_high_edges++;
     end
     if (checks_on && !finishing) begin
+      if (engine_frame >= 0 && phase_seen == PHASE_SLICE &&
+          (m_depth_tready !== 1'b1 || (guide_frame <= engine_frame && s_guide_tvalid !== 1'b1) || !rst_core_n ||
+           !rst_stream_n))
+        slice_held[engine_frame] = 1;
       stream_checks();
       match_side();
       guide_side();
@@ -745,15 +861,57 @@ module kaunas_bgs_tb;
   // Resets
   // ==========================================================================
 
+  // With the engine idle, the decoder may be reading the header of the next
+  // frame as the reset falls. Each header word taken at the port may then be
+  // applied or lost, but only in order, so every prefix of those words gives
+  // a configuration that the kept one may be.
+  function automatic void header_cut();
+    bgs_decoder_model states[$];
+    bgs_decoder_model state;
+    logic [63:0]      beat;
+    int               taken;
+    int               count;
+    states.push_back(run_decoder);
+    foreach (other_decoders[i])
+      states.push_back(other_decoders[i]);
+    taken = 0;
+    if (engine_frame < 0 && next_start < frames.size() && frame_state[next_start] == FRAME_PENDING &&
+        match_frame >= next_start)
+      taken = (match_frame > next_start) ? frames[next_start].match_beats.size() : match_position;
+    count = states.size();
+    for (int s = 0; s < count; s++) begin
+      state = states[s];
+      for (int i = 0; i < taken; i++) begin
+        beat = frames[next_start].match_beats[i];
+        if (beat[63:62] == KIND_MATCH || beat[63:62] == KIND_END)
+          break;
+        if (beat[63:62] != KIND_CONFIG)
+          continue;
+        state = state.copy();
+        state.write(beat);
+        states.push_back(state);
+      end
+    end
+
+    // The bench follows the state with every word taken, and the frames
+    // built from here on start from it
+    run_decoder = states[$];
+    void'(states.pop_back());
+    other_decoders = states;
+    prune_decoders();
+    build_decoder = run_decoder.copy();
+    if (other_decoders.size() != 0)
+      $display("rst_stream_n fell while the header of frame %0d was read, after %0d beats taken: %0d configurations may be kept",
+               next_start, taken, other_decoders.size() + 1);
+  endfunction
+
   // Bookkeeping at the fall of rst_stream_n: every frame not yet finished is
   // dropped, and the fabric starts again with new packets.
   task automatic stream_reset_falls();
     int restart;
     if (engine_frame >= 0 && phase_seen <= PHASE_SPLAT && frames[engine_frame].interleaved_config())
       fail("bench: stream reset during the splat of a frame with configuration words among its matches");
-    if (engine_frame < 0 && next_start < frames.size() && frame_state[next_start] == FRAME_PENDING &&
-        (match_frame > next_start || match_position > 0) && frames[next_start].match_beats[0][63:62] == KIND_CONFIG)
-      fail("bench: stream reset while the decoder may be reading a header");
+    header_cut();
     restart = frames.size();
     for (int j = 0; j < frames.size(); j++)
       if (frame_state[j] == FRAME_PENDING || frame_state[j] == FRAME_STARTED)
@@ -979,6 +1137,8 @@ module kaunas_bgs_tb;
   endtask
 
   task automatic run_stream_reset();
+    int cut;
+
     scene_frame("before", 72, 64, 24, 1, 200, 6);
     scene_frame("queued", 72, 64, 24, 1, 200, 7);
     wait_phase(PHASE_SLICE);
@@ -997,9 +1157,29 @@ module kaunas_bgs_tb;
     repeat (60)
       @(posedge clk_stream);
     pulse_stream_reset(7.5);
+
+    // The words after the matches apply to the next frame. The FIFO was
+    // cleared by the reset, so the superseded lambda of 2 is written to row
+    // 0 and stays there while the next header is read.
     frame_begin("kept again");
-    frame_scene_matches(180, 10);
+    frame_scene_matches(176, 10);
+    frame_config(ADDR_SOLVE, solve_word(2, 1));
+    frame_config(ADDR_SOLVE, solve_word(8, 1));
     frame_end(10);
+    wait_settled();
+
+    // Again while the decoder reads a header, just after the edge that takes
+    // its solve word, so the kept lambda may be 8 or 20 but never 2
+    scene_frame("header cut", 64, 72, 20, 1, 200, 37);
+    cut = frames.size() - 1;
+    while (!(match_frame == cut && match_position == 2)) begin
+      @(posedge clk_stream);
+      #0.1;
+    end
+    pulse_stream_reset(9.0);
+    frame_begin("after header cut");
+    frame_scene_matches(200, 38);
+    frame_end(38);
     wait_settled();
   endtask
 
@@ -1370,12 +1550,6 @@ module kaunas_bgs_tb;
     $display("FIGURE slice_pixels %0d", cfg.width * cfg.height);
     $display("FIGURE solve_start_ns %0.3f", iterate_start_ns[j]);
     $display("FIGURE solve_end_ns %0.3f", iterate_end_ns[j]);
-    if (iterate_cycles[j] > 6200 * cfg.iterations)
-      $display("goal missed: %0.2f cycles an iteration, the goal is 6200",
-               real'(iterate_cycles[j]) / real'(cfg.iterations));
-    if (real'(slice_cycles[j]) > 1.02 * real'(cfg.width * cfg.height))
-      $display("goal missed: %0.3f cycles a pixel in slicing, the goal is 1.02",
-               real'(slice_cycles[j]) / real'(cfg.width * cfg.height));
   endtask
 
 endmodule
