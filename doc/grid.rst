@@ -64,6 +64,6 @@ The worst is ``u_slice_3`` on VDD, 1.13% (1.41% at 1.25 times the power), at
 (270.0, 271.9 um), north of the last bump row at y = 225 um. The top's own
 cells drop 0.69% on VDD and 0.62% on VSS, and the top's sign-off found 0.51%
 and 0.91% from bump to cell. The drop check of the project (Kaunas-BGS own
-checks, section 4.2) ran on the routed top at ec88d8f with the power of
-``top-signoff-4`` and the slice part of ``slice-signoff-5``. The SRAM power
+checks, section 4.2) ran on the routed top at a80ae44 with the power of
+``top-signoff-7`` and the slice part of ``slice-signoff-8``. The SRAM power
 rests on the kit's typical-only view, so all these figures are estimates.

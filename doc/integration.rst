@@ -218,7 +218,7 @@ and no chain ends on the first stage of a synchronizer. The scan flop of the
 kit has only an inverted output, so data inverts at every cell, and a chain
 of odd length returns its input inverted. The lengths are those that the
 project's scan shift check counted in the final netlist of the top, the one
-that ``top-signoff-4`` signed off, with the pattern shifted through every
+that ``top-signoff-7`` signed off, with the pattern shifted through every
 chain at 100 MHz. SRAM contents are not on any chain.
 
 ==========  =================  ==============  =====================  ======  ==========
@@ -400,8 +400,9 @@ layer that the block uses outside the pins and the keep-out. The released
 LEF and Liberty views of the top are committed in the project under
 ``views/kaunas_bgs/``. The sign-off's rebuilt check compares them with the
 views that ``make handoff`` has just built, so a release whose layout
-differs from the committed views fails. The view check and the rebuilt
-check were added after ``top-signoff-4`` and have no result in that run.
+differs from the committed views fails. In ``top-signoff-7`` the
+rebuilt check found the four committed views equal to those just built, and
+the view check passed on them in the own checks that followed.
 
 7.2 Timing models and constraints
 ---------------------------------
@@ -467,40 +468,41 @@ The following is not checked, or rests on estimates:
 ==================
 
 The figures measured on the layout are given in the table below, each with
-the run that made it. ``top-signoff-4`` is the fourth whole sign-off run of
-the top (commit ec88d8f) and ``slice-signoff-5`` the fifth of the slice
-(commit 973eb9e). Own checks ran on the databases of those runs. The scan
+the run that made it. ``top-signoff-7`` is the seventh whole sign-off run of
+the top and ``slice-signoff-8`` the eighth of the slice, both made by one
+``make signoff`` from an empty build folder at commit a80ae44, the commit
+of release 1.0. The own checks of that make ran on the same databases. The scan
 chain lengths are given in section 4.2.
 
 =============================================  ==================================  ======================
 Figure                                         Value                               Run
 =============================================  ==================================  ======================
-cells of the top, without tap, fill, decap     31,860                              top-signoff-4
-cells of each slice, without tap, fill, decap  20,931                              slice-signoff-5
+cells of the top, without tap, fill, decap     31,860                              top-signoff-7
+cells of each slice, without tap, fill, decap  20,931                              slice-signoff-8
 cells of the engine (top and eight slices)     199,308                             both, summed
-setup slack at SS, top                         +39.4 ps                            top-signoff-4
-hold slack at FF, top                          +9.3 ps, ``s_match_tdata[23]``      top-signoff-4
+setup slack at SS, top                         +39.4 ps                            top-signoff-7
+hold slack at FF, top                          +9.3 ps, ``s_match_tdata[23]``      top-signoff-7
                                                into the match FIFO
-worst stream output setup at SS                +57.2 ps, ``rst_stream_n`` to       top-signoff-4
+worst stream output setup at SS                +57.2 ps, ``rst_stream_n`` to       top-signoff-7
                                                ``s_guide_tready``
-setup and hold slack, slice                    +32.9 ps, +14.7 ps                  slice-signoff-5
+setup and hold slack, slice                    +32.9 ps, +14.7 ps                  slice-signoff-8
 flat timing of the engine, setup and hold      +16.0 ps, +9.7 ps                   own check,
-                                                                                   top-signoff-4
-mean ``clk_core`` arrival, SS, TT, FF          408.6, 323.5, 275.7 ps              top-signoff-4
-mean ``clk_stream`` arrival, SS, TT, FF        151.7, 114.0, 93.5 ps               top-signoff-4
-``clk_stream`` port registers from the mean    5.7 ps at SS, 1,444 registers       top-signoff-4
-peak power, iterate phase at TT                216.2 mW                            top-signoff-4
-of which the 64 SRAMs (estimate)               181.5 mW (84%), 2.84 mW each        slice-signoff-5,
+                                                                                   top-signoff-7
+mean ``clk_core`` arrival, SS, TT, FF          408.6, 323.5, 275.7 ps              top-signoff-7
+mean ``clk_stream`` arrival, SS, TT, FF        151.7, 114.0, 93.5 ps               top-signoff-7
+``clk_stream`` port registers from the mean    5.7 ps at SS, 1,444 registers       top-signoff-7
+peak power, iterate phase at TT                216.2 mW                            top-signoff-7
+of which the 64 SRAMs (estimate)               181.5 mW (84%), 2.84 mW each        slice-signoff-8,
                                                                                    8 x 22.69 mW
-of which the slices' cells                     31.8 mW, 3.98 mW a slice            slice-signoff-5
-of which the top's own cells                   2.8 mW                              top-signoff-4
+of which the slices' cells                     31.8 mW, 3.98 mW a slice            slice-signoff-8
+of which the top's own cells                   2.8 mW                              top-signoff-7
 supply current at peak, 0.70 V                 309 mA, 11.0 mA a VDD bump          from the peak power
-IR drop of the top, bump to cell               0.51% VDD, 0.91% VSS (1.8%)         top-signoff-4
-IR drop of the slice, landing to cell          0.51% VDD, 0.47% VSS (0.6%)         slice-signoff-5
+IR drop of the top, bump to cell               0.51% VDD, 0.91% VSS (1.8%)         top-signoff-7
+IR drop of the slice, landing to cell          0.51% VDD, 0.47% VSS (0.6%)         slice-signoff-8
 IR drop, worst slice instance                  1.13% (2.4%), ``u_slice_3`` VDD     own check,
-                                                                                   top-signoff-4
-DRC windows checked, top                       331 of 1,652                        top-signoff-4
-DRC windows checked, slice                     36 of 156                           slice-signoff-5
+                                                                                   top-signoff-7
+DRC windows checked, top                       331 of 1,652                        top-signoff-7
+DRC windows checked, slice                     36 of 156                           slice-signoff-8
 =============================================  ==================================  ======================
 
 The sign-off state of each level and every target against its measured

@@ -818,7 +818,7 @@ for the 53 signals of the match FIFO read port.
 The outlines of both levels were fixed at RTL freeze and are held as goals
 on the die area in the specification's limits. They are given in the table
 below beside the die area that the sign-off placement check measured
-(runs slice-signoff-5 and top-signoff-4).
+(runs slice-signoff-8 and top-signoff-7).
 
 ==============  ======================  ============  ============
 Level           Outline                 Goal          Measured

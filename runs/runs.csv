@@ -14,3 +14,11 @@ slice-signoff-5,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,973eb9e
 top-signoff-2,kaunas_bgs,signoff,77.7,0.0,9.4,0,1436,119418.0,d98e1ed
 top-signoff-3,kaunas_bgs,signoff,39.7,0.0,9.6,0,0,119600.7,9c8175f
 top-signoff-4,kaunas_bgs,signoff,39.4,0.0,9.3,0,0,119610.1,ec88d8f
+slice-signoff-6,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,be02007
+top-signoff-5,kaunas_bgs,signoff,39.4,0.0,9.3,0,0,119610.2,636ca7a
+slice-signoff-7,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,636ca7a
+top-signoff-6,kaunas_bgs,signoff,,,,,,,636ca7a
+slice-signoff-8,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,a80ae44
+top-signoff-7,kaunas_bgs,signoff,39.4,0.0,9.3,0,0,119610.2,a80ae44
+slice-release-1,bgs_slice,release,32.9,0.0,14.7,0,0,8485.7,a80ae44
+top-release-1,kaunas_bgs,release,39.4,0.0,9.3,0,0,119610.2,a80ae44
