@@ -120,3 +120,13 @@ summary text is empty.
 - The TT and FF Liberty views of the top and the slice's views are not
   compared with a layout by the view check, and the reset and scan ports
   are not compared.
+- The testbench lowers both resets together only at power-up, so both
+  resets asserted together in mid-traffic are not tested. The capture
+  cycle of test is not timed as a mode of its own.
+- The hand-off SPEF is not compared with the sign-off's own extraction.
+  Timed from the clock edge rather than from the mean arrival at the port
+  registers, the top's Liberty view shows misses that the block does not
+  have (integration notes, section 7.2).
+- The own checks' summary shows no result text for the two floorplan
+  checks, whose last line has another form; their logs give 34 and 38
+  items passed.
