@@ -48,8 +48,8 @@
       "+test=frames",
       "+test=backpressure",
       "+test=limits",
-      "+test=saturate",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/interface.rst",

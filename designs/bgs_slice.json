@@ -47,7 +47,8 @@
       "+test=slice_reset",
       "+test=frames",
       "+test=backpressure",
-      "+test=limits"
+      "+test=limits",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/interface.rst",

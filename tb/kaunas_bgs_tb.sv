@@ -85,6 +85,14 @@ module kaunas_bgs_tb;
   // pending one and those of the three edges before the stream side sees it.
   localparam int DEPTH_AFTER_CORE_RESET = 4;
 
+  // Reset edges are kept this far from either clock's rising edge
+  localparam real EDGE_MARGIN_NS   = 0.1;
+  localparam real STREAM_PERIOD_NS = 1.667;
+
+  // clk_stream edges after both resets have ended within which the inputs
+  // must open. The clear takes a few synchronizer stages on each side.
+  localparam int BOTH_RESETS_OPEN_EDGES = 100;
+
   // Throughput of the interface
   localparam int  ITERATION_CYCLES_MAX       = 6200;
   localparam real SLICE_CYCLES_PER_PIXEL_MAX = 1.02;
@@ -213,6 +221,14 @@ module kaunas_bgs_tb;
   int          stream_held_edges;
   bit          stream_open_seen;
   realtime     last_progress_ns;
+  realtime     core_edge_ns;
+  realtime     stream_edge_ns;
+
+  // Both resets together
+  bit          both_resets_low;
+  bit          both_released;
+  int          both_release_edges;
+  bit          depth_quiet;
 
   function automatic void add_frame(bgs_frame frame);
     frames.push_back(frame);
@@ -521,6 +537,8 @@ module kaunas_bgs_tb;
 
     if (from == PHASE_IDLE && to == PHASE_CLEAR)
       engine_starts_frame();
+    if (to == PHASE_SLICE)
+      depth_quiet = 0;
     if (engine_frame < 0)
       return;
     if (from == PHASE_SPLAT && to == PHASE_PREPARE && match_end_taken[engine_frame] < 0)
@@ -704,6 +722,27 @@ module kaunas_bgs_tb;
         fail($sformatf("guide beat taken %0d clk_stream edges into core reset", core_low_edges));
     end
 
+    // Both resets: inputs shut until both have ended, and no depth beat until
+    // the next frame slices, because the pending beat is dropped and a cut
+    // packet gets no closing beat
+    if (both_resets_low && (s_match_tready !== 1'b0 || s_guide_tready !== 1'b0))
+      fail($sformatf("inputs open with rst_core_n %b and rst_stream_n %b after both fell: s_match_tready %b s_guide_tready %b",
+                     rst_core_n, rst_stream_n, s_match_tready, s_guide_tready));
+    if (depth_quiet && m_depth_tvalid === 1'b1)
+      fail($sformatf("depth beat after both resets, before the next frame sliced: tlast %b tuser %b data %h",
+                     m_depth_tlast, m_depth_tuser, m_depth_tdata));
+    if (both_released) begin
+      both_release_edges++;
+      if (s_match_tready === 1'b1 && s_guide_tready === 1'b1) begin
+        both_released = 0;
+        $display("both resets ended: inputs open at clk_stream edge %0d after the later release", both_release_edges);
+      end else if (both_release_edges >= BOTH_RESETS_OPEN_EDGES) begin
+        both_released = 0;
+        fail($sformatf("inputs still shut %0d clk_stream edges after both resets ended: s_match_tready %b s_guide_tready %b",
+                       both_release_edges, s_match_tready, s_guide_tready));
+      end
+    end
+
     // Stream reset release, with the synchronizers in use
     if (rst_stream_n && !test_mode && stream_high_edges <= STREAM_RELEASE_EDGES &&
         (s_match_tready === 1'b1 || s_guide_tready === 1'b1))
@@ -825,6 +864,12 @@ module kaunas_bgs_tb;
     stream_reset_between = !rst_stream_n;
     m_depth_tready <= !depth_hold && ($urandom_range(99) >= depth_stall_percent);
   endtask
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  always @(posedge clk_stream)
+    stream_edge_ns = $realtime;
 
   always @(posedge clk_stream) begin : stream_side
     if (!rst_core_n) begin
@@ -991,6 +1036,60 @@ module kaunas_bgs_tb;
     #(low_ns);
     rst_core_n = 1'b1;
     core_reset_rises();
+  endtask
+
+  // Steps forward until the time lies clear of both clocks' rising edges
+  task automatic clear_of_edges();
+    while ($realtime - core_edge_ns < EDGE_MARGIN_NS || $realtime - core_edge_ns > period_ns - EDGE_MARGIN_NS ||
+           $realtime - stream_edge_ns < EDGE_MARGIN_NS ||
+           $realtime - stream_edge_ns > STREAM_PERIOD_NS - EDGE_MARGIN_NS)
+      #0.05;
+  endtask
+
+  // Both resets fall at one instant and rise in the order given. Together
+  // they leave the state of the first reset at power-up: the stream reset
+  // clears the packet counters and drops the pending depth beat, and the
+  // core reset returns the configuration to its reset values.
+  task automatic pulse_both_resets(bit core_first, real first_ns, real second_ns);
+    string depth;
+    string first;
+    first = core_first ? "rst_core_n" : "rst_stream_n";
+    @(posedge clk_stream);
+    #0.411;
+    clear_of_edges();
+    depth        = (m_depth_tvalid === 1'b1) ? "pending" : "not pending";
+    rst_core_n   = 1'b0;
+    rst_stream_n = 1'b0;
+    $display("rst_core_n and rst_stream_n low at %0.3f ns in stat_phase %0d, depth beat %s", $realtime, phase_seen,
+             depth);
+    stream_reset_falls();
+    core_reset_falls();
+    other_decoders.delete();
+    build_decoder.reset();
+    both_resets_low = 1;
+    depth_quiet     = 1;
+
+    #0.05;
+    if (s_match_tready !== 1'b0 || s_guide_tready !== 1'b0 || m_depth_tvalid !== 1'b0)
+      fail($sformatf("both resets low for 50 ps: s_match_tready %b s_guide_tready %b m_depth_tvalid %b",
+                     s_match_tready, s_guide_tready, m_depth_tvalid));
+
+    #(first_ns - 0.05);
+    clear_of_edges();
+    if (core_first)
+      rst_core_n = 1'b1;
+    else
+      rst_stream_n = 1'b1;
+    #(second_ns - first_ns);
+    clear_of_edges();
+    if (core_first)
+      rst_stream_n = 1'b1;
+    else
+      rst_core_n = 1'b1;
+    both_resets_low    = 0;
+    both_released      = 1;
+    both_release_edges = 0;
+    $display("%s released first, both high at %0.3f ns", first, $realtime);
   endtask
 
   // ==========================================================================
@@ -1389,6 +1488,56 @@ module kaunas_bgs_tb;
     wait_settled();
   endtask
 
+  // The frame after both resets carries no configuration word, so it runs
+  // with the reset values. It must come back whole: every beat taken, none
+  // discarded, and its depth as the model gives.
+  task automatic frame_after_both_resets(string name, int count, int variant);
+    bgs_config_t reset_cfg;
+    reset_cfg = decode_config(RESET_MAP_SIZE, RESET_MAP_STEP, RESET_SOLVE);
+    frame_begin(name);
+    frame_scene_matches(count, variant);
+    frame_end(variant);
+    if (frames[$].cfg != reset_cfg)
+      fail($sformatf("bench: frame %0d is built for %s, not the reset configuration", frames.size() - 1,
+                     config_text(frames[$].cfg)));
+    wait_settled();
+    if (frame_state[frames.size() - 1] != FRAME_DONE)
+      fail($sformatf("frame %0d %s after both resets ended in state %0d, not returned whole", frames.size() - 1, name,
+                     frame_state[frames.size() - 1]));
+  endtask
+
+  task automatic run_both_resets();
+    // During splat, rst_core_n released first
+    scene_frame("splat cut", 72, 64, 24, 1, 400, 39);
+    while (!(engine_frame == 0 && phase_seen == PHASE_SPLAT))
+      @(posedge clk_core);
+    repeat (60)
+      @(posedge clk_stream);
+    if (phase_seen != PHASE_SPLAT)
+      fail($sformatf("bench: both resets missed the splat (stat_phase %0d)", phase_seen));
+    pulse_both_resets(1, 7.0, 12.0);
+    frame_after_both_resets("after splat cut", 300, 40);
+
+    // During slicing, with a depth beat held on the port and the next packet
+    // in the match FIFO, rst_stream_n released first
+    scene_frame("slice cut", 80, 64, 10, 1, 260, 41);
+    scene_frame("queued", 68, 64, 30, 1, 120, 42);
+    while (!(engine_frame == 2 && phase_seen == PHASE_SLICE))
+      @(posedge clk_core);
+    wait_depth_beats(2, 300);
+    depth_hold = 1;
+    repeat (6)
+      @(posedge clk_stream);
+    if (phase_seen != PHASE_SLICE || m_depth_tvalid !== 1'b1 || match_frame != 3)
+      fail($sformatf("bench: both resets missed slicing with a pending beat and the next packet sent (stat_phase %0d, m_depth_tvalid %b, match frame %0d)",
+                     phase_seen, m_depth_tvalid, match_frame));
+    pulse_both_resets(0, 6.5, 12.5);
+    repeat (5)
+      @(posedge clk_stream);
+    depth_hold = 0;
+    frame_after_both_resets("after slice cut", 300, 43);
+  endtask
+
   // Test mode takes both resets straight to their registers
   task automatic run_test_mode();
     test_mode = 1'b1;
@@ -1462,6 +1611,12 @@ module kaunas_bgs_tb;
     stream_high_edges    = 0;
     stream_held_edges    = 0;
     stream_open_seen     = 0;
+    core_edge_ns         = 0.0;
+    stream_edge_ns       = 0.0;
+    both_resets_low      = 0;
+    both_released        = 0;
+    both_release_edges   = 0;
+    depth_quiet          = 0;
 
     // Inputs quiet and both resets low from the start
     rst_core_n     = 1'b0;
@@ -1488,9 +1643,9 @@ module kaunas_bgs_tb;
       "slice_reset":  run_limit_ns = 120000.0;
       "frames":       run_limit_ns = 120000.0;
       "backpressure": run_limit_ns = 120000.0;
-      "limits":       run_limit_ns = 200000.0;
-      "saturate":     run_limit_ns = 150000.0;
+      "limits":       run_limit_ns = 350000.0;
       "test_mode":    run_limit_ns = 80000.0;
+      "both_resets":  run_limit_ns = 120000.0;
       default: begin
         fail($sformatf("no run named '%s'", test_name));
         finish_run();
@@ -1519,9 +1674,12 @@ module kaunas_bgs_tb;
       "slice_reset":  run_slice_reset();
       "frames":       run_frames();
       "backpressure": run_backpressure();
-      "limits":       run_limits();
-      "saturate":     run_saturate();
+      "limits": begin
+        run_limits();
+        run_saturate();
+      end
       "test_mode":    run_test_mode();
+      "both_resets":  run_both_resets();
       default: ;
     endcase
 
