@@ -89,6 +89,33 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The groups of a level's final database against its inventory. SPARE_DB can
+# name the DEF of the same stage, which at the top also reads SLICE_LEF.
+SPARE_REACH_UM  := 25
+SPARE_SHARE_PCT := 1 2
+SPARE_STAGE     ?= final
+SPARE_DB        ?=
+
+define spare_check_rules
+.PHONY: check-spares-$(1)
+check-spares-$(1):
+	mkdir -p $$(CHECKS_DIR)/spares/$(1)
+	CHECK_LEVEL=$(1) CHECK_DB=$$(or $$(SPARE_DB),$$(BUILD)/$(1)/$$(SPARE_STAGE).odb) \
+	CHECK_INVENTORY=$$(BUILD)/$(1)/spares/$$(SPARE_STAGE).csv CHECK_SETTINGS=flow/$(1)/settings.tcl \
+	CHECK_SDC='$$(SDC_$(1))' CHECK_REACH_UM=$$(SPARE_REACH_UM) CHECK_SHARE_PCT='$$(SPARE_SHARE_PCT)' \
+	$$(if $$(filter $(CHECK_BLOCK),$(1)),,CHECK_BLOCK_LEF=$$(SLICE_LEF)) CHECK_OUT=$$(CHECKS_DIR)/spares/$(1) \
+	timeout --kill-after=30 $$(CHECK_TIMEOUT) $$(CHECK_TIMER) checks/spare_check.tcl \
+	    > $$(CHECKS_DIR)/spares/$(1)/run.log 2>&1 \
+	    || { status=$$$$?; grep -h -E '^(FAIL |spares:)' $$(CHECKS_DIR)/spares/$(1)/run.log \
+	         || echo "spares: ERROR, $(1): the layout tool stopped with exit code $$$$status and no result (log $$(CHECKS_DIR)/spares/$(1)/run.log)"; \
+	         exit 1; }
+	grep -h '^spares:' $$(CHECKS_DIR)/spares/$(1)/run.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rules,$(level))))
+
+# ----------------------------------------------------------------------------
 # Checks across the levels
 # ----------------------------------------------------------------------------
 # Both read the levels' sign-off runs. Until the top is routed, FLAT_TOP_DB
@@ -179,11 +206,18 @@ check-faults-reset:
 
 # The floorplan check on the built DEF, with the stage's database taken as
 # old. The sign-off plants its faults in a copy whose file dates differ from
-# the build's, and a stage must never be remade there.
+# the build's, and a stage must never be remade there. The floorplan target
+# shows the failures and the count alone, so the result line that check-own
+# reads is taken from the report.
+floorplan_report = $(BUILD)/$(1)/reports/floorplan_check.txt
+
 define floorplan_built_rules
 .PHONY: check-floorplan-built-$(1)
 check-floorplan-built-$(1):
-	$$(MAKE) --no-print-directory -o $$(call last_result,$(1)).odb check-floorplan-$(1)
+	$$(MAKE) --no-print-directory -o $$(call last_result,$(1)).odb check-floorplan-$(1) \
+	    || { grep -h '^floorplan:' $$(call floorplan_report,$(1)) \
+	         || echo "floorplan: ERROR, $(1): no result in $$(call floorplan_report,$(1))"; exit 1; }
+	grep -h '^floorplan:' $$(call floorplan_report,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
 
@@ -204,18 +238,47 @@ check-fault-inputs:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The top's Liberty view at SS against its final layout, and its abstract
-# against the layout and the plan. The views are read where make handoff
-# wrote them and are never remade here, so a damaged copy stays damaged.
+# Every corner's Liberty views of a level against the layout that they were
+# written from, timed at that corner, and the level's abstract against the
+# layout and the plan. The slice's views are those of the hand-off folder
+# and those that the top reads, with the top's abstract of the slice. The
+# views are read where they were written and are never remade here, so a
+# damaged copy stays damaged.
 VIEW_SLACK_LIMIT_PS := 10
 
+view_args_bgs_slice  = --more-views $(SLICE_VIEWS) --lef $(SLICE_LEF)
+view_args_kaunas_bgs = --block-liberty '$(HANDOFF)/bgs_slice/bgs_slice_%.lib' --settings flow/kaunas_bgs/settings.tcl
+
+define view_check_rules
+.PHONY: check-views-$(1)
+check-views-$(1):
+	$$(LAYOUT_ENV) tclsh checks/view_check.tcl --level $(1) --views $$(HANDOFF)/$(1) $$(view_args_$(1)) \
+	    $$(addprefix --corner ,$$(HANDOFF_CORNERS)) --sdc $$(SDC_$(1)) --database $$(HANDOFF_FROM_$(1))/final.odb \
+	    --def $$(HANDOFF_FROM_$(1))/final.def --targets checks/targets/$(1).tcl --tolerance $$(VIEW_SLACK_LIMIT_PS) \
+	    --out $$(CHECKS_DIR)/view_check/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_check_rules,$(level))))
+
 .PHONY: check-views
-check-views:
-	$(LAYOUT_ENV) tclsh checks/view_check.tcl --level kaunas_bgs --views $(HANDOFF)/kaunas_bgs \
-	    --database $(BUILD)/kaunas_bgs/final.odb --def $(BUILD)/kaunas_bgs/final.def \
-	    --block-liberty $(HANDOFF)/bgs_slice/bgs_slice_ss.lib --targets checks/targets/kaunas_bgs.tcl \
-	    --settings flow/kaunas_bgs/settings.tcl --tolerance $(VIEW_SLACK_LIMIT_PS) \
-	    --out $(CHECKS_DIR)/view_check/kaunas_bgs
+check-views: $(foreach level,$(LEVELS),check-views-$(level))
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+# Every drawn shape of the slice's final GDS on a routing or cut layer lies in
+# a pin or under an obstruction of the LEF that the top reads. Both are read
+# where they were built and are never remade here.
+ABSTRACT_OUT := $(CHECKS_DIR)/abstract/bgs_slice
+
+.PHONY: check-abstract-bgs_slice
+check-abstract-bgs_slice:
+	mkdir -p $(ABSTRACT_OUT)
+	rm -f $(ABSTRACT_OUT)/result.txt
+	CHECK_TIMEOUT=$(CHECK_TIMEOUT) timeout --kill-after=30 $$(( $(CHECK_TIMEOUT) + 60 )) \
+	    $${PYTHON_EXE:-python3} checks/abstract_check.py --gds $(BUILD)/bgs_slice/final.gds --lef '$(SLICE_LEF)' \
+	    --technology '$(call kit_files,$$kit_tech_lef)' --layer-map '$(KIT_LYT)' --out $(ABSTRACT_OUT) \
+	    || { status=$$?; test -s $(ABSTRACT_OUT)/result.txt \
+	         || echo "abstract: ERROR, stopped with exit code $$status and no result"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # All checks whose inputs exist
@@ -245,9 +308,14 @@ own_check_list = \
     $(call check_entry,check-flat-timing,$(SIGNOFF_OUT_bgs_slice)/layout/final.v \
                                          $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v)) \
     $(call check_entry,check-ir-slices,$(IR_TOP_DB) $(IR_TOP_POWER) $(SIGNOFF_OUT_bgs_slice)/report.json) \
-    $(call check_entry,check-views,$(HANDOFF)/kaunas_bgs/README.rst $(BUILD)/kaunas_bgs/final.def) \
+    $(call check_entry,check-views-bgs_slice,$(HANDOFF)/bgs_slice/bgs_slice.v $(HANDOFF)/bgs_slice/bgs_slice_ff.spef \
+                                             $(SLICE_LIB_FF) $(SLICE_LEF) $(BUILD)/bgs_slice/final.def) \
+    $(call check_entry,check-views-kaunas_bgs,$(HANDOFF)/kaunas_bgs/README.rst $(BUILD)/kaunas_bgs/final.def) \
     $(call check_entry,check-floorplan-built-bgs_slice,$(call last_result,bgs_slice).def $(BUILD)/bgs_slice/synth.v) \
-    $(call check_entry,check-floorplan-built-kaunas_bgs,$(call last_result,kaunas_bgs).def $(BUILD)/kaunas_bgs/synth.v)
+    $(call check_entry,check-floorplan-built-kaunas_bgs,$(call last_result,kaunas_bgs).def $(BUILD)/kaunas_bgs/synth.v) \
+    $(call check_entry,check-spares-bgs_slice,$(BUILD)/bgs_slice/$(SPARE_STAGE).odb) \
+    $(call check_entry,check-spares-kaunas_bgs,$(BUILD)/kaunas_bgs/$(SPARE_STAGE).odb) \
+    $(call check_entry,check-abstract-bgs_slice,$(BUILD)/bgs_slice/final.gds $(SLICE_LEF))
 
 .PHONY: check-own
 check-own:

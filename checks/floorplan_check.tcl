@@ -3,11 +3,15 @@
 # ============================================================================
 # Run by the open layout tool on a DEF, with CHECK_LEVEL, CHECK_DEF and
 # CHECK_NETLIST (the synthesized netlist) in the environment. The targets
-# are those of checks/targets/LEVEL.tcl. Exit 1 on any failure, 2 when the
-# check itself cannot run.
+# are those of checks/targets/LEVEL.tcl. The spare inventory of the same
+# stage is read from spares/STAGE.csv beside the DEF, or from CHECK_SPARES.
+# Exit 1 on any failure, 2 when the check itself cannot run.
 
 set passes   0
 set failures 0
+set first_failure ""
+set summary [format "%s %s" [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "no level"}] \
+                 [expr {[info exists ::env(CHECK_DEF)] ? [file tail $::env(CHECK_DEF)] : "no DEF"}]]
 
 proc pass {message} {
     global passes
@@ -16,9 +20,38 @@ proc pass {message} {
 }
 
 proc fail {message} {
-    global failures
+    global failures first_failure
     incr failures
+    if {$first_failure eq ""} {
+        set first_failure $message
+    }
     puts "FAIL  $message"
+}
+
+# Names of the spare inventory, with the count of its flip-flops
+proc read_spares {path} {
+    if {![file readable $path]} {
+        error "no spare inventory $path"
+    }
+    set channel [open $path]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    if {[lindex $lines 0] ne "name,kind,group,master,x_um,y_um"} {
+        error "$path starts with '[lindex $lines 0]', not the inventory header"
+    }
+    set names {}
+    set flops 0
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || [lindex $fields 0] eq ""} {
+            error "$path has an unreadable line '$line'"
+        }
+        dict set names [lindex $fields 0] 1
+        if {[lindex $fields 1] eq "dff"} {
+            incr flops
+        }
+    }
+    return [list $names $flops]
 }
 
 proc expect {condition message} {
@@ -227,6 +260,13 @@ if {[catch {
         }
     }
     read_def $::env(CHECK_DEF)
+
+    if {[info exists ::env(CHECK_SPARES)]} {
+        set spare_path $::env(CHECK_SPARES)
+    } else {
+        set spare_path [file join [file dirname $::env(CHECK_DEF)] spares [file rootname [file tail $::env(CHECK_DEF)]].csv]
+    }
+    lassign [read_spares $spare_path] spare_names spare_flops
 
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
@@ -650,13 +690,24 @@ if {[catch {
             dict set scan_cells $inst 0
         }
     }
-    set plain 0
+    # The spare flip-flops of the inventory are plain registers in no chain
+    set plain {}
+    set exempted 0
     foreach inst $cells {
         if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-            incr plain
+            if {[dict exists $spare_names [$inst getName]]} {
+                incr exempted
+            } else {
+                lappend plain [$inst getName]
+            }
         }
     }
-    expect {$plain == 0} "$plain registers without scan"
+    set text "[llength $plain] registers without scan"
+    if {[llength $plain] > 0} {
+        append text " ([join [lrange $plain 0 4] {, }])"
+    }
+    expect {[llength $plain] == 0 && $exempted == $spare_flops} \
+        "$text, $exempted of $spare_flops spare flip-flops of [file tail $spare_path] exempted"
 
     foreach chain $target_scan_chains {
         lassign $chain scan_in scan_out clock
@@ -724,8 +775,14 @@ if {[catch {
 } message]} {
     puts "ERROR $message"
     puts "0 passed, 1 failed"
+    puts "floorplan: ERROR, $summary: cannot run: $message"
     exit 2
 }
 
 puts "$passes passed, $failures failed"
-exit [expr {$failures > 0}]
+if {$failures > 0} {
+    puts "floorplan: FAIL, $summary: $failures of [expr {$passes + $failures}] rules failed, the first: $first_failure"
+    exit 1
+}
+puts "floorplan: PASS, $summary: all $passes rules held"
+exit 0

@@ -3,9 +3,9 @@
 # ============================================================================
 # Run by the layout tool for view_check.tcl, with its settings in CHECK_*
 # variables. CHECK_SIDE is view (the Liberty model in a wrapper) or layout
-# (the final database with the SPEF of the same corner). Both sides get
-# the port budgets of CHECK_BUDGETS, and slacks.txt lists each port's worst
-# setup and hold slack in the Liberty time unit (ps).
+# (the final database with the SPEF of the same corner). CHECK_CORNER is the
+# only corner loaded. slacks.txt lists the worst setup and hold slack of
+# each port with a budget, in the Liberty time unit (ps).
 
 source flow/common/kit.tcl
 
@@ -39,65 +39,85 @@ if {$side eq "view"} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# CHECK_BUDGETS holds clock, period, setup uncertainty and hold uncertainty,
-# then the clock, ports, direction and max delay of each budget. Both sides
-# count the budgets from the clock edge at the port and propagate the
-# clocks, as the reader does with the view in its own layout. The view's
-# ports then take the tree latency of its clock tree paths.
-set budgets $::env(CHECK_BUDGETS)
-foreach {clock period setup hold} [dict get $budgets clocks] {
-    create_clock -name $clock -period $period [get_ports $clock]
-    set_clock_uncertainty -setup $setup [get_clocks $clock]
-    set_clock_uncertainty -hold  $hold  [get_clocks $clock]
+# Both sides read the level's own functional constraints without drivers,
+# as the view was written. With no clock tree declared, at_mean_arrival
+# counts each port budget from the clock edge at the port, as a reader of
+# the view does in its own layout, where the view's clock tree paths give
+# the latency at its clock pins.
+set ::env(SDC_MODE)       func
+set ::env(SDC_NO_DRIVERS) 1
+unset -nocomplain ::clock_tree_built
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell {args} {}
+tee -variable sdc_log "read_sdc $::env(CHECK_SDC)"
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
+
+# In the wrapper only the constraints on the level's library cells (the
+# SRAM's derate) name nothing, since the view holds no cell of the kit.
+set unread {}
+foreach line [split $sdc_log "\n"] {
+    if {![regexp {\[(WARNING|ERROR) } $line]} {
+        continue
+    }
+    if {$side eq "view" && [regexp {cell '[^']*/[^']*' not found} $line]} {
+        continue
+    }
+    lappend unread $line
+}
+if {[llength $unread] > 0} {
+    error "the constraints name objects that do not exist or do nothing: [lindex $unread 0]"
 }
 set_propagated_clock [all_clocks]
-foreach port {scan_en test_mode} {
-    set_case_analysis 0 [get_ports $port]
-}
-
-set compared {}
-foreach {clock patterns direction delay} [dict get $budgets ports] {
-    set ports [get_ports $patterns]
-    if {$direction eq "in"} {
-        set_input_delay -clock $clock -max $delay $ports
-        set_input_delay -clock $clock -min 0      $ports
-    } else {
-        set_output_delay -clock $clock -max $delay $ports
-        set_output_delay -clock $clock -min 0      $ports
-    }
-    lappend compared {*}$ports
-}
-set_load [dict get $budgets load] [all_outputs]
-
-# The view's arcs carry no on-chip variation, which the reader applies as
-# it does to its own cells. Both sides take the derates of the level's
-# functional constraints, as written there.
-set channel [open $::env(CHECK_SDC)]
-set derates 0
-foreach line [split [read $channel] "\n"] {
-    if {[string match "set_timing_derate *" $line]} {
-        eval $line
-        incr derates
-    }
-}
-close $channel
-if {$derates == 0} {
-    error "$::env(CHECK_SDC) sets no derate"
-}
 
 # ----------------------------------------------------------------------------
 # Port slacks
 # ----------------------------------------------------------------------------
-# A port without a timed path (an unread input, say) has an infinite slack
+# Only ports with an input or output delay are listed. A timing model
+# cannot hold an exception that ignores clock latency, such as the top's
+# bound on its reset ports, so an input with no budget is left out on both
+# sides, and so are the paths from it, which would hide the clocked paths
+# of the outputs that it gates. A listed port without a timed path (one
+# that case analysis or a false path stops, say) has an infinite slack.
+write_sdc -no_timestamp $out/constraints.sdc
+set channel [open $out/constraints.sdc]
+set budgeted {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set_(input|output)_delay\M.*\[get_ports \{([^\}]*)\}\]\s*$} $line -> direction names]} {
+        foreach name $names {
+            dict set budgeted $name $direction
+        }
+    } elseif {[regexp {^set_(input|output)_delay\M} $line]} {
+        error "unread line in $out/constraints.sdc: $line"
+    }
+}
+close $channel
+if {[dict size $budgeted] == 0} {
+    error "the constraints give no port an input or output delay"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![dict exists $budgeted $name] && $name ni $clock_ports} {
+        set_false_path -from $port
+    }
+}
+
 set channel [open $out/slacks.txt w]
-foreach port $compared {
+foreach name [lsort -dictionary [dict keys $budgeted]] {
+    set port [get_ports $name]
     set slacks [list [get_property $port slack_max] [get_property $port slack_min]]
     foreach slack $slacks {
         if {![string is double -strict $slack]} {
-            error "[get_full_name $port] has the slack $slack"
+            error "$name has the slack $slack"
         }
     }
-    puts $channel "[get_full_name $port] [lmap slack $slacks {format %.3f $slack}]"
+    puts $channel "$name [lmap slack $slacks {format %.3f $slack}]"
 }
 close $channel
 report_checks -path_delay min_max -group_path_count 5 -format full_clock > $out/paths.txt

@@ -47,3 +47,35 @@ build   = "tclsh tests/faults/check_replace.tcl build/bgs_slice/place.def '(fake
 command = "make --no-print-directory check-floorplan-built-bgs_slice"
 says    = "FAIL  macro g_bank\\[1\\].u_bank.u_ram orientation R180"
 needs   = ["build/bgs_slice/place.def", "build/bgs_slice/synth.v"]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The first flip-flop taken out of the final inventory, and an input of the
+# first group's NAND2 taken off its tie net in the final DEF, which the check
+# then reads in place of the database
+[[fault]]
+name    = "check_spares_inventory"
+build   = "tclsh tests/faults/check_spare_inventory.tcl build/bgs_slice/spares/final.csv dff"
+command = "make --no-print-directory check-spares-bgs_slice"
+says    = "spare_g00_dff is missing from the inventory"
+needs   = ["build/bgs_slice/final.odb", "build/bgs_slice/spares/final.csv"]
+
+[[fault]]
+name    = "check_spares_tie"
+build   = "tclsh tests/faults/check_replace.tcl build/bgs_slice/final.def ' \\( spare_g00_nand2 A \\)' ''"
+command = "make --no-print-directory check-spares-bgs_slice SPARE_DB=build/bgs_slice/final.def"
+says    = "spare_g00_nand2/A has no net"
+needs   = ["build/bgs_slice/final.def", "build/bgs_slice/spares/final.csv"]
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+# A hole cut in the M4 obstructions of the abstract that the top reads, over
+# the datapath band below the SRAMs
+[[fault]]
+name    = "check_abstract"
+build   = "tclsh tests/faults/check_abstract_cut.tcl build/bgs_slice/views/bgs_slice.lef M4 10 10 100 35"
+command = "make --no-print-directory check-abstract-bgs_slice"
+says    = "abstract: FAIL, M4 open over"
+needs   = ["build/bgs_slice/final.gds", "build/bgs_slice/views/bgs_slice.lef"]

@@ -99,19 +99,77 @@ needs   = ["build/kaunas_bgs/cts.odb", "build/bgs_slice/final.def"]
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The SS clock to output arcs of m_depth_tvalid slowed by 20 ps in the built
-# Liberty view, and the M3 obstructions taken out of the built abstract
+# Liberty view, the FF view given every table of the SS view, as when it is
+# written with the slow corner also loaded, and the M3 obstructions taken
+# out of the built abstract
 [[fault]]
 name    = "check_views_liberty"
 build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/handoff/kaunas_bgs/kaunas_bgs_ss.lib --pin m_depth_tvalid --add 20"
-command = "make --no-print-directory check-views"
-says    = "view_check: FAIL, m_depth_tvalid setup slack"
+command = "make --no-print-directory check-views-kaunas_bgs"
+says    = "view_check: FAIL, kaunas_bgs: m_depth_tvalid setup slack"
 needs   = ["build/handoff/kaunas_bgs/kaunas_bgs.lef", "build/handoff/kaunas_bgs/kaunas_bgs.v",
-           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
+           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
+
+[[fault]]
+name    = "check_views_fast_corner"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/handoff/kaunas_bgs/kaunas_bgs_ff.lib --tables-from build/handoff/kaunas_bgs/kaunas_bgs_ss.lib"
+command = "make --no-print-directory check-views-kaunas_bgs"
+says    = "view_check: FAIL, kaunas_bgs: .* in kaunas_bgs/kaunas_bgs_ff\\.lib, "
+needs   = ["build/handoff/kaunas_bgs/kaunas_bgs.lef", "build/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
 
 [[fault]]
 name    = "check_views_abstract"
 build   = "tclsh tests/faults/check_view_damage.tcl --lef build/handoff/kaunas_bgs/kaunas_bgs.lef --drop-layer M3"
-command = "make --no-print-directory check-views"
-says    = "view_check: FAIL, M3 is open over"
+command = "make --no-print-directory check-views-kaunas_bgs"
+says    = "view_check: FAIL, kaunas_bgs: M3 is open over"
 needs   = ["build/handoff/kaunas_bgs/kaunas_bgs.lef", "build/handoff/kaunas_bgs/kaunas_bgs.v",
-           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
+           "build/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs/final.odb", "build/kaunas_bgs/final.def"]
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# Planted here, since the slice's views are written after its own sign-off
+# run and before this one. The TT clock to output arcs of res_valid slowed
+# by 20 ps in the view that the top reads, and splat_ready moved to the top
+# edge of the top's abstract of the slice.
+[[fault]]
+name    = "check_views_slice_liberty"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/bgs_slice/views/bgs_slice_tt.lib --pin res_valid --add 20"
+command = "make --no-print-directory check-views-bgs_slice"
+says    = "view_check: FAIL, bgs_slice: res_valid setup slack .* in views/bgs_slice_tt\\.lib, "
+needs   = ["build/handoff/bgs_slice/bgs_slice.v", "build/handoff/bgs_slice/bgs_slice_ss.spef",
+           "build/handoff/bgs_slice/bgs_slice_tt.spef", "build/handoff/bgs_slice/bgs_slice_ff.spef",
+           "build/bgs_slice/views/bgs_slice.lef", "build/bgs_slice/final.odb", "build/bgs_slice/final.def"]
+
+[[fault]]
+name    = "check_views_slice_abstract"
+build   = "tclsh tests/faults/check_view_damage.tcl --lef build/bgs_slice/views/bgs_slice.lef --move-pin splat_ready --edge top"
+command = "make --no-print-directory check-views-bgs_slice"
+says    = "view_check: FAIL, bgs_slice: splat_ready does not cover the layout's"
+needs   = ["build/handoff/bgs_slice/bgs_slice.v", "build/handoff/bgs_slice/bgs_slice_ss.spef",
+           "build/handoff/bgs_slice/bgs_slice_tt.spef", "build/handoff/bgs_slice/bgs_slice_ff.spef",
+           "build/bgs_slice/views/bgs_slice.lef", "build/bgs_slice/final.odb", "build/bgs_slice/final.def"]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The first group's flip-flop taken out of the final inventory, and the
+# first group's NAND2 taken off its tie net in the final DEF, which the check
+# then reads in place of the database
+[[fault]]
+name    = "check_spares_inventory"
+build   = "tclsh tests/faults/check_spare_inventory.tcl build/kaunas_bgs/spares/final.csv dff"
+command = "make --no-print-directory check-spares-kaunas_bgs"
+says    = "spare_g00_dff is missing from the inventory"
+needs   = ["build/kaunas_bgs/final.odb", "build/kaunas_bgs/spares/final.csv"]
+
+[[fault]]
+name    = "check_spares_tie"
+build   = "tclsh tests/faults/check_replace.tcl build/kaunas_bgs/final.def ' \\( spare_g00_nand2 A \\)' ''"
+command = "make --no-print-directory check-spares-kaunas_bgs SPARE_DB=build/kaunas_bgs/final.def"
+says    = "spare_g00_nand2/A has no net"
+needs   = ["build/kaunas_bgs/final.def", "build/kaunas_bgs/spares/final.csv", "build/bgs_slice/views/bgs_slice.lef"]

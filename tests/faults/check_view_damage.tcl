@@ -31,6 +31,29 @@ proc option {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Liberty: every table taken from another corner's view
+# ----------------------------------------------------------------------------
+# The view keeps its own library name and takes the rest of the view given
+# by --tables-from, as a view written with a slower corner also loaded.
+if {[option liberty] ne "" && [option tables-from] ne ""} {
+    set own     [read_lines [option liberty]]
+    set name    [lsearch -inline -regexp $own {^\s*library\s*\(}]
+    set changed 0
+    set result  {}
+    foreach line [read_lines [option tables-from]] {
+        if {[regexp {^\s*library\s*\(} $line]} {
+            set line $name
+        }
+        if {$line ne [lindex $own [llength $result]]} {
+            incr changed
+        }
+        lappend result $line
+    }
+    write_lines [option liberty] $result $changed
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Liberty: the pin's clock to output arcs slowed by --add ps
 # ----------------------------------------------------------------------------
 if {[option liberty] ne ""} {
