@@ -63,7 +63,8 @@ define write_stamp
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,$(sort $(wildcard flow/common/*.tcl))) tools/tools.mk
+FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,$(sort $(wildcard flow/common/*.tcl))) \
+               flow/common/spare_sites.py tools/tools.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

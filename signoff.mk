@@ -10,14 +10,14 @@ signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds
 	signoff run signoff/bgs_slice.toml
 
 # The top's run reads the slice views of every corner, while its flow
-# builds only the slow one. The top's hand-off views are written from the
-# databases just built, ahead of its run, whose rebuilt check compares them
-# with the committed ones. Its planted faults also read the slice's clock
+# builds only the slow one. The top's hand-off views and both spare
+# inventories are written from the databases just built, ahead of its run,
+# whose rebuilt check compares them with the committed ones. Its planted faults also read the slice's clock
 # arrival figures and a copy of the slice run's netlist and parasitics,
 # since the faults' copy of the build keeps only the report of a sign-off
 # run.
 signoff-kaunas_bgs: signoff-bgs_slice views-bgs_slice $(BUILD)/kaunas_bgs/final.gds
-	$(MAKE) --no-print-directory handoff-kaunas_bgs
+	$(MAKE) --no-print-directory handoff-kaunas_bgs $(HANDOFF)/bgs_slice/bgs_slice_spares.csv
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
 	signoff run signoff/kaunas_bgs.toml
 

@@ -19,6 +19,8 @@ open_stage $previous {ss ff}
 # Written before extraction, which drops the router's patches.
 save_stage final
 write_verilog $build_dir/final.v
+source flow/common/spares.tcl
+write_spare_inventory final
 
 # ----------------------------------------------------------------------------
 # Extracted timing

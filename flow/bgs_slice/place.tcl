@@ -35,6 +35,13 @@ unset_dont_touch $scan_en_nets
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+source flow/common/spares.tcl
+insert_spares $spare_groups clk_core
+
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -49,3 +56,4 @@ report_stage place
 
 save_stage place
 write_verilog $build_dir/place.v
+write_spare_inventory place

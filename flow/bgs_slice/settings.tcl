@@ -65,6 +65,10 @@ set slice_scan_chains {
     {scan_in[1] scan_out[1] clk_core}
 }
 
+# Least number of spare groups of twelve cells, about 1.4% of the placed
+# cells. More are placed where the 25 um reach needs them.
+set spare_groups        25
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -19,6 +19,8 @@ set slice_pins [slice_clock_pins]
 # reference registers.
 save_stage final
 write_verilog $build_dir/final.v
+source flow/common/spares.tcl
+write_spare_inventory final
 write_sdc $build_dir/final.sdc
 
 # ----------------------------------------------------------------------------

@@ -170,6 +170,16 @@ foreach object $scan_enable_tree {
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# Repair leaves buffers of the long nets over the slices, so the logic is
+# legalized once before the sites are chosen from its places.
+detailed_placement
+source flow/common/spares.tcl
+insert_spares $spare_groups clk_core
+
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -231,3 +241,4 @@ close $ir_report
 
 save_stage place
 write_verilog $build_dir/place.v
+write_spare_inventory place

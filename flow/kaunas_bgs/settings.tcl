@@ -119,6 +119,10 @@ set scan_chains {
     {scan_in[18] scan_out[18] clk_stream}
 }
 
+# Least number of spare groups of twelve cells, about 1.5% of the placed
+# cells. More are placed where the 25 um reach needs them.
+set spare_groups    40
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

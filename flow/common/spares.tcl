@@ -1,0 +1,206 @@
+# ============================================================================
+# spares.tcl : spare cell groups and their inventory
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Group mix
+# ----------------------------------------------------------------------------
+# kind    instance  master                  inputs tied
+set spare_mix {
+    nand2  nand2  NAND2x1_ASAP7_75t_R   high
+    nor2   nor2   NOR2x1_ASAP7_75t_R    low
+    inv    inv0   INVx1_ASAP7_75t_R     low
+    inv    inv1   INVx1_ASAP7_75t_R     low
+    buf    buf0   BUFx2_ASAP7_75t_R     low
+    buf    buf1   BUFx2_ASAP7_75t_R     low
+    aoi22  aoi22  AOI22x1_ASAP7_75t_R   low
+    oai22  oai22  OAI22x1_ASAP7_75t_R   low
+    xor2   xor2   XOR2x1_ASAP7_75t_R    low
+    dff    dff    DFFHQNx1_ASAP7_75t_R  low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low  TIELOx1_ASAP7_75t_R
+
+# Sites are chosen within spare_site_radius of every logic cell, which leaves
+# legalization a few um of the 25 um reach.
+set spare_site_radius  22.0
+set spare_dense_radius 12.5
+set spare_site_pitch   2.0
+set spare_site_edge    2.0
+set spare_macro_margin 2.0
+
+proc spare_logic_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        return 0
+    }
+    return [expr {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Group sites and cells
+# ----------------------------------------------------------------------------
+# Called after global placement and the first repair, before the detailed
+# placement that legalizes the groups. The flip-flops hang on the core
+# clock's port net, so that the tree builder takes them as sinks.
+proc insert_spares {groups clock_port} {
+    global build_dir spare_mix spare_tie_high spare_tie_low
+    global spare_site_radius spare_dense_radius spare_site_pitch spare_site_edge spare_macro_margin
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set dbu   [expr {double([$block getDefUnits])}]
+
+    file mkdir $build_dir/spares
+    set query $build_dir/spares/sites_in.txt
+    set sites $build_dir/spares/sites.txt
+    set channel [open $query w]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        puts $channel [format "row %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                           [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        puts $channel [format "keepout %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                           [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            puts $channel [format "region %.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                               [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+        }
+    }
+    set logic 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            puts $channel [format "keepout %.3f %.3f %.3f %.3f" \
+                               [expr {[$box xMin] / $dbu - $spare_macro_margin}] [expr {[$box yMin] / $dbu - $spare_macro_margin}] \
+                               [expr {[$box xMax] / $dbu + $spare_macro_margin}] [expr {[$box yMax] / $dbu + $spare_macro_margin}]]
+        } elseif {[spare_logic_cell $inst]} {
+            puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            incr logic
+        }
+    }
+
+    # Repair and hold buffers of a port are added later, beside its pin
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    close $channel
+    exec python3 flow/common/spare_sites.py $query $sites $spare_site_radius $spare_dense_radius \
+        $groups $spare_site_pitch $spare_site_edge >@ stdout
+
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set group 0
+    set channel [open $sites]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line site_x site_y
+        set name [format "spare_g%02d" $group]
+        set high [odb::dbNet_create $block ${name}_high]
+        set low  [odb::dbNet_create $block ${name}_low]
+
+        # Two rows of six cells about the site, legalized later
+        set cells {}
+        foreach {kind suffix master tie} $spare_mix {
+            lappend cells ${name}_$suffix $master $tie
+        }
+        lappend cells ${name}_tiehi $spare_tie_high "" ${name}_tielo $spare_tie_low ""
+        set x [expr {round($site_x * $dbu)}]
+        set y [expr {round($site_y * $dbu)}]
+
+        # A site inside a placement region joins its group, since the
+        # legalizer keeps every other cell out of the region
+        set member ""
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set member [lindex [$region getGroups] 0]
+                }
+            }
+        }
+        set column 0
+        foreach {cell_name master_name tie} $cells {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "spare master $master_name not found"
+            }
+            set inst [odb::dbInst_create $block $master $cell_name]
+            $inst setLocation [expr {$x + round(($column % 6 - 3) * 0.6 * $dbu)}] \
+                              [expr {$y + ($column / 6 - 1) * $row_height}]
+            $inst setPlacementStatus PLACED
+            if {$member ne ""} {
+                $member addInst $inst
+            }
+            incr column
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {$master_name eq $spare_tie_high} {
+                    $iterm connect $high
+                } elseif {$master_name eq $spare_tie_low} {
+                    $iterm connect $low
+                } elseif {[$mterm getName] eq "CLK"} {
+                    $iterm connect $clock_net
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect [expr {$tie eq "high" ? $high : $low}]
+                }
+            }
+            if {![regexp {_dff$} $cell_name]} {
+                $inst setDoNotTouch 1
+            }
+        }
+        incr group
+    }
+    close $channel
+    if {$group == 0} {
+        error "no spare groups placed"
+    }
+    global_connect
+    puts "spares: $group groups near $logic logic cells"
+}
+
+# ----------------------------------------------------------------------------
+# Inventory
+# ----------------------------------------------------------------------------
+proc write_spare_inventory {stage} {
+    global build_dir spare_mix spare_tie_high spare_tie_low
+    set block [ord::get_db_block]
+    set dbu   [expr {double([$block getDefUnits])}]
+    set kinds [dict create tiehi tiehi tielo tielo]
+    foreach {kind suffix master tie} $spare_mix {
+        dict set kinds $suffix $kind
+    }
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(g[0-9]+)_(\w+)$} [$inst getName] -> group suffix]} {
+            continue
+        }
+        if {![dict exists $kinds $suffix]} {
+            error "spare cell [$inst getName] of no known kind"
+        }
+        set box [$inst getBBox]
+        lappend lines [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] [dict get $kinds $suffix] $group \
+                           [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $lines] == 0} {
+        error "no spare cells in the design"
+    }
+    file mkdir $build_dir/spares
+    set channel [open $build_dir/spares/$stage.csv w]
+    puts $channel "name,kind,group,master,x_um,y_um"
+    puts $channel [join [lsort $lines] "\n"]
+    close $channel
+    puts "spare inventory: [llength $lines] cells in $build_dir/spares/$stage.csv"
+}
