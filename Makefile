@@ -175,12 +175,17 @@ $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef: $(BUILD)/bgs_slice/views/bgs_slice
 	test -s $@
 
 # Each pin takes the metal of its net that touches it on its layer, which the
-# drawn abstract holds as obstruction, and the obstructions are kept within
-# 1 um of the edges, where the top may route on the pin layers.
-$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef flow/bgs_slice/abstract_pins.py
-	python3 flow/bgs_slice/abstract_pins.py --band 1.0 $< $@.new > $(BUILD)/bgs_slice/logs/abstract_pins.log 2>&1 \
-	    || { cat $(BUILD)/bgs_slice/logs/abstract_pins.log; rm -f $@.new; exit 1; }
+# drawn abstract holds as obstruction, and of the drawn obstructions only those
+# within 1 um of the edges are kept. Then every routing and cut layer up to
+# the slice's highest metal is obstructed over the outline, 0.5 um inside it on
+# the signal pin layers, where the signal pins now end, and open around the
+# supply pins, so that the top needs no blockage of its own.
+$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef flow/bgs_slice/abstract_pins.py flow/bgs_slice/abstract_cover.py
+	{ python3 flow/bgs_slice/abstract_pins.py --band 1.0 $< $@.pins && $${PYTHON_EXE:-python3} flow/bgs_slice/abstract_cover.py \
+	    --technology '$(call kit_files,$$kit_tech_lef)' --inset 0.5 $< $@.pins $@.new; } > $(BUILD)/bgs_slice/logs/abstract_pins.log 2>&1 \
+	    || { cat $(BUILD)/bgs_slice/logs/abstract_pins.log; rm -f $@.pins $@.new; exit 1; }
 	cat $(BUILD)/bgs_slice/logs/abstract_pins.log
+	rm $@.pins
 	mv $@.new $@
 
 .PHONY: views-bgs_slice

@@ -13,10 +13,10 @@
 # layer is one net. The rest stays obstruction.
 #
 # With --band WIDTH, obstruction shapes that lie wholly inside the outline
-# shrunk by WIDTH um are left out. The top blocks every layer up to M6 over
-# the slice, but for a strip along the edges on the pin layers, so it needs
-# the slice's shapes only there; all of them made a checker at the top run
-# out of time.
+# shrunk by WIDTH um are left out. abstract_cover.py then obstructs every
+# layer up to the slice's highest metal over the outline, but for a strip
+# along the edges on the pin layers, so the slice's shapes are needed only
+# there; all of them made a checker at the top run out of time.
 #
 # Usage: abstract_pins.py [--band WIDTH] IN.lef OUT.lef
 

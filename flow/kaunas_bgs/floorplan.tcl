@@ -222,35 +222,8 @@ if {$off_track > 0} {
     error "$off_track slice pins are off the top's routing tracks"
 }
 
-# The top routes over the slices on M7 alone, while the abstract obstructs
-# only where a slice has metal, and no cut at all. M1 to M6 and the cuts up
-# to V5 are blocked over each slice. On the layers of its pins the block
-# stops short of its edges, so the pins keep their access from the channels;
-# on the others it covers the whole outline, since a top wire or via in the
-# edge strip came too near the slice's own (V4 spacing at sign-off).
-set slice_pin_layers {}
-foreach mterm [$slice_master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] ne "NULL"} {
-                dict set slice_pin_layers [[$box getTechLayer] getName] 1
-            }
-        }
-    }
-}
-puts "slice pin layers: [dict keys $slice_pin_layers]"
-foreach inst [dict values $slices] {
-    set box [$inst getBBox]
-    foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6} {
-        set inset [expr {[dict exists $slice_pin_layers $layer] ? $slice_route_inset : 0.0}]
-        create_obstruction -layer $layer -region [list \
-            [expr {[$box xMin] / double($dbu) + $inset}] [expr {[$box yMin] / double($dbu) + $inset}] \
-            [expr {[$box xMax] / double($dbu) - $inset}] [expr {[$box yMax] / double($dbu) - $inset}]]
-    }
-}
+# The slice's abstract obstructs M1 to M6 and V1 to V5 over its outline by
+# itself, so the top adds no blockage over the slices.
 
 # ----------------------------------------------------------------------------
 # Keep-out

@@ -82,9 +82,8 @@ foreach net_name {VDD VSS} {
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 
-# The slice abstract obstructs only where the slice has shapes, so the core
-# grid's M5 and M6 straps would run through its gaps. Obstructions over each
-# slice keep them out while pdngen runs.
+# The core grid's M5 and M6 straps must stop at the slices. Obstructions of
+# the top over each slice keep them out while pdngen runs.
 set slice_covers {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $slice_master} {

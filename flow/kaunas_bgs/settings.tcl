@@ -29,11 +29,6 @@ set slice_arch {
 # Rows stop this far from a slice (x, y)
 set slice_halo        {1.08 1.08}
 
-# Top-level routing on the slice pin layers stops this far inside its outline.
-# The slice's abstract holds the slice's shapes to 1 um inside, so this stays
-# below that.
-set slice_route_inset  0.5
-
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
