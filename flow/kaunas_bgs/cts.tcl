@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/kaunas_bgs/settings.tcl
 source flow/kaunas_bgs/views.tcl
 source flow/kaunas_bgs/clocks.tcl
+source flow/kaunas_bgs/pockets.tcl
 
 open_top_stage place {ss ff}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -186,6 +187,7 @@ tree_node $west_leaves slice_clock_west \
 tree_node $east_leaves slice_clock_east \
     [trunk slice_clock_east_trunk $stem [list [list $port_x $port_y] [list $port_x $channel_y] \
                                               [list $east_x $channel_y]]]
+join_pocket_buffers
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -367,6 +369,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_pocket_buffers
 detailed_placement
 check_placement
 

@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 source flow/kaunas_bgs/settings.tcl
 source flow/kaunas_bgs/views.tcl
+source flow/kaunas_bgs/pockets.tcl
 
 set ::clock_tree_built 1
 open_top_stage cts {ss ff}
@@ -34,6 +35,7 @@ report_worst_slack -min >> $build_dir/reports/route_global_slack.txt
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_pocket_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 

@@ -20,7 +20,8 @@ LIBS_kaunas_bgs ?= $(SLICE_LIB_SS)
 
 $(BUILD)/kaunas_bgs/synth.stamp: $(SLICE_LIB_SS)
 $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
-    flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+    flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl flow/kaunas_bgs/pockets.tcl \
+    $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
 # The placement's drop estimate feeds the grid at the sign-off sources
 $(BUILD)/kaunas_bgs/place.stamp: signoff/kaunas_bgs.sources.toml

@@ -118,6 +118,10 @@ set scan_chains {
 # cells. More are placed where the 25 um reach needs them.
 set spare_groups    40
 
+# Pockets whose clock tree buffers are placed inside them. The north-west
+# pocket is 11% full; the centre pocket, at 70%, is left out.
+set pocket_buffer_groups {north_west}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
