@@ -27,7 +27,24 @@ set before $build_dir/reports/eco_before.txt
 report_worst_slack -max > $before
 report_worst_slack -min >> $before
 report_check_types -min_delay -violators >> $before
-report_check_types -max_slew -max_capacitance -violators >> $before
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_before_drv.txt
+
+# Nets with a slew or capacitance miss on the extracted wires
+set missed_nets [dict create]
+set channel [open $build_dir/reports/eco_before_drv.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] == 0} {
+            error "slew report names $pin_name, which is no pin"
+        }
+        foreach net [get_nets -quiet -of_objects $pin] {
+            dict set missed_nets [get_full_name $net] 1
+        }
+    }
+}
+close $channel
+puts "nets with slew or capacitance misses on the extracted wires: [dict size $missed_nets]"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -44,9 +61,25 @@ foreach inst [$block getInsts] {
 
 # Slew is repaired first: on the routed wires the scan enable nets of the
 # match FIFO rows reached 361 ps at SS against the 320 ps limit, where the
-# estimate after the clock tree had them within the margin.
+# estimate after the clock tree had them within the margin. The repair works
+# from estimated wires, so every other net is held while it runs. Let loose,
+# it found 745 misses where the extracted wires had misses on 202 pins, and
+# its 2,363 buffers left the router with 17,981 violations and falling
+# slowly.
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+if {[dict size $missed_nets] > 0} {
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && ![dict exists $missed_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    repair_design
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
