@@ -6,7 +6,10 @@
 #   row X0 Y0 X1 Y1        placement row
 #   keepout X0 Y0 X1 Y1    blockage, macro or block outline (grown)
 #   region X0 Y0 X1 Y1     box of a placement region
-#   cell X Y               centre of a logic cell
+#   cell X Y               centre of a logic cell, or a pin where buffers
+#                          will stand
+#   path X Y               a point where repeaters may stand, dropped when a
+#                          keepout holds it
 # Output: one chosen site "X Y" a line, in order of choice.
 #
 # Usage: spare_sites.py IN OUT RADIUS DENSE_RADIUS TARGET PITCH EDGE
@@ -42,12 +45,14 @@ def read(path):
             keepouts.append(values)
         elif words[0] == "region" and len(values) == 4:
             regions.append(values)
-        elif words[0] == "cell" and len(values) == 2:
-            cells.append(values)
+        elif words[0] in ("cell", "path") and len(values) == 2:
+            cells.append(values + [words[0] == "path"])
         else:
             sys.exit(f"{path}:{number}: line not read: {line.strip()}")
     if not rows or not cells:
         sys.exit(f"{path}: no rows or no logic cells")
+    cells = [(x, y) for x, y, is_path in cells
+             if not (is_path and any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in keepouts))]
     return rows, keepouts, regions, cells
 
 
@@ -85,7 +90,10 @@ def candidates(rows, keepouts, regions, pitch, edge):
 def main(path_in, path_out, radius, dense_radius, target, pitch, edge):
     rows, keepouts, regions, cells = read(path_in)
 
-    # Logic cells summed into bins, each at its cells' mean
+    # Logic cells summed into bins, each at its cells' mean. A bin counts
+    # once however many cells it holds: counted by cells, the cover stacked
+    # 12 of the top's 40 groups in the centre pocket, 70% full, whose
+    # slicer to reduction paths then lost 100 ps of setup.
     bins = {}
     for x, y in cells:
         key = (int(x // BIN), int(y // BIN))
@@ -95,7 +103,7 @@ def main(path_in, path_out, radius, dense_radius, target, pitch, edge):
     centres = []
     for key in sorted(bins):
         count, sum_x, sum_y = bins[key]
-        weights.append(count)
+        weights.append(1)
         centres.append((sum_x / count, sum_y / count))
 
     points = candidates(rows, keepouts, regions, pitch, edge)
@@ -138,7 +146,7 @@ def main(path_in, path_out, radius, dense_radius, target, pitch, edge):
             for number in sets[index]:
                 done[number] = True
 
-    # Cover every logic bin within the radius, most cells first
+    # Cover every logic bin within the radius, most bins first
     sets = reach(radius)
     reachable = set()
     for members in sets:
@@ -150,9 +158,21 @@ def main(path_in, path_out, radius, dense_radius, target, pitch, edge):
     chosen = []
     covered = [False] * len(centres)
     greedy(sets, covered, chosen, lambda: all(covered))
+
+    # Sites that later choices made redundant are dropped, latest first
+    count = [0] * len(centres)
+    for index in chosen:
+        for number in sets[index]:
+            count[number] += 1
+    for index in list(reversed(chosen)):
+        if all(count[number] > 1 for number in sets[index]):
+            chosen.remove(index)
+            for number in sets[index]:
+                count[number] -= 1
     cover_count = len(chosen)
 
-    # Further groups where the logic is densest, up to the target
+    # Further groups where most logic bins lie beyond half the radius, up to
+    # the target
     dense_sets = reach(dense_radius)
     near = [False] * len(centres)
     for index in chosen:

@@ -84,14 +84,45 @@ proc insert_spares {groups clock_port} {
         }
     }
 
-    # Repair and hold buffers of a port are added later, beside its pin
+    # Repair and hold buffers are added later beside the ports, and repeaters
+    # along the die edge on a port's net. Those points count as logic. At the
+    # top, repeaters of the north-edge ports' nets stood up to 106 um from
+    # any group before.
+    set core [$block getCoreArea]
+    set core_box [list [expr {[$core xMin] / $dbu + 1.0}] [expr {[$core yMin] / $dbu + 1.0}] \
+                       [expr {[$core xMax] / $dbu - 1.0}] [expr {[$core yMax] / $dbu - 1.0}]]
     foreach bterm [$block getBTerms] {
-        if {[$bterm getNet] eq "NULL"} {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
         set box [$bterm getBBox]
-        puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        puts $channel [format "cell %.3f %.3f" $port_x $port_y]
+        lassign $core_box core_x0 core_y0 core_x1 core_y1
+        set along_x [expr {$port_y <= $core_y0 || $port_y >= $core_y1}]
+        set edge_x [expr {min(max($port_x, $core_x0), $core_x1)}]
+        set edge_y [expr {min(max($port_y, $core_y0), $core_y1)}]
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {$along_x} {
+                set corner [list $pin_x $edge_y]
+            } else {
+                set corner [list $edge_x $pin_y]
+            }
+            foreach {from to} [list [list $edge_x $edge_y] $corner] {
+                lassign $from x0 y0
+                lassign $to x1 y1
+                set steps [expr {max(1, int(hypot($x1 - $x0, $y1 - $y0) / 10.0))}]
+                for {set step 0} {$step <= $steps} {incr step} {
+                    puts $channel [format "path %.3f %.3f" [expr {$x0 + ($x1 - $x0) * $step / double($steps)}] \
+                                       [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]]
+                }
+            }
+        }
     }
     close $channel
     exec python3 flow/common/spare_sites.py $query $sites $spare_site_radius $spare_dense_radius \
