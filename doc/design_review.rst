@@ -294,3 +294,79 @@ testbench run, sign-off check or script that covers each one.
        interface now says that the frame is discarded on both inputs.
        Interface, section 6.3, plan, section 5.4, and the integration notes.
      - ``test=core_reset`` (the guide-ahead frame)
+
+2 Release 1.1
+=============
+
+The plan of release 1.1 (Kaunas-BGS plan, section 9) adds spare cells at
+both levels and a slice abstract that protects the slice without help from
+the top. Its first form was reviewed before the flow was changed, and the
+five serious findings below were fixed in the plan. Each row names the
+sign-off check, own check or planted fault that covers it. The own checks
+and their faults are described in the own checks' README, sections 6 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spare flip-flops with tied clocks. The floorplan check counts every
+       plain flip-flop as a register without scan and fails. The sign-off
+       ``constrained`` check finds registers without a clock. An ECO that
+       later wires a spare's clock to the nearest leaf at the top lands on
+       a slice trunk, which is balanced a whole slice latency early.
+     - serious
+     - Each spare flip-flop is on the level's ``clk_core`` before the clock
+       tree is built, so the tree builder balances it with the registers.
+       Its data input is tied and its output open. The floorplan check
+       exempts exactly the names of the spare inventory.
+     - sign-off ``constrained`` and ``clocks`` at both levels; floorplan
+       check (spare flip-flops exempted by name); spare check, clocked
+       flip-flops rule, and its faults ``check_spares_inventory`` and
+       ``check_spares_tie``
+   * - S2
+     - Reach at the top. Port buffers and the clock stem on the north edge
+       and the west trunk stand about 130 um from the row channel and both
+       pockets, so a 25 um reach over every cell fails.
+     - serious
+     - Sites are chosen from the core, the blockages and the placed logic,
+       so groups also stand along the north edge and at the north ends of
+       the vertical channels. Port pins count as logic, since their repair
+       and hold buffers come later. The rule covers logic cells, clock tree
+       cells aside, and the check says how many it left out.
+     - spare check, reach rule, at both levels
+   * - S3
+     - An abstract cut back only at the signal pins covers the slice's M6
+       supply straps, where the top lands its V6 vias. The vias are then
+       dropped (``macros`` and ``ir`` fail) or stand inside the obstruction
+       (routing shorts).
+     - serious
+     - The M6 obstruction opens around each supply strap by the M6 spacing.
+       The view check exempts supply pin shapes from its obstruction rule.
+     - top ``macros``, ``grid``, ``ir`` and ``routing``; view check
+   * - S4
+     - A solid obstruction behind each pin brought back the end-of-line
+       keep-out markers in earlier trials (1,728 and 1,436 markers). The
+       passing abstract relied on the top's own blockage, which also covered
+       V1 to V5.
+     - serious
+     - The abstract carries what the top blocked: the whole outline on the
+       layers without signal pins and on V1 to V5, the outline inset by
+       0.5 um on the pin layers, and the drawn shapes of the 1 um edge
+       band. The top no longer blocks anything over the slices.
+     - top ``routing`` and ``drc``
+   * - S5
+     - The top's routing and DRC do not judge the abstract. Routing reads
+       the slice as its abstract, DRC samples windows and LVS traces the
+       slices only to their pins, so an opening that exposes slice metal
+       passes and ships in the hand-off LEF.
+     - serious
+     - An own check holds every drawn shape of the slice's final layout
+       that is not a pin under an obstruction of the abstract on its layer.
+       The integration notes say which checks cover the abstract.
+     - abstract check, and its fault ``check_abstract``

@@ -361,16 +361,24 @@ the checks that each was compared with are given in the table below.
        The top's obstructions cover M1 to M9 outside the keep-out and stop
        one track (0.048 um) short of each signal pin on its layer. The
        slice's is the abstract that the top reads, with the M6 straps as
-       supply pins.
-     - the view check (outline, pin edges, supply pins, obstructions). The
-       top's is compared with the committed one by the rebuilt check, and
-       the slice's is the one the top was built and signed off with.
+       supply pins. It obstructs V0 to V5 and the layers without signal
+       pins over the whole outline, and M4 and M5 over the outline 0.5 um
+       inside its edges and over the drawn shapes of the 1 um edge band.
+       Each signal pin ends in the 0.5 um strip, and the M6 obstruction
+       leaves each supply strap open by the least M6 spacing. A level that
+       places the slice needs no blockage of its own over it.
+     - the view check (outline, pin edges, supply pins). The top's is
+       compared with the committed one by the rebuilt check, and the
+       slice's is the one the top was built and signed off with. The
+       abstract check holds every drawn shape of the slice's final GDS
+       that is not a pin under an obstruction of the slice's abstract.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model of the functional mode at one corner
-     - SS: the view check against the routed block. All three of the top:
-       the rebuilt check. The slice's views time the slices in the top's
-       sign-off, and the flat timing check times the engine without them.
+     - each corner of both levels: the view check against the routed block
+       at that corner. All three of the top: the rebuilt check. The slice's
+       views time the slices in the top's sign-off, and the flat timing
+       check times the engine without them.
    * - netlist
      - ``LEVEL.v``
      - final netlist with the scan chains and the tap, fill and decap
@@ -384,6 +392,10 @@ the checks that each was compared with are given in the table below.
      - parasitics extracted from the final database with the kit's rules,
        couplings included
      - the hand-off run stops on any loaded net without parasitics
+   * - spare cells
+     - ``LEVEL_spares.csv``
+     - the spare inventory of section 10, as the final stage wrote it
+     - the spare check, and the rebuilt check against the committed copies
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of one mode each, read on the final layout at SS and
@@ -391,18 +403,20 @@ the checks that each was compared with are given in the table below.
      - the sign-off timing of both modes, which ran on the committed file
 
 The view check is the project's own check of the hand-off views
-(``make check-views``). It times the Liberty view at SS in a wrapper with the
-stream budgets of section 1.2, compares the port slacks with those of the
-routed block under the same constraints, and requires every port of the
-netlist. It also checks that the LEF has the die outline, every signal pin
-on its edge of section 5.1, the supply pins, and obstructions over every
-layer that the block uses outside the pins and the keep-out. The released
-LEF and Liberty views of the top are committed in the project under
-``views/kaunas_bgs/``. The sign-off's rebuilt check compares them with the
-views that ``make handoff`` has just built, so a release whose layout
-differs from the committed views fails. In ``top-signoff-7`` the
-rebuilt check found the four committed views equal to those just built, and
-the view check passed on them in the own checks that followed.
+(``make check-views-LEVEL``). For each level and each corner it times the
+Liberty view in a wrapper with the level's own port budgets (section 1.2 at
+the top, the slice's own constraints for the slice), compares the port
+slacks with those of the routed block timed at the same corner with only
+that corner loaded, and requires every port of the netlist. It also checks
+that each LEF has the die outline, every signal pin on its edge and over the
+layout's pin, and the supply pins over the layout's, and at the top that
+every layer that the block uses is obstructed outside the pins and the
+keep-out. The slice's obstructions are held by the abstract check. The
+released LEF and Liberty views of the top and the spare inventories of both
+levels are committed in the project under ``views/kaunas_bgs/``. The
+sign-off's rebuilt check compares them with the files that ``make handoff``
+has just built, so a release whose layout differs from the committed files
+fails.
 
 7.2 Timing models and constraints
 ---------------------------------
@@ -458,8 +472,9 @@ The following is not checked, or rests on estimates:
   every IR figure are estimates too.
 - Power comes from a simulation without cell delays, so glitch power is
   left out.
-- The TT and FF timing models are not compared with the routed block. The
-  view check compares only the SS model.
+- The abstract check does not see the SRAMs' metal, which the kit does not
+  draw, and does not judge how a router reads the obstructions. The top's
+  routing check shows only that the top obeys the abstract.
 - The capture cycle of test is not timed as a mode of its own (section 4.1).
 - Equivalence is proven with ``scan_en`` and ``test_mode`` low. The chains
   are covered by the scan shift simulation.
@@ -507,3 +522,88 @@ DRC windows checked, slice                     36 of 156                        
 
 The sign-off state of each level and every target against its measured
 figure are given in the status table of the README.
+
+10 Spare cells and metal-only changes
+=====================================
+
+10.1 Spare groups
+-----------------
+
+Both levels carry groups of spare cells, so that a later fix of a released
+block can be made in metal alone. Each group holds the 12 cells of the table
+below, all RVT at the smallest drive that the kit and the flow's cell list
+allow. Every gate input is tied to the group's own tie-high or tie-low cell,
+and every output is left open. The gates are ``dont_touch``.
+
+=====  ================================  ==========================================
+Kind   Cells                             Inputs
+=====  ================================  ==========================================
+nand2  ``NAND2x1_ASAP7_75t_R``           tie-high
+nor2   ``NOR2x1_ASAP7_75t_R``            tie-low
+inv    two ``INVx1_ASAP7_75t_R``         tie-low
+buf    two ``BUFx2_ASAP7_75t_R``         tie-low
+aoi22  ``AOI22x1_ASAP7_75t_R``           tie-low
+oai22  ``OAI22x1_ASAP7_75t_R``           tie-low
+xor2   ``XOR2x1_ASAP7_75t_R``            tie-low
+dff    ``DFFHQNx1_ASAP7_75t_R``          D on tie-low, CLK on ``clk_core``
+tiehi  ``TIEHIx1_ASAP7_75t_R``           drives ``spare_gNN_high``
+tielo  ``TIELOx1_ASAP7_75t_R``           drives ``spare_gNN_low``
+=====  ================================  ==========================================
+
+The cells are named ``spare_gNN_KIND`` (``inv0``, ``inv1``, ``buf0`` and
+``buf1`` for the pairs). The flip-flop is a plain cell in no scan chain. Its
+clock pin was joined to ``clk_core`` before the clock tree was built, so it
+sits on a leaf of the level's register tree and is balanced with the
+registers. At the top that tree is the register tree, not the slice trunk.
+
+The group sites are chosen at placement from the core, the blockages and the
+placed logic, so that every logic cell and every port pin lies within 22 um
+of a site. Every logic cell of the final layout, clock tree cells aside,
+then lies within 25 um of a group's centre. In the slice the groups stand in
+the datapath band and the macro channels. At the top they stand in both
+pockets, along the channel between the rows, along the north edge and at the
+north ends of the vertical channels. The inventory of each level
+(``LEVEL_spares.csv`` in the hand-off folder, committed in
+``views/kaunas_bgs/``) gives each cell's name, kind, group, cell and centre
+in um.
+
+10.2 A metal-only change
+------------------------
+
+A metal-only change starts from the released final DEF of the level, which
+the release commit rebuilds exactly (the release record gives its
+checksum). The change is a script on that database. It takes the spare
+inputs off their tie nets and onto the signals of the fix, connects the
+spare outputs, removes the wires of every net whose pins changed, and routes
+those nets again with the rest held. A spare flip-flop is used by rewiring
+its D and QN only, because its clock is already balanced. Wires and vias may
+change on the signal layers alone: M2 to M6 and V1 to V5 in the slice, M2 to
+M7 and V1 to V6 at the top.
+
+The changed level is signed off again with a configuration that adds a
+``[frozen]`` table to the released one, so that the sign-off compares the
+new layout with the released DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "build/kaunas_bgs/final.def"
+   keep   = ["base_layers", "pins", "outline"]
+   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+
+``base_layers`` fails on any cell added, removed or moved, fill included,
+and ``pins`` and ``outline`` keep the LEF of section 7. A change of the slice
+is made once and serves every instance, after which the top is signed off
+again with the slice's new views.
+
+10.3 Changes that need base layers
+----------------------------------
+
+A fix that needs more than the groups within reach offer is a base-layer
+change: a second flip-flop at one place, a clock gate, a cell that the mix
+lacks, or more than the two buffers of a group. Hold repair at an SRAM input
+is the common case. The slice keeps a strip beside each SRAM's pins for the
+hold buffers of its 74 inputs, about five each, and the groups in the macro
+channels give two buffers each. A fix that needs more goes through the flow
+from the netlist, with the new cells placed by the legalizer, and the level
+and every level above it are signed off again without a ``[frozen]`` table.
