@@ -133,3 +133,11 @@ built     = "build/handoff/kaunas_bgs/kaunas_bgs.lef"
 [[rebuilt]]
 committed = "views/kaunas_bgs/kaunas_bgs_*.lib"
 built     = "build/handoff/kaunas_bgs/kaunas_bgs_*.lib"
+
+[[rebuilt]]
+committed = "views/kaunas_bgs/kaunas_bgs_spares.csv"
+built     = "build/handoff/kaunas_bgs/kaunas_bgs_spares.csv"
+
+[[rebuilt]]
+committed = "views/kaunas_bgs/bgs_slice_spares.csv"
+built     = "build/handoff/bgs_slice/bgs_slice_spares.csv"
