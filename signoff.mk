@@ -4,9 +4,10 @@
 
 # Each level is rebuilt from the committed files up to its GDS, then judged.
 # The runs write to the sign-off command's default folder, where the top's
-# levels check finds the slice's verdict.
+# levels check finds the slice's verdict. The slice's abstract is built
+# ahead of its run, whose planted faults check it.
 .PHONY: signoff signoff-bgs_slice signoff-kaunas_bgs
-signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds
+signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds $(SLICE_LEF)
 	signoff run signoff/bgs_slice.toml
 
 # The top's run reads the slice views of every corner, while its flow
