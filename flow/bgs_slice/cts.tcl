@@ -80,24 +80,22 @@ proc leaf_buffers {root_name} {
     return $leaves
 }
 
+set sram_buffers {}
 foreach entry $sram_pins {
     lassign $entry iterm root_name
     set sram [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
 
-    set nearest ""
-    set nearest_distance 1e30
+    set ranked {}
     foreach leaf [leaf_buffers $root_name] {
         lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
     }
-    if {$nearest eq ""} {
+    if {[llength $ranked] == 0} {
         error "no register leaf under $root_name"
     }
+    set ranked [lsort -real -index 0 $ranked]
+    lassign [lindex $ranked 0] nearest_distance nearest
 
     regexp {bank[^0-9]*([0-9]+)} [$sram getName] -> index
     set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
@@ -110,6 +108,55 @@ foreach entry $sram_pins {
     $buffer setPlacementStatus PLACED
     puts [format "SRAM clock %s from a copy of %s, %.1f um away" \
         [$sram getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
+    lappend sram_buffers [list $buffer $iterm [lmap entry [lrange $ranked 0 4] {lindex $entry 1}]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock arrival against the registers
+# ----------------------------------------------------------------------------
+# The nearest leaf can sit early or late in the tree. With the spare cells
+# in, banks 2 and 3 were clocked 51 ps before and 56 ps after the registers'
+# mean, beyond the 50 ps that the arrival check allows. Each SRAM's buffer is
+# fed instead from the input net of whichever of the five nearest leaves
+# brings its clock pin nearest the registers' mean arrival at SS.
+set ::clock_tree_built 1
+read_timing
+proc clock_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+proc sram_clock_pin {iterm} {
+    set cell [sta::find_instance [[$iterm getInst] getName]]
+    return [get_pins -of_objects $cell -filter "name == [[$iterm getMTerm] getName]"]
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [clock_arrival $pin]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "register clock arrival: mean %.1f ps over %d registers" $register_mean [llength $arrivals]]
+foreach entry $sram_buffers {
+    lassign $entry buffer iterm leaves
+    set input [$buffer findITerm A]
+    set best ""
+    foreach leaf $leaves {
+        $input disconnect
+        $input connect [[$leaf findITerm A] getNet]
+        estimate_parasitics -placement
+        set offset [expr {[clock_arrival [sram_clock_pin $iterm]] - $register_mean}]
+        if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+            set best [list $leaf $offset]
+        }
+    }
+    lassign $best leaf offset
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    puts [format "SRAM clock %s fed beside %s, %+.1f ps from the registers' mean" \
+        [[$iterm getInst] getName] [$leaf getName] $offset]
 }
 detailed_placement
 
