@@ -169,6 +169,38 @@ def main(path_in, path_out, radius, dense_radius, target, pitch, edge):
             chosen.remove(index)
             for number in sets[index]:
                 count[number] -= 1
+
+    # Two neighbouring sites give way to one that covers every bin that only
+    # they cover, until no such pair is left. The greedy cover alone varied
+    # from 47 to 53 groups at the top for radii between 21.6 and 23 um, and
+    # with this step 44 at 22 um.
+    members_of = [set(members) for members in sets]
+    improved = True
+    while improved:
+        improved = False
+        for first in list(chosen):
+            for second in list(chosen):
+                if second <= first or first not in chosen or second not in chosen:
+                    continue
+                (x1, y1), (x2, y2) = points[first], points[second]
+                if math.hypot(x1 - x2, y1 - y2) > 2 * radius:
+                    continue
+                alone = {number for number in members_of[first] | members_of[second] if count[number] == 1
+                         or (count[number] == 2 and number in members_of[first] and number in members_of[second])}
+                middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+                for index, (px, py) in enumerate(points):
+                    if math.hypot(px - middle_x, py - middle_y) > radius or index in chosen:
+                        continue
+                    if alone <= members_of[index]:
+                        for number in members_of[first] | members_of[second]:
+                            count[number] -= (number in members_of[first]) + (number in members_of[second])
+                        for number in members_of[index]:
+                            count[number] += 1
+                        chosen.remove(first)
+                        chosen.remove(second)
+                        chosen.append(index)
+                        improved = True
+                        break
     cover_count = len(chosen)
 
     # Further groups where most logic bins lie beyond half the radius, up to

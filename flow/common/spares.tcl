@@ -88,6 +88,43 @@ proc insert_spares {groups clock_port} {
     # along the die edge on a port's net. Those points count as logic. At the
     # top, repeaters of the north-edge ports' nets stood up to 106 um from
     # any group before.
+    # Tie cells of block inputs are moved beside the block's pin, so each such
+    # pin counts too, just outside the block. At the top the tie of a slice
+    # input on the east edge stood 26 um from any group before.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}] \
+            block_x0 block_y0 block_x1 block_y1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set tied 0
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set pin_x [expr {$pin_x / $dbu}]
+            set pin_y [expr {$pin_y / $dbu}]
+            set out [expr {$spare_macro_margin + 0.5}]
+            set edges [list [list [expr {$pin_x - $block_x0}] [expr {$block_x0 - $out}] $pin_y] \
+                            [list [expr {$block_x1 - $pin_x}] [expr {$block_x1 + $out}] $pin_y] \
+                            [list [expr {$pin_y - $block_y0}] $pin_x [expr {$block_y0 - $out}]] \
+                            [list [expr {$block_y1 - $pin_y}] $pin_x [expr {$block_y1 + $out}]]]
+            lassign [lindex [lsort -real -index 0 $edges] 0] distance point_x point_y
+            puts $channel [format "path %.3f %.3f" $point_x $point_y]
+        }
+    }
+
     set core [$block getCoreArea]
     set core_box [list [expr {[$core xMin] / $dbu + 1.0}] [expr {[$core yMin] / $dbu + 1.0}] \
                        [expr {[$core xMax] / $dbu - 1.0}] [expr {[$core yMax] / $dbu - 1.0}]]
