@@ -11,6 +11,7 @@ set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -41,10 +42,12 @@ clock_tree_synthesis -root_buf $slice_cts_root -buf_list $slice_cts_buffers \
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register leaves
 # ----------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer nearest
-# to its clock pin, driven from the same net. It then sees the latency of the
-# register leaves, while the load of its pin stays off their nets, where it
-# broke the clock slew limit.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the net of a register leaf. It then sees the latency of the register
+# leaves, while the load of its pin stays off their nets, where it broke the
+# clock slew limit. The buffer is the smallest of the tree's: a copy of the
+# leaf, up to BUFx16f for one pin, took the slice's VSS drop to 0.608% at
+# the buffer of bank 4, over the 0.6% limit.
 proc leaf_buffers {root_name} {
     set leaves {}
     set pending [list [[ord::get_db_block] findNet $root_name]]
@@ -98,7 +101,7 @@ foreach entry $sram_pins {
     lassign [lindex $ranked 0] nearest_distance nearest
 
     regexp {bank[^0-9]*([0-9]+)} [$sram getName] -> index
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $slice_cts_buffers end]] clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -106,7 +109,7 @@ foreach entry $sram_pins {
     $iterm connect $net
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock %s from a copy of %s, %.1f um away" \
+    puts [format "SRAM clock %s beside %s, %.1f um away" \
         [$sram getName] [$nearest getName] [expr {$nearest_distance / $dbu}]]
     lappend sram_buffers [list $buffer $iterm [lmap entry [lrange $ranked 0 4] {lindex $entry 1}]]
 }
