@@ -40,6 +40,43 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# ----------------------------------------------------------------------------
+# Leaf buffers at their registers
+# ----------------------------------------------------------------------------
+# The tree builder puts a leaf buffer only where the rows have room. The
+# centre pocket is filled to 75 to 80% in every 10 um square after
+# placement, and the builder found no room among the slicer's registers:
+# half of the pocket's 342 leaf buffers stood more than 20 um from the mean
+# place of their registers, up to 67 um, at the pocket's edges, and those
+# leaf nets reached a clock slew of 91 to 98 ps at TT once routed (sign-off
+# allows 60). Each leaf buffer moves to the mean place of the pins that it
+# drives, and the legalization below makes room by moving its neighbours.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        error "leaf buffer [$inst getName] drives nothing"
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}] \
+                      [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
+    incr moved_leaves
+}
+puts "leaf buffers moved to their registers: $moved_leaves"
+
 # Add a buffer, placed at (x, y) in um, from one net to another
 proc add_buffer {name master x y input output} {
     global block db dbu

@@ -118,9 +118,10 @@ set scan_chains {
 # cells. More are placed where the 25 um reach needs them.
 set spare_groups    40
 
-# Pockets whose clock tree buffers are placed inside them. The north-west
-# pocket is 11% full; the centre pocket, at 70%, is left out.
-set pocket_buffer_groups {north_west}
+# Pockets whose clock tree buffers are placed inside them. The clock tree
+# step moves each leaf buffer to its registers, which in the centre pocket
+# lie inside the pocket, so the centre joins too.
+set pocket_buffer_groups {north_west centre}
 
 # ----------------------------------------------------------------------------
 # Clock tree
