@@ -446,10 +446,46 @@ set core_x0   [expr {ceil([lindex [dict get $boxes top 1] 2])}]
 set core_x1   [expr {floor([lindex [dict get $boxes top 2] 0])}]
 set test_y0   [expr {ceil([lindex [dict get $boxes bottom 0] 3])}]
 set test_y1   [expr {floor($top_y)}]
-set_io_pin_constraint -pin_names [port_names $stream_ports] -region top:${stream_x0}-${stream_x1}
-set_io_pin_constraint -pin_names [port_names $core_ports]   -region top:${core_x0}-${core_x1}
-set_io_pin_constraint -pin_names [port_names $test_ports]   -region left:${test_y0}-${test_y1}
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+
+# Release 1.1 keeps the pins of release 1.0, which the pin placer chose
+# within these regions. Run again on the layout of release 1.1, the placer
+# moved 162 of the 217 signal pins, so each pin now stands where the LEF of
+# release 1.0 has it (release_pins.tcl), and the regions are checked.
+source flow/kaunas_bgs/release_pins.tcl
+set port_regions [dict create]
+foreach {patterns edge low high} [list $stream_ports top $stream_x0 $stream_x1 \
+                                       $core_ports top $core_x0 $core_x1 \
+                                       $test_ports left $test_y0 $test_y1] {
+    foreach name [port_names $patterns] {
+        dict set port_regions $name [list $edge $low $high]
+    }
+}
+set placed_pins 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $release_pins $name]} {
+        error "port $name has no place in the pin table of release 1.0"
+    }
+    lassign [dict get $release_pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed_pins
+    if {![dict exists $port_regions $name]} {
+        error "port $name belongs to no pin region"
+    }
+    lassign [dict get $port_regions $name] edge low high
+    set along [expr {$edge eq "top" ? $x : $y}]
+    set across [expr {$edge eq "top" ? $die_height - $y : $x}]
+    if {$along < $low || $along > $high || $across > max($width, $height)} {
+        error "port $name at ($x, $y) lies outside its region, $edge $low to $high"
+    }
+}
+if {$placed_pins != [dict size $release_pins]} {
+    error "$placed_pins ports placed, but the pin table of release 1.0 has [dict size $release_pins]"
+}
+puts "pins placed as in release 1.0: $placed_pins"
 
 # ----------------------------------------------------------------------------
 # Taps

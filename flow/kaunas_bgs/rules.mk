@@ -26,6 +26,9 @@ $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs/$(stage).stamp): \
 # The placement's drop estimate feeds the grid at the sign-off sources
 $(BUILD)/kaunas_bgs/place.stamp: signoff/kaunas_bgs.sources.toml
 
+# The floorplan places the pins of release 1.0 from their table
+$(BUILD)/kaunas_bgs/floorplan.stamp: flow/kaunas_bgs/release_pins.tcl
+
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
 # ----------------------------------------------------------------------------
