@@ -21,17 +21,17 @@ kaunas_bgs,bench_slice_cycles,4116
 kaunas_bgs,bench_slice_pixels,4096
 kaunas_bgs,bench_solve_end_ns,27738.5
 kaunas_bgs,bench_solve_start_ns,2966.5
-kaunas_bgs,cell_area_um2,5738.05
+kaunas_bgs,cell_area_um2,5599.39
 kaunas_bgs,core_area_um2,161925
 kaunas_bgs,die_area_um2,163800
-kaunas_bgs,excepted_endpoints,1692
+kaunas_bgs,excepted_endpoints,1698
 kaunas_bgs,exceptions,10
-kaunas_bgs,hold_slack_ns,0.009336
+kaunas_bgs,hold_slack_ns,0.007573
 kaunas_bgs,max_delays_ns,1
 kaunas_bgs,period_ns,1
-kaunas_bgs,power_mw,216.169
-kaunas_bgs,setup_slack_ns,0.039441
+kaunas_bgs,power_mw,216.416
+kaunas_bgs,setup_slack_ns,0.080931
 kaunas_bgs,slice_cycles_per_pixel,1.00488
-kaunas_bgs,synth_cells,22340
-kaunas_bgs,timed_endpoints,36348
-kaunas_bgs,wire_length_um,444461
+kaunas_bgs,synth_cells,23102
+kaunas_bgs,timed_endpoints,36351
+kaunas_bgs,wire_length_um,437073
