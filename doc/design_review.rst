@@ -298,10 +298,12 @@ testbench run, sign-off check or script that covers each one.
 2 Release 1.1
 =============
 
-The plan of release 1.1 (Kaunas-BGS plan, section 9) adds spare cells at
-both levels and a slice abstract that protects the slice without help from
-the top. Its first form was reviewed before the flow was changed, and the
-five serious findings below were fixed in the plan. Each row names the
+Release 1.1 adds spare cells at both levels (Kaunas-BGS integration notes,
+section 10) and a slice abstract that protects the slice without help from
+the top (the same notes, section 7.1). The first form of its plan was
+reviewed before the flow was changed, and the five serious findings below
+were fixed in the plan. All five are covered in the sign-off and own-check
+runs of release 1.1 (commit a48d692). Each row names the
 sign-off check, own check or planted fault that covers it. The own checks
 and their faults are described in the own checks' README, sections 6 to 8.
 

@@ -43,27 +43,29 @@ at which the slice's own sign-off is fed.
 The limit of 3% per rail at 1.25 times peak power is 2.4% at the measured
 power, 1.8% for the top and 0.6% for the slice (Kaunas-BGS plan, section 8.3).
 An instance drops its worst landing on the top's grid, with every slice at
-26.67 mW, plus the slice's own worst drop, 3.55 mV (0.51%) on VDD and 3.28 mV
-(0.47%) on VSS. The table gives the top part and the sum in mV at 0.70 V, the
+26.64 mW, plus the slice's own worst drop, 3.30 mV (0.47%) on VDD and 3.51 mV
+(0.50%) on VSS. The table gives the top part and the sum in mV at 0.70 V, the
 sum in % and the margin to 2.4% in points.
 
 =========  =======  =======  =====  ======  =======  =======  =====  ======
 Instance   VDD top  VDD sum  VDD %  Margin  VSS top  VSS sum  VSS %  Margin
 =========  =======  =======  =====  ======  =======  =======  =====  ======
-u_slice_0  2.39     5.94     0.85   1.55    2.70     5.97     0.85   1.55
-u_slice_1  2.04     5.59     0.80   1.60    2.58     5.85     0.84   1.56
-u_slice_2  4.05     7.60     1.09   1.31    3.50     6.78     0.97   1.43
-u_slice_3  4.34     7.89     1.13   1.27    3.71     6.99     1.00   1.40
-u_slice_4  4.28     7.83     1.12   1.28    3.83     7.11     1.02   1.38
-u_slice_5  4.24     7.79     1.11   1.29    3.73     7.01     1.00   1.40
-u_slice_6  2.05     5.60     0.80   1.60    2.00     5.27     0.75   1.65
-u_slice_7  3.23     6.78     0.97   1.43    2.81     6.09     0.87   1.53
+u_slice_0  2.38     5.68     0.81   1.59    2.69     6.21     0.89   1.51
+u_slice_1  2.04     5.34     0.76   1.64    2.58     6.09     0.87   1.53
+u_slice_2  4.05     7.35     1.05   1.35    3.52     7.03     1.00   1.40
+u_slice_3  4.35     7.65     1.09   1.31    3.72     7.23     1.03   1.37
+u_slice_4  4.29     7.59     1.08   1.32    3.83     7.34     1.05   1.35
+u_slice_5  4.25     7.55     1.08   1.32    3.74     7.25     1.04   1.36
+u_slice_6  2.05     5.35     0.76   1.64    2.00     5.51     0.79   1.61
+u_slice_7  3.22     6.52     0.93   1.47    2.81     6.32     0.90   1.50
 =========  =======  =======  =====  ======  =======  =======  =====  ======
 
-The worst is ``u_slice_3`` on VDD, 1.13% (1.41% at 1.25 times the power), at
+The worst is ``u_slice_3`` on VDD, 1.09% (1.37% at 1.25 times the power), at
 (270.0, 271.9 um), north of the last bump row at y = 225 um. The top's own
-cells drop 0.69% on VDD and 0.62% on VSS, and the top's sign-off found 0.51%
+cells drop 0.68% on VDD and 0.65% on VSS, and the top's sign-off found 0.51%
 and 0.91% from bump to cell. The drop check of the project (Kaunas-BGS own
-checks, section 4.2) ran on the routed top at a80ae44 with the power of
-``top-signoff-7`` and the slice part of ``slice-signoff-8``. The SRAM power
+checks, section 4.2) ran on the routed top of release 1.1 (commit a48d692)
+with the power of ``top-signoff-10`` and the slice part of
+``slice-signoff-15``. Release 1.0 (commit a80ae44) gave 1.13% at the same
+place, with the slice's own drop at 0.51% on VDD. The SRAM power
 rests on the kit's typical-only view, so all these figures are estimates.

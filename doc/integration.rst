@@ -218,7 +218,7 @@ and no chain ends on the first stage of a synchronizer. The scan flop of the
 kit has only an inverted output, so data inverts at every cell, and a chain
 of odd length returns its input inverted. The lengths are those that the
 project's scan shift check counted in the final netlist of the top, the one
-that ``top-signoff-7`` signed off, with the pattern shifted through every
+that ``top-signoff-10`` signed off, with the pattern shifted through every
 chain at 100 MHz. SRAM contents are not on any chain.
 
 ==========  =================  ==============  =====================  ======  ==========
@@ -246,7 +246,10 @@ The order of the cells of each chain follows from the hand-off netlist.
 --------------------
 
 The block is a rectangle of 585 x 280 um. Its pins are 0.024 x 0.084 um
-shapes at the die edge, placed as in the table below.
+shapes at the die edge, placed as in the table below. Release 1.1 keeps the
+outline and every pin of release 1.0: the flow places each pin from a table
+written from the LEF of release 1.0, and the view check holds the LEF's pins
+over the layout's.
 
 ==========  =====  ==============================================================================
 Edge        Layer  Pins
@@ -441,15 +444,17 @@ on the port register whose arrival lies nearest that mean, chosen at SS.
 Read back on the final layout with the SS parasitics, they give the same
 slacks as the constraints of the sign-off. A team that counts the same
 delays from the clock edge instead will see misses that the block does not
-have: ``stat_phase`` then lacks 216 ps of setup, and 88 stream inputs lack
-up to 100 ps of hold, because the port registers sit behind 124 to 146 ps
-of ``clk_stream`` tree and 312 to 432 ps of ``clk_core`` tree.
+have. On the layout of release 1.0, ``stat_phase`` then lacked 216 ps of
+setup, and 88 stream inputs lacked up to 100 ps of hold, because the port
+registers sit behind 124 to 146 ps of ``clk_stream`` tree and 312 to 432 ps
+of ``clk_core`` tree; these figures were not measured again on release 1.1,
+whose mean arrivals are given in section 9.
 
 The timing models hold no on-chip variation on their clock to output arcs,
 and they give the clock insertion as paths of the clock tree. They match
 the routed block only when timed with propagated clocks and the reader's
-own 5% derate. Without the derate the outputs read about 30 ps optimistic,
-and with ideal clocks they are off by 125 to 460 ps.
+own 5% derate. On release 1.0, without the derate the outputs read about
+30 ps optimistic, and with ideal clocks they were off by 125 to 460 ps.
 
 8 What is not checked
 =====================
@@ -483,41 +488,47 @@ The following is not checked, or rests on estimates:
 ==================
 
 The figures measured on the layout are given in the table below, each with
-the run that made it. ``top-signoff-7`` is the seventh whole sign-off run of
-the top and ``slice-signoff-8`` the eighth of the slice, both made by one
-``make signoff`` from an empty build folder at commit a80ae44, the commit
-of release 1.0. The own checks of that make ran on the same databases. The scan
-chain lengths are given in section 4.2.
+the run that made it. ``top-signoff-10`` is the tenth whole sign-off run of
+the top and ``slice-signoff-15`` the fifteenth of the slice, both made by one
+``make signoff`` from an empty build folder at commit a48d692, the commit of
+release 1.1. The own checks of that make ran on the same databases. The scan
+chain lengths are given in section 4.2, and the figures of release 1.0 in
+its release record.
 
 =============================================  ==================================  ======================
 Figure                                         Value                               Run
 =============================================  ==================================  ======================
-cells of the top, without tap, fill, decap     31,860                              top-signoff-7
-cells of each slice, without tap, fill, decap  20,931                              slice-signoff-8
-cells of the engine (top and eight slices)     199,308                             both, summed
-setup slack at SS, top                         +39.4 ps                            top-signoff-7
-hold slack at FF, top                          +9.3 ps, ``s_match_tdata[23]``      top-signoff-7
-                                               into the match FIFO
-worst stream output setup at SS                +57.2 ps, ``rst_stream_n`` to       top-signoff-7
-                                               ``s_guide_tready``
-setup and hold slack, slice                    +32.9 ps, +14.7 ps                  slice-signoff-8
-flat timing of the engine, setup and hold      +16.0 ps, +9.7 ps                   own check,
-                                                                                   top-signoff-7
-mean ``clk_core`` arrival, SS, TT, FF          408.6, 323.5, 275.7 ps              top-signoff-7
-mean ``clk_stream`` arrival, SS, TT, FF        151.7, 114.0, 93.5 ps               top-signoff-7
-``clk_stream`` port registers from the mean    5.7 ps at SS, 1,444 registers       top-signoff-7
-peak power, iterate phase at TT                216.2 mW                            top-signoff-7
-of which the 64 SRAMs (estimate)               181.5 mW (84%), 2.84 mW each        slice-signoff-8,
+cells of the top, without tap, fill, decap     29,547, of which 552 spare cells    top-signoff-10
+cells of each slice, without tap, fill, decap  19,726, of which 300 spare cells    slice-signoff-15
+cells of the engine (top and eight slices)     187,355, of which 2,952 spare       both, summed
+                                               cells
+setup slack at SS, top                         +80.9 ps, ``rst_stream_n`` to       top-signoff-10
+                                               ``m_depth_tvalid``
+setup slack at SS between the top's registers  +103.3 ps, in the divider           top-signoff-10
+hold slack at FF, top                          +7.6 ps, ``s_guide_tdata[1]``       top-signoff-10
+                                               into the guide FIFO
+setup and hold slack, slice                    +39.3 ps, +16.5 ps (an SRAM         slice-signoff-15
+                                               address at FF)
+flat timing of the engine, setup and hold      +38.7 ps, +9.4 ps                   own check,
+                                                                                   top-signoff-10
+clock slew at the registers, TT                44.7 ps top, 31.9 ps slice (60)     both runs
+mean ``clk_core`` arrival, SS, TT, FF          408.6, 308.6, 252.5 ps              top-signoff-10
+mean ``clk_stream`` arrival, SS, TT, FF        184.6, 143.2, 120.2 ps              top-signoff-10
+``clk_stream`` port registers from the mean    18.3 ps at SS, 1,444 registers      top-signoff-10
+peak power, iterate phase at TT                216.4 mW                            top-signoff-10
+of which the 64 SRAMs (estimate)               181.5 mW (84%), 2.84 mW each        slice-signoff-15,
                                                                                    8 x 22.69 mW
-of which the slices' cells                     31.8 mW, 3.98 mW a slice            slice-signoff-8
-of which the top's own cells                   2.8 mW                              top-signoff-7
+of which the slices' cells                     31.6 mW, 3.95 mW a slice            slice-signoff-15
+of which the top's own cells                   3.3 mW                              top-signoff-10
 supply current at peak, 0.70 V                 309 mA, 11.0 mA a VDD bump          from the peak power
-IR drop of the top, bump to cell               0.51% VDD, 0.91% VSS (1.8%)         top-signoff-7
-IR drop of the slice, landing to cell          0.51% VDD, 0.47% VSS (0.6%)         slice-signoff-8
-IR drop, worst slice instance                  1.13% (2.4%), ``u_slice_3`` VDD     own check,
-                                                                                   top-signoff-7
-DRC windows checked, top                       331 of 1,652                        top-signoff-7
-DRC windows checked, slice                     36 of 156                           slice-signoff-8
+IR drop of the top, bump to cell               0.51% VDD, 0.91% VSS (1.8%)         top-signoff-10
+IR drop of the slice, landing to cell          0.47% VDD, 0.50% VSS (0.6%)         slice-signoff-15
+IR drop, worst slice instance                  1.09% (2.4%), ``u_slice_3`` VDD     own check,
+                                                                                   top-signoff-10
+spare groups, worst reach of a logic cell      slice 25, 19.9 um; top 46, 23.3 um  own spare check
+                                               (25 um)
+DRC windows checked, top                       331 of 1,652                        top-signoff-10
+DRC windows checked, slice                     36 of 156                           slice-signoff-15
 =============================================  ==================================  ======================
 
 The sign-off state of each level and every target against its measured
@@ -562,7 +573,9 @@ of a site. Every logic cell of the final layout, clock tree cells aside,
 then lies within 25 um of a group's centre. In the slice the groups stand in
 the datapath band and the macro channels. At the top they stand in both
 pockets, along the channel between the rows, along the north edge and at the
-north ends of the vertical channels. The inventory of each level
+north ends of the vertical channels. The slice has 25 groups, 300 cells beside its
+19,426 other placed cells (1.54%), and the top 46 groups, 552 cells beside
+28,995 (1.90%), as the spare check counts them (section 9). The inventory of each level
 (``LEVEL_spares.csv`` in the hand-off folder, committed in
 ``views/kaunas_bgs/``) gives each cell's name, kind, group, cell and centre
 in um.

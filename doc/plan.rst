@@ -65,9 +65,11 @@ The top is larger than planned because of the slicer. Its column ring holds
 The slice is smaller than the estimate. It keeps every vertex in its SRAM
 banks, so it holds 3,075 registers, and pass B shares its multipliers with
 pass C and prepare (section 3.2). With the clock tree, the SRAM hold buffers
-and the timing repair, the final databases hold 20,931 placed cells a slice
-and 31,860 at the top, 199,308 for the engine, against the 187,537 derived
-in section 1.2.
+and the timing repair, the final databases of release 1.0 held 20,931
+placed cells a slice and 31,860 at the top, 199,308 for the engine, against
+the 187,537 derived in section 1.2. Those of release 1.1 hold 19,726 a
+slice and 29,547 at the top, 187,355 for the engine, of which 2,952 are the
+spare cells of the Kaunas-BGS integration notes, section 10.
 
 1.2 Slice count
 ---------------
@@ -818,7 +820,8 @@ for the 53 signals of the match FIFO read port.
 The outlines of both levels were fixed at RTL freeze and are held as goals
 on the die area in the specification's limits. They are given in the table
 below beside the die area that the sign-off placement check measured
-(runs slice-signoff-8 and top-signoff-7).
+(runs slice-signoff-8 and top-signoff-7 of release 1.0, and the same in
+slice-signoff-15 and top-signoff-10 of release 1.1).
 
 ==============  ======================  ============  ============
 Level           Outline                 Goal          Measured

@@ -22,3 +22,15 @@ slice-signoff-8,bgs_slice,signoff,32.9,0.0,14.7,0,0,8485.7,a80ae44
 top-signoff-7,kaunas_bgs,signoff,39.4,0.0,9.3,0,0,119610.2,a80ae44
 slice-release-1,bgs_slice,release,32.9,0.0,14.7,0,0,8485.7,a80ae44
 top-release-1,kaunas_bgs,release,39.4,0.0,9.3,0,0,119610.2,a80ae44
+slice-signoff-9,bgs_slice,signoff,,,,,,,c88c40d
+slice-signoff-10,bgs_slice,signoff,,,,,,,869f5ae
+slice-signoff-11,bgs_slice,signoff,,,,,,,e702441
+slice-signoff-12,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,4ddce27
+slice-signoff-13,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,4ddce27
+top-signoff-8,kaunas_bgs,signoff,,,,,,,4ddce27
+slice-signoff-14,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,7a53423
+top-signoff-9,kaunas_bgs,signoff,80.9,0.0,7.6,0,0,119471.5,7a53423
+slice-signoff-15,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,a48d692
+top-signoff-10,kaunas_bgs,signoff,80.9,0.0,7.6,0,0,119471.5,a48d692
+slice-release-2,bgs_slice,release,39.3,0.0,16.5,0,0,8401.6,a48d692
+top-release-2,kaunas_bgs,release,80.9,0.0,7.6,0,0,119471.5,a48d692

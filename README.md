@@ -3,84 +3,96 @@
 Kaunas-BGS is the bilateral-grid depth solver of a phone ISP. It splats
 sparse stereo matches into a 32 x 32 x 16 bilateral grid, solves the grid
 by Jacobi-preconditioned conjugate gradient on a seven-point stencil, and
-slices the solution back along the guide image into a dense depth map of
-up to 512 x 512 pixels. It is built in ASAP7 for 1.0 GHz from eight
-hardened solver slices (`bgs_slice`, 64 SRAM macros in all) and one top
-level (`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock.
+slices the solution back along the guide image into a dense depth map of up
+to 512 x 512 pixels. It is built in ASAP7 for 1.0 GHz from eight hardened
+solver slices (`bgs_slice`, 64 SRAM macros in all) and one top level
+(`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock.
 
 ![Routed top level](doc/figures/kaunas_bgs.png)
 
-The routed top level (run top-signoff-7, commit a80ae44): slices in two rows
-around the keep-out at the middle of the south edge, stream logic in the
-north-west pocket, the solver control in the centre pocket and the buses in
-the channel between the rows.
+The routed top level of release 1.1 (run top-signoff-10, commit a48d692):
+slices in two rows around the keep-out at the middle of the south edge,
+stream logic in the north-west pocket, the solver control in the centre
+pocket and the buses in the channel between the rows.
 
 ## Status
 
-Both levels are signed off from one clean run. `make signoff`, started
-from an empty build folder at commit a80ae44, rebuilt both levels to GDS,
-gave SIGNOFF PASS in a whole run of each (`bgs_slice` in run
-slice-signoff-8, `kaunas_bgs` in run top-signoff-7, which read the slice's
-verdict and power) and then passed every own check on the same databases.
-Both runs judged the outline goals, the planted faults and the record of
-main figures. The table below gives each target against the measured
-result; unless it says otherwise, a figure comes from those two runs or
-from the own checks that followed them. Runs are described in
-[runs/](runs/), this one in [runs/clean_signoff.rst](runs/clean_signoff.rst),
-and [signoff/pending](signoff/pending) holds no row.
+Release 1.1 is commit a48d692, and both levels are signed off from one
+clean run at it. `make signoff`, started from an empty build folder at that
+commit, rebuilt both levels to GDS, gave SIGNOFF PASS in a whole run of
+each (`bgs_slice` in run slice-signoff-15, `kaunas_bgs` in run
+top-signoff-10, which read the slice's verdict and power) and then passed
+all 21 own checks on the same databases, the spare and abstract checks
+included. Both runs judged the outline goals, the planted faults and the
+record of main figures. The release runs of the sign-off command on the
+same build, each into a folder of its own, gave SIGNOFF PASS at both levels
+with nothing open (runs slice-release-2 and top-release-2). A second build
+of the layouts at that commit, in another build folder, gave the same final
+DEF and GDS files at both levels, byte for byte. The table below gives each
+target against the measured result; unless it says otherwise, a figure
+comes from those two runs or from the own checks that followed them. Runs
+are described in [runs/](runs/), this release in
+[runs/release_1_1.rst](runs/release_1_1.rst), and
+[signoff/pending](signoff/pending) holds no row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration time | at most 6,200 cycles | 6,193 cycles | bench `test=workload` |
 | Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` |
-| Slice setup, SS, 5% OCV | met | +32.9 ps | slice-signoff-8 |
-| Slice hold, SS and FF | met | +14.7 ps | slice-signoff-8 |
-| Top setup, SS | met | +39.4 ps | top-signoff-7 |
-| Top hold, SS and FF | met | +9.3 ps | top-signoff-7 |
-| Flat timing, whole engine | met | setup +16.0 ps, hold +9.7 ps | own check |
-| Slice IR drop | 0.6% of the 2.4% at peak | 0.51% | slice-signoff-8 |
-| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.13% (`u_slice_3`, VDD) | own check |
-| Top IR drop, slices at 26.67 mW each | 1.8% | 0.51% VDD, 0.91% VSS | top-signoff-7 |
-| Power, workload at TT | none | 216.2 mW | top-signoff-7 |
-| SRAM macros | 64 | 64, eight a slice | top-signoff-7 |
-| Placed cells, slice | estimate 26,000 (plan 19,666) | 20,931 | slice-signoff-8 |
-| Placed cells, top | estimate 16,000 (plan 30,209) | 31,860 | top-signoff-7 |
-| Placed cells, engine | estimate 224,000 (plan 187,537) | 199,308 | both runs |
-| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-signoff-8 |
-| Top outline | goal of at most 164,000 um2 | 163,800 um2 | top-signoff-7 |
+| Slice setup, SS, 5% OCV | met | +39.3 ps | slice-signoff-15 |
+| Slice hold, SS and FF | met | +16.5 ps | slice-signoff-15 |
+| Top setup, SS | met | +80.9 ps | top-signoff-10 |
+| Top hold, SS and FF | met | +7.6 ps | top-signoff-10 |
+| Flat timing, whole engine | met | setup +38.7 ps, hold +9.4 ps | own check |
+| Clock slew at the registers, TT | at most 60 ps | 31.9 ps (slice), 44.7 ps (top) | both runs |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.50% | slice-signoff-15 |
+| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.09% (`u_slice_3`, VDD) | own check |
+| Top IR drop, slices at 26.64 mW each | 1.8% | 0.51% VDD, 0.91% VSS | top-signoff-10 |
+| Power, workload at TT | none | 216.4 mW | top-signoff-10 |
+| SRAM macros | 64 | 64, eight a slice | top-signoff-10 |
+| Placed cells, slice | estimate 26,000 (plan 19,666) | 19,426 and 300 spare cells | slice-signoff-15 |
+| Placed cells, top | estimate 16,000 (plan 30,209) | 28,995 and 552 spare cells | top-signoff-10 |
+| Placed cells, engine | estimate 224,000 (plan 187,537) | 184,403 and 2,952 spare cells | both runs |
+| Spare cells | 1% to 2% of each level, every logic cell within 25 um of a group | slice 25 groups, 1.54%, 19.9 um; top 46 groups, 1.90%, 23.3 um | own spare checks |
+| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-signoff-15 |
+| Top outline | goal of at most 164,000 um2 | 163,800 um2 | top-signoff-10 |
+| Outline, pins, bumps and port budgets | as in release 1.0 | unchanged; the top's 217 signal pins placed from the LEF of release 1.0 | floorplan, view check |
 | Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | floorplan check |
-| SLVT share | at most 35% | slice 16.1%, top 9.7% | own check |
-| Clock arrival at SRAM and slice pins | own bound of 5% | 3.6% (slice), 2.0% (top) | own check |
-| Hand-off views of the top | SS view within 10 ps of the layout | 0.9 ps setup, 5.4 ps hold | own view check |
-| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-signoff-8 |
-| Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | top-signoff-7 |
-| Coverage | 90% lines and branches | 99.8% and 99.6% | top-signoff-7 |
-| Planted faults | each caught | 7 of 7 (slice), 17 of 17 (top) | both runs |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | slice-signoff-8, top-signoff-7 |
+| SLVT share | at most 35% | slice 17.8%, top 11.4% | own check |
+| Clock arrival at SRAM and slice pins | own bound of 5% | 2.0% (slice), 1.3% (top) | own check |
+| Hand-off views, every corner | within 10 ps of the layout | slice 4.0 ps, top 5.7 ps | own view checks |
+| Slice abstract | protects the slice without the top's blockage | every drawn shape under a pin or obstruction; no top blockage, 0 router violations | abstract check, top-signoff-10 |
+| Both resets in mid-traffic | outcome of the interface, section 3.2 of the integration notes | passes in splat and in slicing | bench `test=both_resets` |
+| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-signoff-15 |
+| Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | top-signoff-10 |
+| Coverage | 90% lines and branches | 99.8% and 99.6% | top-signoff-10 |
+| Planted faults | each caught | 10 of 10 (slice), 24 of 24 (top) | slice-release-2, top-release-2 |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | slice-signoff-15, top-signoff-10 |
 
-The cell counts exclude tap, fill and decap cells. The estimates are those
-of the specification, and the plan's figures are the corrected counts of
-the Kaunas-BGS plan, section 1.1, which include the SRAM hold buffers. The
-slice is smaller than its estimate because it keeps every vertex in its
-SRAM banks (3,075 registers) and its passes share their multipliers. The
-top is larger, because the slicer's column ring of 4,096 flip-flops stands
-there. The planted faults break the fix of each serious review finding
-that a simulation shows, and damage an input of each own check (Kaunas-BGS
-design review, section 1, and the own checks' README, section 3).
+The cell counts exclude tap, fill and decap cells, and count the spare
+cells apart. The estimates are those of the specification, and the plan's
+figures are the corrected counts of the Kaunas-BGS plan, section 1.1, which
+include the SRAM hold buffers. The slice is smaller than its estimate
+because it keeps every vertex in its SRAM banks (3,075 registers) and its
+passes share their multipliers. The top is larger, because the slicer's
+column ring of 4,096 flip-flops stands there. The planted faults break the
+fix of each serious review finding that a simulation shows, and damage an
+input of each own check (Kaunas-BGS design review, section 1, and the own
+checks' README, section 3).
 
-What stays open or unchecked:
+What stays open or unchecked at commit a48d692:
 
 - The sign-off DRC deck ran on 36 of the slice's 156 windows and on 331 of
   the top's 1,652, as the command draws them. The rest of each die was not
   checked by the deck in these runs.
 - The SRAM has a typical-only timing view, and its power is what that view
   states. The SRAM timing margins, the power and every IR drop are
-  therefore estimates; the 64 SRAMs draw an estimated 181.5 mW of the
-  216.2 mW.
-- The slice abstract that the top reads gives each pin the metal of its
-  net on the pin's layer and holds obstructions only within 1 um of the
-  slice's edges. A level that places the slice must block M1 to M6 over
-  the rest, as the top does (Kaunas-BGS integration notes, section 7.1).
+  therefore estimates; the 64 SRAMs draw an estimated 181.5 mW of
+  the 216.4 mW.
+- No metal-only change has been made on the released databases, so the
+  procedure of the Kaunas-BGS integration notes, section 10.2, and the
+  spare groups' use are untried. The abstract check does not see the SRAMs'
+  metal, which the kit does not draw.
 - Mutant survivors, none proved equivalent: one of the slice's all-modules
   draw and four of its control draw, three of the top's all-modules draw
   and two of its control draw. Each changes nothing that a port shows in
@@ -91,33 +103,49 @@ What stays open or unchecked:
   stream reset asserted without a clock edge) has no planted fault, because
   a simulation without delays does not show it.
 - The sign-off's comparison of RTL and netlist rests on 64 random runs of
-  20,000 cycles for 274 of the slice's 9,923 compare points and 211 of the
+  20,000 cycles for 268 of the slice's 9,923 compare points and 212 of the
   top's 26,613.
 
-The RTL is frozen at 4ef3308 (record `rtl_freeze`); the testbench and its
-reference model changed after that, as the record of mutant survivors
-describes.
+The RTL is frozen at 4ef3308 (record `rtl_freeze`) and did not change for
+release 1.1; the testbench and its reference model changed after that, as
+the records of mutant survivors and of release 1.1 describe.
+
+## Release 1.1
+
+Release 1.1 is commit a48d692, a base-layer release with the outline, pins,
+bump map and port budgets of release 1.0. It adds groups of spare cells to
+both levels for later metal-only changes, gives the slice a LEF that
+obstructs the slice by itself so that the top no longer blocks M1 to M6
+over it, and adds a bench run with both resets asserted together in
+mid-traffic, a view check of every corner of both levels and a result line
+of the floorplan check. The record
+[runs/release_1_1.rst](runs/release_1_1.rst) gives the verdicts, every
+target against its measured figure, the figures that moved since release
+1.0 and the checksums of the released layouts, and the Kaunas-BGS
+integration notes, section 10, say how a metal-only change is made. The
+released views of the top and the spare inventories of both levels are in
+[views/kaunas_bgs/](views/kaunas_bgs/).
 
 ## Release 1.0
 
-Release 1.0 is commit a80ae44. At that commit `make signoff` rebuilt both
-levels from an empty build folder and signed them off (runs
-slice-signoff-8 and top-signoff-7, all own checks passing), and the
-release runs of the sign-off command on the same build gave SIGNOFF PASS
-at both levels with nothing open (runs slice-release-1 and
-top-release-1). The record
-[runs/release_1_0.rst](runs/release_1_0.rst) lists every target of the
-specification against its measured figure. The released views of the top
-are in [views/kaunas_bgs/](views/kaunas_bgs/), and `make handoff` writes
-the full hand-off folder of both levels.
+Release 1.0 is commit a80ae44, the first release, without spare cells. At
+that commit `make signoff` rebuilt both levels from an empty build folder
+and signed them off (runs slice-signoff-8 and top-signoff-7, all own checks
+passing), and the release runs of the sign-off command on the same build
+gave SIGNOFF PASS at both levels with nothing open (runs slice-release-1
+and top-release-1). The record [runs/release_1_0.rst](runs/release_1_0.rst)
+lists every target of the specification against its measured figure. Its
+views of the top are those of [views/kaunas_bgs/](views/kaunas_bgs/) at
+commit a80ae44, and `make handoff` at that commit writes its full hand-off
+folder of both levels.
 
 ## Building
 
 The flow needs the sign-off command `signoff`, the synthesis, layout,
-simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-OpenROAD, KLayout and Verilator, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. The build folder `build/` is
-created on first use.
+simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), OpenROAD, KLayout and Verilator, with
+the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The build
+folder `build/` is created on first use.
 
 | Command | Result |
 |---|---|
@@ -125,7 +153,7 @@ created on first use.
 | `make views-bgs_slice` | slice LEF and one Liberty view a corner |
 | `make place-kaunas_bgs` | placed top level |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make handoff-release` | the top's LEF and Liberty views copied from `build/handoff/` to `views/kaunas_bgs/` |
+| `make handoff-release` | the top's LEF and Liberty views and both spare inventories copied from `build/handoff/` to `views/kaunas_bgs/` |
 | `make check-own` | the own checks of [checks/](checks/README.rst) on the built databases |
 | `make signoff` | both levels rebuilt to GDS, signed off, then the own checks |
 | `make ci` | the continuous-integration checks (the test command) |
@@ -142,5 +170,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/grid.rst](doc/grid.rst) | power grid and IR drop of each slice instance |
 | [checks/README.rst](checks/README.rst) | the own checks, their limits and planted faults |
-| [views/kaunas_bgs/](views/kaunas_bgs/) | released LEF and Liberty views of the top, written by `make handoff` |
+| [views/kaunas_bgs/](views/kaunas_bgs/) | released LEF and Liberty views of the top and the spare inventories of both levels, written by `make handoff` |
 | [runs/](runs/) | run table and run records |
