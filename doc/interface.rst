@@ -174,11 +174,18 @@ Addr     Name        Bits     Reset        Meaning
 0x01     MAP_STEP    [15:0]   0x8000       x step, floor(2^21 / W), grid units per pixel, Q0.16
                      [31:16]  0x8000       y step, floor(2^21 / H)
 0x02     SOLVE       [7:0]    16           lambda, smoothness weight; 0 is taken as 1
-                     [15:8]   4            iteration count N, 0 to 255
+                     [15:8]   4            iteration count N; 0 is taken as 1
 =======  ==========  =======  ===========  ===================================================
 
 The host computes the steps. A step larger than the formula gives is
 clipped by the grid bounds below.
+
+An iteration count of 0 is taken as 1, as a lambda of 0 is, so every frame
+runs at least one iteration. This holds from release 1.2, the metal-only
+change of release 1.1. Release 1.1 runs no iteration for a count of 0. Its
+engine then goes from prepare straight to slice, x keeps the 0 that prepare
+gives it (section 5.3), and every depth pixel of the frame is 0. The reset
+values are the same in both releases.
 
 4.2 Frame sequence
 ------------------
