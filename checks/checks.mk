@@ -4,7 +4,6 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    := $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_ENV      = CHECK_SIM_COMMAND='$(CHECK_SIM_COMMAND)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
 LAYOUT_ENV     = CHECK_LAYOUT_COMMAND='$(CHECK_TIMER)' CHECK_TIMEOUT=$(CHECK_TIMEOUT)
@@ -22,6 +21,40 @@ PORT_SKEW_LIMIT_PCT := 5
 IR_SLICE_LIMIT_PCT  := 2.4
 
 # ----------------------------------------------------------------------------
+# Release under check
+# ----------------------------------------------------------------------------
+# Each check reads a level from CHECK_FROM_LEVEL. CHECK_ECO=1 takes the top of
+# release 1.2, the metal-only change built in the ECO folder and signed off
+# into its own run, and writes the results under checks/eco/. The slice is
+# the same in both releases.
+CHECK_ECO            ?= 0
+CHECK_FROM_bgs_slice ?= $(BUILD)/bgs_slice
+
+ifeq ($(CHECK_ECO),1)
+CHECKS_DIR              := $(BUILD)/checks/eco
+CHECK_FROM_kaunas_bgs   ?= $(ECO_BUILD)
+CHECK_DESIGN_kaunas_bgs ?= $(ECO_BUILD)/design.json
+SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/kaunas_bgs_eco
+SPARE_PATCH_kaunas_bgs  ?= eco/spare_patch.csv
+
+# No cell moves in a metal-only change, so the ECO folder keeps no placed or
+# clock tree stage. The checks of those stages read its final database.
+PLACED_STAGE_kaunas_bgs  := final
+CLOCKED_STAGE_kaunas_bgs := final
+else
+CHECKS_DIR            := $(BUILD)/checks
+CHECK_FROM_kaunas_bgs ?= $(BUILD)/kaunas_bgs
+endif
+
+CHECK_DESIGN_bgs_slice  ?= $(DESIGN_bgs_slice)
+CHECK_DESIGN_kaunas_bgs ?= $(DESIGN_kaunas_bgs)
+
+# make check-NAME-eco makes check-NAME on the top of release 1.2, for example
+# check-own-eco, check-scan-shift-kaunas_bgs-eco or check-faults-eco.
+check-%-eco:
+	$(MAKE) --no-print-directory check-$* CHECK_ECO=1
+
+# ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # The last layout stage of a level, the stage after the clock tree, and the
@@ -29,14 +62,15 @@ IR_SLICE_LIMIT_PCT  := 2.4
 # same kind.
 CHECK_BLOCK     := bgs_slice
 CLOCKED_STAGE   ?= cts
-CELL_MODELS     := $(CHECKS_DIR)/models/asap7_cells.v
+CELL_MODELS     := $(BUILD)/checks/models/asap7_cells.v
 RTL_MODELS      := models/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v
 NETLIST_MODELS  := $(CELL_MODELS) models/fakeram_256x64.v
 ASYNC_PORTS_kaunas_bgs ?= rst_core_n rst_stream_n
 ASYNC_PORTS_bgs_slice  ?=
 
-check_last     = $(BUILD)/$(1)/$(lastword $(STAGES_$(1)))
-check_netlist  = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(call check_last,$(1)).v)
+check_last     = $(CHECK_FROM_$(1))/$(lastword $(STAGES_$(1)))
+check_clocked  = $(CHECK_FROM_$(1))/$(or $(CLOCKED_STAGE_$(1)),$(CLOCKED_STAGE)).odb
+check_netlist  = $(if $(filter synth,$(2)),$(CHECK_FROM_$(1))/synth.v,$(call check_last,$(1)).v)
 check_netlists = $(call check_netlist,$(1),$(2)) $(if $(filter-out $(CHECK_BLOCK),$(1)),$(call check_netlist,$(CHECK_BLOCK),$(2)))
 
 $(CELL_MODELS): checks/cell_models.tcl
@@ -48,7 +82,7 @@ $(CELL_MODELS): checks/cell_models.tcl
 define own_check_rules
 .PHONY: check-reset-xcheck-$(1)-rtl check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout
 check-reset-xcheck-$(1)-rtl:
-	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) --design $$(DESIGN_$(1)) \
+	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) --design $$(CHECK_DESIGN_$(1)) \
 	    $$(addprefix --model ,$$(RTL_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_rtl
 
 check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout: check-reset-xcheck-$(1)-%: $$(CELL_MODELS)
@@ -68,7 +102,7 @@ check-slvt-share-$(1):
 .PHONY: check-port-skew-$(1)
 check-port-skew-$(1):
 	mkdir -p $$(CHECKS_DIR)/port_skew/$(1)
-	CHECK_LEVEL=$(1) CHECK_DB=$$(BUILD)/$(1)/$$(CLOCKED_STAGE).odb CHECK_SDC='$$(SDC_$(1))' \
+	CHECK_LEVEL=$(1) CHECK_DB=$$(call check_clocked,$(1)) CHECK_SDC='$$(SDC_$(1))' \
 	CHECK_MACROS='$$(if $$(filter $(CHECK_BLOCK),$(1)),fakeram_256x64,$(CHECK_BLOCK))' \
 	CHECK_ASYNC_PORTS='$$(ASYNC_PORTS_$(1))' CHECK_LIMIT_PCT=$$(PORT_SKEW_LIMIT_PCT) \
 	CHECK_OUT=$$(CHECKS_DIR)/port_skew/$(1) \
@@ -92,7 +126,8 @@ $(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
 # Spare cells
 # ----------------------------------------------------------------------------
 # The groups of a level's final database against its inventory. SPARE_DB can
-# name the DEF of the same stage, which at the top also reads SLICE_LEF.
+# name the DEF of the same stage, which at the top also reads SLICE_LEF. A
+# level changed by an ECO also reads the spare pins that its patch rewires.
 SPARE_REACH_UM  := 25
 SPARE_SHARE_PCT := 1 2
 SPARE_STAGE     ?= final
@@ -102,8 +137,9 @@ define spare_check_rules
 .PHONY: check-spares-$(1)
 check-spares-$(1):
 	mkdir -p $$(CHECKS_DIR)/spares/$(1)
-	CHECK_LEVEL=$(1) CHECK_DB=$$(or $$(SPARE_DB),$$(BUILD)/$(1)/$$(SPARE_STAGE).odb) \
-	CHECK_INVENTORY=$$(BUILD)/$(1)/spares/$$(SPARE_STAGE).csv CHECK_SETTINGS=flow/$(1)/settings.tcl \
+	CHECK_LEVEL=$(1) CHECK_DB=$$(or $$(SPARE_DB),$$(CHECK_FROM_$(1))/$$(SPARE_STAGE).odb) \
+	CHECK_INVENTORY=$$(CHECK_FROM_$(1))/spares/$$(SPARE_STAGE).csv CHECK_SETTINGS=flow/$(1)/settings.tcl \
+	$$(if $$(SPARE_PATCH_$(1)),CHECK_PATCH=$$(SPARE_PATCH_$(1))) \
 	CHECK_SDC='$$(SDC_$(1))' CHECK_REACH_UM=$$(SPARE_REACH_UM) CHECK_SHARE_PCT='$$(SPARE_SHARE_PCT)' \
 	$$(if $$(filter $(CHECK_BLOCK),$(1)),,CHECK_BLOCK_LEF=$$(SLICE_LEF)) CHECK_OUT=$$(CHECKS_DIR)/spares/$(1) \
 	timeout --kill-after=30 $$(CHECK_TIMEOUT) $$(CHECK_TIMER) checks/spare_check.tcl \
@@ -136,7 +172,7 @@ flat_timing_args = --top kaunas_bgs --block $(CHECK_BLOCK) \
     --block-netlist $(SIGNOFF_OUT_bgs_slice)/layout/final.v --block-parasitics $(SIGNOFF_OUT_bgs_slice)/parasitics \
     --clocks $(FLAT_CLOCKS)
 ir_slices_args = --top-database $(IR_TOP_DB) $(if $(IR_TOP_POWER),--top-power $(IR_TOP_POWER)) --block $(CHECK_BLOCK) \
-    --block-report $(SIGNOFF_OUT_bgs_slice)/report.json --block-def $(BUILD)/bgs_slice/final.def \
+    --block-report $(SIGNOFF_OUT_bgs_slice)/report.json --block-def $(call check_last,bgs_slice).def \
     --block-liberty $(SLICE_LIB_TT) --sdc $(SDC_kaunas_bgs) --mode func --corner tt --limit $(IR_SLICE_LIMIT_PCT)
 
 .PHONY: check-flat-timing check-ir-slices
@@ -200,24 +236,27 @@ check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(l
               check-faults-flat-timing check-faults-ir-slices
 
 check-faults-reset:
-	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(DESIGN_kaunas_bgs) \
+	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(CHECK_DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
 
-# The floorplan check on the built DEF, with the stage's database taken as
-# old. The sign-off plants its faults in a copy whose file dates differ from
-# the build's, and a stage must never be remade there. The floorplan target
-# shows the failures and the count alone, so the result line that check-own
-# reads is taken from the report.
-floorplan_report = $(BUILD)/$(1)/reports/floorplan_check.txt
+# The floorplan check on the built DEF of the placed stage, run here rather
+# than through the flow's target, which would remake a stage whose scripts
+# are newer. The sign-off plants its faults in a copy whose file dates differ
+# from the build's, and a stage must never be remade there. The failures and
+# the count are shown, then the result line that check-own reads.
+floorplan_def    = $(CHECK_FROM_$(1))/$(or $(PLACED_STAGE_$(1)),$(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1)))).def
+floorplan_report = $(CHECKS_DIR)/floorplan/$(1)/report.txt
 
 define floorplan_built_rules
 .PHONY: check-floorplan-built-$(1)
 check-floorplan-built-$(1):
-	$$(MAKE) --no-print-directory -o $$(call last_result,$(1)).odb check-floorplan-$(1) \
-	    || { grep -h '^floorplan:' $$(call floorplan_report,$(1)) \
+	mkdir -p $$(CHECKS_DIR)/floorplan/$(1)
+	CHECK_LEVEL=$(1) CHECK_DEF=$$(call floorplan_def,$(1)) CHECK_NETLIST=$$(CHECK_FROM_$(1))/synth.v \
+	    $$(VIEWER) checks/floorplan_check.tcl > $$(call floorplan_report,$(1)) 2>&1 \
+	    || { grep -h -E '^(FAIL|ERROR)|passed|^floorplan:' $$(call floorplan_report,$(1)) \
 	         || echo "floorplan: ERROR, $(1): no result in $$(call floorplan_report,$(1))"; exit 1; }
-	grep -h '^floorplan:' $$(call floorplan_report,$(1))
+	grep -h -E '^(FAIL|ERROR)|passed|^floorplan:' $$(call floorplan_report,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
 
@@ -225,7 +264,7 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
 # so the slice's netlist and parasitics that flat timing reads are copied out
 # of the slice's run for the top's planted faults. Make this after the
 # slice's sign-off and before the top's.
-FAULT_INPUTS := $(CHECKS_DIR)/fault_inputs
+FAULT_INPUTS := $(BUILD)/checks/fault_inputs
 
 .PHONY: check-fault-inputs
 check-fault-inputs:
@@ -249,12 +288,19 @@ VIEW_SLACK_LIMIT_PS := 10
 view_args_bgs_slice  = --more-views $(SLICE_VIEWS) --lef $(SLICE_LEF)
 view_args_kaunas_bgs = --block-liberty '$(HANDOFF)/bgs_slice/bgs_slice_%.lib' --settings flow/kaunas_bgs/settings.tcl
 
+# The hand-off folder holds the views of one release, whose database its
+# README names. Views written from another database than the one checked
+# stop the check before it compares close figures.
+view_readme = $(HANDOFF)/$(1)/README.rst
+
 define view_check_rules
 .PHONY: check-views-$(1)
 check-views-$(1):
+	test ! -e $$(call view_readme,$(1)) || grep -q -F '``$$(CHECK_FROM_$(1))/final.odb``' $$(call view_readme,$(1)) \
+	    || { echo "view_check: ERROR, $(1): the views in $$(HANDOFF)/$(1) were not written from $$(CHECK_FROM_$(1))/final.odb"; exit 2; }
 	$$(LAYOUT_ENV) tclsh checks/view_check.tcl --level $(1) --views $$(HANDOFF)/$(1) $$(view_args_$(1)) \
-	    $$(addprefix --corner ,$$(HANDOFF_CORNERS)) --sdc $$(SDC_$(1)) --database $$(HANDOFF_FROM_$(1))/final.odb \
-	    --def $$(HANDOFF_FROM_$(1))/final.def --targets checks/targets/$(1).tcl --tolerance $$(VIEW_SLACK_LIMIT_PS) \
+	    $$(addprefix --corner ,$$(HANDOFF_CORNERS)) --sdc $$(SDC_$(1)) --database $$(CHECK_FROM_$(1))/final.odb \
+	    --def $$(CHECK_FROM_$(1))/final.def --targets checks/targets/$(1).tcl --tolerance $$(VIEW_SLACK_LIMIT_PS) \
 	    --out $$(CHECKS_DIR)/view_check/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_check_rules,$(level))))
@@ -275,7 +321,7 @@ check-abstract-bgs_slice:
 	mkdir -p $(ABSTRACT_OUT)
 	rm -f $(ABSTRACT_OUT)/result.txt
 	CHECK_TIMEOUT=$(CHECK_TIMEOUT) timeout --kill-after=30 $$(( $(CHECK_TIMEOUT) + 60 )) \
-	    $${PYTHON_EXE:-python3} checks/abstract_check.py --gds $(BUILD)/bgs_slice/final.gds --lef '$(SLICE_LEF)' \
+	    $${PYTHON_EXE:-python3} checks/abstract_check.py --gds $(CHECK_FROM_bgs_slice)/final.gds --lef '$(SLICE_LEF)' \
 	    --technology '$(call kit_files,$$kit_tech_lef)' --layer-map '$(KIT_LYT)' --out $(ABSTRACT_OUT) \
 	    || { status=$$?; test -s $(ABSTRACT_OUT)/result.txt \
 	         || echo "abstract: ERROR, stopped with exit code $$status and no result"; exit 1; }
@@ -292,8 +338,8 @@ check_comma := ,
 check_entry  = $(1)=$(subst $(check_space),$(check_comma),$(strip $(2)))
 
 own_check_list = \
-    $(call check_entry,check-reset-xcheck-bgs_slice-rtl,$(DESIGN_bgs_slice)) \
-    $(call check_entry,check-reset-xcheck-kaunas_bgs-rtl,$(DESIGN_kaunas_bgs)) \
+    $(call check_entry,check-reset-xcheck-bgs_slice-rtl,$(CHECK_DESIGN_bgs_slice)) \
+    $(call check_entry,check-reset-xcheck-kaunas_bgs-rtl,$(CHECK_DESIGN_kaunas_bgs)) \
     $(call check_entry,check-reset-xcheck-bgs_slice-synth,$(call check_netlists,bgs_slice,synth)) \
     $(call check_entry,check-reset-xcheck-kaunas_bgs-synth,$(call check_netlists,kaunas_bgs,synth)) \
     $(call check_entry,check-reset-xcheck-bgs_slice-layout,$(call check_netlists,bgs_slice,layout)) \
@@ -302,20 +348,20 @@ own_check_list = \
     $(call check_entry,check-scan-shift-kaunas_bgs,$(call check_netlists,kaunas_bgs,layout)) \
     $(call check_entry,check-slvt-share-bgs_slice,$(call check_last,bgs_slice).def) \
     $(call check_entry,check-slvt-share-kaunas_bgs,$(call check_last,kaunas_bgs).def) \
-    $(call check_entry,check-port-skew-bgs_slice,$(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb) \
-    $(call check_entry,check-port-skew-kaunas_bgs,$(BUILD)/kaunas_bgs/$(CLOCKED_STAGE).odb \
-                                                  $(BUILD)/bgs_slice/$(CLOCKED_STAGE).odb $(SLICE_LIB_SS)) \
+    $(call check_entry,check-port-skew-bgs_slice,$(call check_clocked,bgs_slice)) \
+    $(call check_entry,check-port-skew-kaunas_bgs,$(call check_clocked,kaunas_bgs) \
+                                                  $(call check_clocked,bgs_slice) $(SLICE_LIB_SS)) \
     $(call check_entry,check-flat-timing,$(SIGNOFF_OUT_bgs_slice)/layout/final.v \
                                          $(or $(FLAT_TOP_DB),$(SIGNOFF_OUT_kaunas_bgs)/layout/final.v)) \
     $(call check_entry,check-ir-slices,$(IR_TOP_DB) $(IR_TOP_POWER) $(SIGNOFF_OUT_bgs_slice)/report.json) \
     $(call check_entry,check-views-bgs_slice,$(HANDOFF)/bgs_slice/bgs_slice.v $(HANDOFF)/bgs_slice/bgs_slice_ff.spef \
-                                             $(SLICE_LIB_FF) $(SLICE_LEF) $(BUILD)/bgs_slice/final.def) \
-    $(call check_entry,check-views-kaunas_bgs,$(HANDOFF)/kaunas_bgs/README.rst $(BUILD)/kaunas_bgs/final.def) \
-    $(call check_entry,check-floorplan-built-bgs_slice,$(call last_result,bgs_slice).def $(BUILD)/bgs_slice/synth.v) \
-    $(call check_entry,check-floorplan-built-kaunas_bgs,$(call last_result,kaunas_bgs).def $(BUILD)/kaunas_bgs/synth.v) \
-    $(call check_entry,check-spares-bgs_slice,$(BUILD)/bgs_slice/$(SPARE_STAGE).odb) \
-    $(call check_entry,check-spares-kaunas_bgs,$(BUILD)/kaunas_bgs/$(SPARE_STAGE).odb) \
-    $(call check_entry,check-abstract-bgs_slice,$(BUILD)/bgs_slice/final.gds $(SLICE_LEF))
+                                             $(SLICE_LIB_FF) $(SLICE_LEF) $(call check_last,bgs_slice).def) \
+    $(call check_entry,check-views-kaunas_bgs,$(HANDOFF)/kaunas_bgs/README.rst $(call check_last,kaunas_bgs).def) \
+    $(call check_entry,check-floorplan-built-bgs_slice,$(call floorplan_def,bgs_slice) $(CHECK_FROM_bgs_slice)/synth.v) \
+    $(call check_entry,check-floorplan-built-kaunas_bgs,$(call floorplan_def,kaunas_bgs) $(CHECK_FROM_kaunas_bgs)/synth.v) \
+    $(call check_entry,check-spares-bgs_slice,$(CHECK_FROM_bgs_slice)/$(SPARE_STAGE).odb) \
+    $(call check_entry,check-spares-kaunas_bgs,$(CHECK_FROM_kaunas_bgs)/$(SPARE_STAGE).odb) \
+    $(call check_entry,check-abstract-bgs_slice,$(CHECK_FROM_bgs_slice)/final.gds $(SLICE_LEF))
 
 .PHONY: check-own
 check-own:

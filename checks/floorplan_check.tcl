@@ -312,14 +312,29 @@ if {[catch {
     expect {abs($synth_pct - $nominal) <= $band} \
         [format "utilization of the synthesized netlist %.1f%% (target %.1f +- %.1f)" $synth_pct $nominal $band]
 
+    # Fill and decap cells are left out, so that the routed DEF of a
+    # metal-only change, which has no placed stage, is held to the same bound
+    # as a placed one.
+    set fill_masters {}
+    foreach vt $kit_vt_flavours {
+        foreach cell $kit_fill_cells {
+            dict set fill_masters [regsub {_R$} $cell _$vt] 1
+        }
+    }
     set placed_area 0.0
+    set fill_count 0
     foreach inst [concat $macros $cells] {
+        if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+            incr fill_count
+            continue
+        }
         set box [$inst getBBox]
         set placed_area [expr {$placed_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
     set placed_pct [expr {100.0 * $placed_area / $core_area}]
     expect {$placed_pct <= $target_placed_utilization} \
-        [format "placed utilization %.1f%% (at most %.1f)" $placed_pct $target_placed_utilization]
+        [format "placed utilization %.1f%% (at most %.1f)%s" $placed_pct $target_placed_utilization \
+             [expr {$fill_count > 0 ? ", $fill_count fill cells left out" : ""}]]
 
     set unplaced 0
     foreach inst [concat $macros $cells] {

@@ -170,7 +170,12 @@ if {[catch {
     set reach_um  $::env(CHECK_REACH_UM)
     lassign $::env(CHECK_SHARE_PCT) share_low share_high
     set clock_name clk_core
-    foreach path [list $database $inventory $settings {*}$::env(CHECK_SDC)] {
+    set inputs [list $database $inventory $settings {*}$::env(CHECK_SDC)]
+    set patch [expr {[info exists ::env(CHECK_PATCH)] ? $::env(CHECK_PATCH) : ""}]
+    if {$patch ne ""} {
+        lappend inputs $patch
+    }
+    foreach path $inputs {
         if {![file readable $path] || [file size $path] == 0} {
             error "$path is missing or empty"
         }
@@ -248,6 +253,39 @@ if {[catch {
     note "inventory  $inventory, [dict size $listed] cells"
     note "database   $database"
 
+    # Patch: comment lines, the header, then one changed pin a line
+    set patch_rows {}
+    if {$patch ne ""} {
+        set channel [open $patch]
+        set lines [split [string trimright [read $channel] "\n"] "\n"]
+        close $channel
+        set number 1
+        while {[string match #* [lindex $lines $number-1]]} {
+            incr number
+        }
+        if {[lindex $lines $number-1] ne "cell,kind,group,pin,before,after"} {
+            error "$patch line $number is '[lindex $lines $number-1]', not the patch header"
+        }
+        foreach line [lrange $lines $number end] {
+            incr number
+            set fields [split $line ,]
+            lassign $fields cell kind group pin before after
+            set spare_fields [expr {($kind eq "" && $group eq "") || ([regexp {^[a-z0-9]+$} $kind] && [regexp {^g[0-9]+$} $group])}]
+            if {[llength $fields] != 6 || ![regexp {^[^#\s]\S*$} $cell] || ![regexp {^\S+$} $pin] ||
+                ![regexp {^\S*$} $before] || ![regexp {^\S+$} $after] || !$spare_fields} {
+                error "$patch line $number unreadable: '$line'"
+            }
+            if {[dict exists $patch_rows [list $cell $pin]]} {
+                error "$patch line $number names $cell/$pin a second time"
+            }
+            dict set patch_rows [list $cell $pin] [list $number $kind $group $before $after]
+        }
+        if {[dict size $patch_rows] == 0} {
+            error "$patch holds no rows"
+        }
+        note "patch      $patch, [dict size $patch_rows] rows"
+    }
+
     # ------------------------------------------------------------------------
     # Cells of the level
     # ------------------------------------------------------------------------
@@ -275,6 +313,36 @@ if {[catch {
     }
 
     # ------------------------------------------------------------------------
+    # Used spares
+    # ------------------------------------------------------------------------
+    # A spare that the patch names is used and counts as a placed cell. The
+    # rules on ties, open outputs, count, share and reach judge the others.
+    set used {}
+    set others {}
+    dict for {key row} $patch_rows {
+        lassign $key cell pin
+        set number [lindex $row 0]
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            error "$patch line $number names $cell, which is not in the database"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            error "$patch line $number names $cell/$pin, which is no signal pin of [[$inst getMaster] getName]"
+        }
+        if {[dict exists $spares $cell]} {
+            dict lappend used $cell $pin
+        } else {
+            dict set others $cell 1
+        }
+    }
+    set unused [dict filter $spares script {name entry} {expr {![dict exists $used $name]}}]
+    incr placed [dict size $used]
+    if {[dict size $used] > 0} {
+        note "used       [join [lsort [dict keys $used]] {, }]"
+    }
+
+    # ------------------------------------------------------------------------
     # Count per kind
     # ------------------------------------------------------------------------
     set groups {}
@@ -290,21 +358,43 @@ if {[catch {
         }
     }
     set spare_total [dict size $spares]
+    set unused_total [dict size $unused]
+    # A group with no unused gate or flip-flop left serves no change, though
+    # its tie cells stay.
+    set open_groups $groups
+    if {$patch ne ""} {
+        set open_groups {}
+        dict for {name entry} $unused {
+            lassign $entry inst group cell
+            if {[lindex [dict get $spare_cells $cell] 2] ne ""} {
+                dict set open_groups $group 1
+            }
+        }
+    }
     set kinds {}
     dict for {name entry} $spares {
         dict incr kinds [lindex [dict get $spare_cells [lindex $entry 2]] 0]
     }
     note "kinds      [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
-    set groups_text "[dict size $groups] groups of $group_size cells (at least $target_groups), [llength $incomplete] incomplete"
+    if {$patch eq ""} {
+        set groups_text "[dict size $groups] groups of $group_size cells (at least $target_groups), [llength $incomplete] incomplete"
+    } else {
+        set groups_text "[dict size $groups] groups of $group_size cells, [dict size $open_groups] with unused cells (at least $target_groups), [llength $incomplete] incomplete"
+    }
     if {[llength $misnamed] > 0} {
         append groups_text ", [llength $misnamed] spare cells of no known kind[first $misnamed]"
     }
-    expect groups {[dict size $groups] >= $target_groups && [llength $incomplete] == 0 && [llength $misnamed] == 0} \
+    expect groups {[dict size $open_groups] >= $target_groups && [llength $incomplete] == 0 && [llength $misnamed] == 0} \
         $groups_text $incomplete
 
-    set share [expr {100.0 * $spare_total / $placed}]
-    set share_text [format "%d spare cells, %.2f%% of %s placed cells (standard cells without tap, fill and decap, spares apart; %s to %s%%)" \
-                        $spare_total $share [thousands $placed] $share_low $share_high]
+    set share [expr {100.0 * $unused_total / $placed}]
+    if {$patch eq ""} {
+        set share_text [format "%d spare cells, %.2f%% of %s placed cells (standard cells without tap, fill and decap, spares apart; %s to %s%%)" \
+                            $spare_total $share [thousands $placed] $share_low $share_high]
+    } else {
+        set share_text [format "%d unused spare cells, %.2f%% of %s placed cells (standard cells without tap, fill and decap, the %d used spares among them, unused spares apart; %s to %s%%)" \
+                            $unused_total $share [thousands $placed] [dict size $used] $share_low $share_high]
+    }
     expect share {$share >= $share_low && $share <= $share_high} $share_text
 
     set wrong_masters {}
@@ -375,13 +465,118 @@ if {[catch {
         $mismatches
 
     # ------------------------------------------------------------------------
+    # Patch against the database
+    # ------------------------------------------------------------------------
+    # A used spare's inputs without a row keep the tie of their kind, and its
+    # output must have a row, or the cell would drive nothing.
+    if {$patch ne ""} {
+        set patch_faults {}
+        dict for {key row} $patch_rows {
+            lassign $key cell pin
+            lassign $row number kind group before after
+            set iterm [[$block findInst $cell] findITerm $pin]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {$net_name ne $after} {
+                lappend patch_faults "$cell/$pin on $net_name where the patch says $after"
+            }
+            if {$before eq $after} {
+                lappend patch_faults "line $number leaves $cell/$pin on $before"
+            }
+            if {![dict exists $spares $cell]} {
+                if {$kind ne ""} {
+                    lappend patch_faults "line $number gives a spare kind and group to the logic cell $cell"
+                }
+                continue
+            }
+            lassign [dict get $spares $cell] inst real_group spare_cell
+            lassign [dict get $spare_cells $spare_cell] real_kind pattern tie
+            # The kind may also be given as the cell's own suffix (inv0, buf1)
+            if {$kind ni [list $real_kind $spare_cell] || $group ne $real_group} {
+                lappend patch_faults "line $number gives $cell as $kind of $group where it is $real_kind of $real_group"
+            }
+            if {$tie eq ""} {
+                lappend patch_faults "line $number rewires the tie cell $cell"
+            } elseif {$real_kind eq "dff" && $pin eq "CLK"} {
+                lappend patch_faults "line $number takes $cell/CLK off its balanced clock net"
+            } elseif {[$iterm getIoType] eq "OUTPUT"} {
+                if {$before ne ""} {
+                    lappend patch_faults "line $number has $cell/$pin on $before before though spare outputs are open"
+                }
+                if {$net ne "NULL" && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+                    lappend patch_faults "$cell/$pin drives nothing on $net_name"
+                }
+            } elseif {$before ne "spare_${real_group}_$tie"} {
+                lappend patch_faults "line $number has $cell/$pin on [expr {$before eq "" ? "no net" : $before}] before where it was on spare_${real_group}_$tie"
+            }
+        }
+        dict for {cell pins} $used {
+            lassign [dict get $spares $cell] inst group spare_cell
+            lassign [dict get $spare_cells $spare_cell] kind pattern tie
+            if {$tie eq ""} {
+                continue
+            }
+            foreach iterm [signal_pins $inst INPUT] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$pin in $pins || ($kind eq "dff" && $pin eq "CLK")} {
+                    continue
+                }
+                if {$net eq "NULL" || [$net getName] ne "spare_${group}_$tie"} {
+                    lappend patch_faults "$cell/$pin has no row but is on [expr {$net eq "NULL" ? "no net" : [$net getName]}] in place of spare_${group}_$tie"
+                }
+            }
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$pin in $pins} {
+                    continue
+                }
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    lappend patch_faults "$cell/$pin on [$net getName] has no row"
+                } else {
+                    lappend patch_faults "$cell/$pin has no row and drives nothing"
+                }
+            }
+        }
+        expect patch {[llength $patch_faults] == 0} \
+            "[dict size $patch_rows] rows on [dict size $used] used spares and [dict size $others] other cells: faults [llength $patch_faults][first $patch_faults 3]" \
+            $patch_faults
+
+        # Spares on signal nets that the patch does not name. A wrong tie
+        # net is left to the ties rule.
+        set unnamed {}
+        dict for {name entry} $unused {
+            lassign $entry inst group cell
+            set kind [lindex [dict get $spare_cells $cell] 0]
+            set signals {}
+            foreach iterm [concat [signal_pins $inst INPUT] [signal_pins $inst OUTPUT]] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [regexp {^spare_g[0-9]+_(high|low)$} [$net getName]]} {
+                    continue
+                }
+                set input [expr {[$iterm getIoType] ne "OUTPUT"}]
+                if {($input && !($kind eq "dff" && [[$iterm getMTerm] getName] eq "CLK")) ||
+                    (!$input && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0))} {
+                    lappend signals "[[$iterm getMTerm] getName] on [$net getName]"
+                }
+            }
+            if {[llength $signals] > 0} {
+                lappend unnamed "$name is used but the patch does not name it: [join $signals { and }]"
+            }
+        }
+        expect unnamed {[llength $unnamed] == 0} \
+            "$unused_total spares that the patch does not name, [llength $unnamed] of them on signal nets[first $unnamed 3]" $unnamed
+    }
+
+    # ------------------------------------------------------------------------
     # Ties
     # ------------------------------------------------------------------------
-    # Each input sits on its own group's tie net, which only that group's tie
-    # cell drives and only that group's spares load.
+    # Each input of an unused spare sits on its own group's tie net, which
+    # only that group's tie cell drives and only that group's spares load.
     set tie_faults {}
     set tied 0
-    dict for {name entry} $spares {
+    dict for {name entry} $unused {
         lassign $entry inst group cell
         lassign [dict get $spare_cells $cell] kind pattern tie
         if {$tie eq ""} {
@@ -423,8 +618,9 @@ if {[catch {
             }
         }
     }
+    set tied_text [expr {$patch eq "" ? "inputs" : "inputs of unused spares"}]
     expect ties {[llength $tie_faults] == 0 && $tied > 0} \
-        "$tied inputs on their group's tie nets, faults [llength $tie_faults][first $tie_faults 3]" $tie_faults
+        "$tied $tied_text on their group's tie nets, faults [llength $tie_faults][first $tie_faults 3]" $tie_faults
 
     # ------------------------------------------------------------------------
     # Open outputs and dont_touch
@@ -435,6 +631,12 @@ if {[catch {
     dict for {name entry} $spares {
         lassign $entry inst group cell
         set kind [lindex [dict get $spare_cells $cell] 0]
+        if {[dict exists $used $name]} {
+            if {[$inst isDoNotTouch]} {
+                lappend touch_faults "$name is used and keeps dont_touch"
+            }
+            continue
+        }
         if {$kind ni {tiehi tielo}} {
             foreach iterm [signal_pins $inst OUTPUT] {
                 incr outputs
@@ -448,12 +650,14 @@ if {[catch {
             lappend touch_faults "$name dont_touch [$inst isDoNotTouch]"
         }
     }
+    set outputs_text [expr {$patch eq "" ? "spare outputs" : "outputs of unused spares"}]
     expect outputs {[llength $connected] == 0 && $outputs > 0} \
-        "$outputs spare outputs, [llength $connected] connected[first $connected 3]" $connected
+        "$outputs $outputs_text, [llength $connected] connected[first $connected 3]" $connected
     # A DEF carries no dont_touch, so only a database is judged on it
     if {[file extension $database] eq ".odb"} {
+        set touch_text [expr {$patch eq "" ? "every spare but the flip-flops" : "every unused spare but the flip-flops, cleared on the used ones"}]
         expect touch {[llength $touch_faults] == 0} \
-            "dont_touch on every spare but the flip-flops: faults [llength $touch_faults][first $touch_faults 3]" $touch_faults
+            "dont_touch on $touch_text: faults [llength $touch_faults][first $touch_faults 3]" $touch_faults
     } else {
         set line [format "%-5s %-10s %s" skip touch "dont_touch not judged: [file tail $database] is a DEF, which holds none"]
         puts $line
@@ -572,7 +776,7 @@ if {[catch {
     }
 
     set centres {}
-    foreach group [lsort [dict keys $groups]] {
+    foreach group [lsort [dict keys $open_groups]] {
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -596,7 +800,8 @@ if {[catch {
     set beyond {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [physical_cell $master] || [string match spare_* [$inst getName]]} {
+        set name [$inst getName]
+        if {[$master isBlock] || [physical_cell $master] || ([string match spare_* $name] && ![dict exists $used $name])} {
             continue
         }
         if {[dict exists $tree_cells $inst]} {
@@ -626,11 +831,12 @@ if {[catch {
             lappend beyond [format "%s %.1f um" [$inst getName] $nearest]
         }
     }
+    set centre_text [expr {$patch eq "" ? "a group centre" : "the centre of a group with unused cells"}]
     if {[dict size $centres] == 0} {
         set reach_text "no group centre for $logic logic cells; $left_out clock tree cells left out"
     } else {
-        set reach_text [format "%d logic cells within %s um of a group centre: %d beyond, the worst %.1f um at %s; %d clock tree cells left out" \
-                            $logic $reach_um [llength $beyond] $worst $worst_cell $left_out]
+        set reach_text [format "%d logic cells within %s um of %s: %d beyond, the worst %.1f um at %s; %d clock tree cells left out" \
+                            $logic $reach_um $centre_text [llength $beyond] $worst $worst_cell $left_out]
     }
     expect reach {[dict size $centres] > 0 && [llength $beyond] == 0} $reach_text [lrange $beyond 0 99]
 
@@ -639,8 +845,13 @@ if {[catch {
 }
 
 set reach_figure [expr {[dict size $centres] ? [format "worst reach %.1f um at %s" $worst $worst_cell] : "no reach"}]
-set figures [format "%d groups, %d cells, %.2f%% of %s placed cells, %s, %d clock tree cells left out of the reach" \
-                 [dict size $groups] $spare_total $share [thousands $placed] $reach_figure $left_out]
+if {$patch eq ""} {
+    set figures [format "%d groups, %d cells, %.2f%% of %s placed cells, %s, %d clock tree cells left out of the reach" \
+                     [dict size $groups] $spare_total $share [thousands $placed] $reach_figure $left_out]
+} else {
+    set figures [format "%d groups, %d cells, %d used by the patch and %d unused, %.2f%% of %s placed cells, %s, %d clock tree cells left out of the reach" \
+                     [dict size $groups] $spare_total [dict size $used] $unused_total $share [thousands $placed] $reach_figure $left_out]
+}
 set rules [expr {$passes + [llength $failures]}]
 if {[info exists untouched]} {
     append figures ", dont_touch not judged on a DEF"
