@@ -14,6 +14,11 @@ ci-function-kaunas_bgs:
 ci-function-bgs_slice:
 	signoff run signoff/bgs_slice.toml --only lock,design,bench --out $(CI_OUT)/function_bgs_slice
 
+# The top after its metal-only change: the patched RTL and testbench
+.PHONY: ci-function-kaunas_bgs_eco
+ci-function-kaunas_bgs_eco: eco-sources
+	signoff run signoff/kaunas_bgs_eco.toml --only lock,design,bench --out $(CI_OUT)/function_kaunas_bgs_eco
+
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
@@ -42,7 +47,8 @@ check-bank-schedule:
 # ----------------------------------------------------------------------------
 # Each step runs on its own, so one failure does not hide the others. The last
 # line counts the steps that passed and failed.
-CI_STEPS = ci-function-kaunas_bgs ci-function-bgs_slice check-bank-schedule place-bgs_slice \
+CI_STEPS = ci-function-kaunas_bgs ci-function-bgs_slice ci-function-kaunas_bgs_eco eco-bench-rtl \
+           check-bank-schedule place-bgs_slice \
            $(CI_TARGETS) ci-early-bgs_slice ci-early-kaunas_bgs
 
 .PHONY: ci
