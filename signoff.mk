@@ -29,7 +29,7 @@ signoff-kaunas_bgs: signoff-bgs_slice views-bgs_slice $(BUILD)/kaunas_bgs/final.
 # by the ECO stage and judged by the ECO's configuration. Its [frozen] table
 # compares the patched top with the rebuilt start, so the release 1.1
 # configuration need not run on the start again.
-signoff-kaunas_bgs_eco: signoff-bgs_slice views-bgs_slice eco-start $(ECO_BUILD)/final.gds
+signoff-kaunas_bgs_eco: signoff-bgs_slice views-bgs_slice eco-start eco-frozen $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory handoff-kaunas_bgs $(HANDOFF)/bgs_slice/bgs_slice_spares.csv
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice-eco check-fault-inputs
 	signoff run signoff/kaunas_bgs_eco.toml

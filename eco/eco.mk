@@ -119,9 +119,21 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	    > $(ECO_BUILD)/logs/final.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/final.log; exit 1; }
 	test -s $@
 
-# Nets whose wiring changed against the start, clock nets named
+# Nets whose wiring changed against the start, clock nets named, and the
+# sign-off's frozen table, which names them as its exceptions. The committed
+# table signoff/kaunas_bgs_eco.frozen.toml must equal the one written here.
+ECO_FROZEN := signoff/kaunas_bgs_eco.frozen.toml
+
 $(ECO_BUILD)/reports/rerouted.txt: $(ECO_BUILD)/final.odb eco/rerouted.py
-	python3 eco/rerouted.py $(ECO_START_DEF) $(ECO_BUILD)/final.def $@
+	python3 eco/rerouted.py $(ECO_START_DEF) $(ECO_BUILD)/final.def $@ $(ECO_BUILD)/reports/frozen.toml
+
+.PHONY: eco-frozen eco-frozen-release
+eco-frozen: $(ECO_BUILD)/reports/rerouted.txt
+	diff -q $(ECO_BUILD)/reports/frozen.toml $(ECO_FROZEN) \
+	    || { echo "$(ECO_FROZEN) is not the frozen table of the built change"; exit 1; }
+
+eco-frozen-release: $(ECO_BUILD)/reports/rerouted.txt
+	cp $(ECO_BUILD)/reports/frozen.toml $(ECO_FROZEN)
 
 # ----------------------------------------------------------------------------
 # GDS

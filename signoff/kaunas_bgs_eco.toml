@@ -2,7 +2,8 @@
 # kaunas_bgs_eco.toml : sign-off of the top after its metal-only change
 # ============================================================================
 include = ["signoff/kaunas_bgs.limits.toml", "signoff/kaunas_bgs.sources.toml",
-           "signoff/kaunas_bgs_eco.review_faults.toml", "signoff/kaunas_bgs_eco.check_faults.toml"]
+           "signoff/kaunas_bgs_eco.review_faults.toml", "signoff/kaunas_bgs_eco.check_faults.toml",
+           "signoff/kaunas_bgs_eco.frozen.toml"]
 
 # The patched copy of the RTL and testbench, written by make eco-sources
 design  = "build/kaunas_bgs_eco/design.json"
@@ -19,14 +20,9 @@ gds   = "build/kaunas_bgs_eco/final.gds"
 # Metal-only change
 # ----------------------------------------------------------------------------
 # The start is the release 1.1 top, which the ECO stage holds to its
-# checksum. The router may move wires of nets beside the changed ones, and
-# clock wires among them, on every signal layer.
-[frozen]
-start  = "build/kaunas_bgs/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "spare cells rewired and the changed nets routed again, with no cell added, removed, resized or moved"
-
+# checksum. The frozen table, in its own file, holds every metal and via
+# layer to the start and names as its exceptions the nets that the change
+# routed again, which make eco-frozen writes from the built change.
 [[goal]]
 figure = "cells_added"
 max    = 0
