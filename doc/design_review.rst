@@ -372,3 +372,91 @@ and their faults are described in the own checks' README, sections 6 to 8.
        that is not a pin under an obstruction of the abstract on its layer.
        The integration notes say which checks cover the abstract.
      - abstract check, and its fault ``check_abstract``
+
+3 Release 1.2
+=============
+
+Release 1.2 changes the released top in metal alone: an iteration count of
+0 is taken as 1 (Kaunas-BGS interface, section 4.1). The first form of its
+plan was reviewed before the change was made, and the four serious findings
+below were fixed in the plan. Each row names the sign-off check, own check,
+run or planted fault that covers it. The runs are described in the record of
+release 1.2 and in the record of the ECO trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The first form edited ``rtl/``, ``tb/`` and the top's sign-off
+       configuration in place and committed a netlist or database of release
+       1.1 as the start. ``make`` could then no longer rebuild release 1.1,
+       and the slice's sign-off, whose bench reads the top's RTL and
+       testbench, would have changed with the top.
+     - serious
+     - The frozen sources stay as they are. ``eco/`` holds the RTL patch,
+       the test patch and the ECO scripts, ``make`` applies both patches to
+       a copy in the ECO's build folder, and the change is judged by a
+       configuration of its own, ``kaunas_bgs_eco``, with the top's locked
+       limits, a ``[frozen]`` table and goals of its own. No netlist or
+       database is committed.
+     - sign-off of ``kaunas_bgs_eco``; the checksum stop of the ECO stage
+       (``eco-start``), which holds the rebuilt release 1.1 layouts to their
+       signed-off files; CI steps ``ci-function-kaunas_bgs_eco`` and
+       ``eco-bench-rtl``
+   * - E2
+     - The rebuilt start and the signed-off top were the same file,
+       ``build/kaunas_bgs/final.def``. Either the sign-off judged the
+       unpatched top, and ``equiv`` against the new synthesis failed, or
+       ``[frozen]`` compared the patched layout with itself and showed
+       nothing.
+     - serious
+     - The start keeps its name and folder and is checked by its checksum.
+       The ECO writes its databases, netlist, GDS, extraction and views in
+       ``build/kaunas_bgs_eco/``, which the ECO configuration, the GDS
+       merge, the hand-off, the own checks and the planted faults read.
+     - ``[frozen]`` figures of the ECO sign-off (nets rerouted above zero,
+       no cell added, removed, resized or moved); ``eco-start``; the own
+       checks of release 1.2 (``check-own-eco``)
+   * - E3
+     - The new logic needs the value bits of the decoded beat, whose
+       registers stand in the north-west pocket and whose nets cross the row
+       channel into the centre pocket and also carry the match fields. A
+       patch typed from the synthesized netlist names nets that the routed
+       netlist does not have, and a patch that adds far pins to those nets
+       reroutes them across the channel and breaks the 25 um reach.
+     - serious
+     - The patch is derived against the rebuilt routed netlist, its inputs
+       are taken where the nets already reach the shadow registers, every
+       spare joins nets within 25 um, and each long net that gains a pin is
+       listed with its rerouted length. A trial route comes first, with the
+       router markers and the slack of the patched paths and of the match
+       paths beside them.
+     - record of the ECO trials; ECO sign-off ``slack``, ``routing`` and
+       ``drc``; spare check of the patched top
+   * - E4
+     - The router moves the wires of neighbouring nets and of clock nets,
+       whatever their wire type, so a ``[frozen]`` layer list cut to the
+       patch's own layers fails. Keeping ``clock_tree`` covers the tree's
+       cells, places and sinks, not its wires.
+     - serious
+     - ``[frozen]`` holds every metal and via layer, the signal layers M2
+       to M7 and V1 to V6 among them, and names as its only exceptions the
+       nets whose wiring changed, which the build writes from the patched
+       DEF and which must hold no clock net. The clock arrival and slew are
+       compared with release 1.1.
+     - ECO sign-off ``frozen`` and ``clocks``; the list of rerouted nets
+       (``eco`` target); record of release 1.2
+
+Three minor points were fixed with them. An OAI22 serves as a NOR2 only
+after its second input pair moves from the group's tie-low to its tie-high,
+which the patch file lists as pin changes. ``dont_touch`` is cleared on the
+used spares alone, which the spare check judges. The released final DEF
+already holds the fillers, so the ECO neither removes nor inserts them, and
+``[frozen]`` keeps ``base_layers`` with the goals of zero cells added,
+removed, resized and moved.

@@ -583,31 +583,74 @@ in um.
 10.2 A metal-only change
 ------------------------
 
-A metal-only change starts from the released final DEF of the level, which
-the release commit rebuilds exactly (the release record gives its
-checksum). The change is a script on that database. It takes the spare
-inputs off their tie nets and onto the signals of the fix, connects the
-spare outputs, removes the wires of every net whose pins changed, and routes
-those nets again with the rest held. A spare flip-flop is used by rewiring
-its D and QN only, because its clock is already balanced. Wires and vias may
-change on the signal layers alone: M2 to M6 and V1 to V5 in the slice, M2 to
-M7 and V1 to V6 at the top.
+A metal-only change is made on the released databases, which the release
+commit rebuilds exactly. Release 1.2 made the first one, on the top, and
+the steps below are those it ran. ``make signoff`` runs them all.
 
-The changed level is signed off again with a configuration that adds a
-``[frozen]`` table to the released one, so that the sign-off compares the
-new layout with the released DEF:
+1. The frozen design is built as released. ``rtl/``, ``tb/``, the flow and
+   the released sign-off configurations are not edited. The change stops
+   unless the final DEF and GDS files of both levels have the checksums of
+   the release record (``eco/start.sha256``, target ``eco-start``).
+2. The RTL and test changes are patches in ``eco/``, which make applies to
+   a copy of ``rtl/`` and ``tb/`` in ``build/kaunas_bgs_eco/src/``. The
+   copy's design file reads a file from the copy only where a patch changed
+   it, so the slice keeps the RTL that its own sign-off read. The patched
+   RTL is synthesized with the top's settings.
+3. The patch is derived (``eco/derive.py``, target ``eco-patch``). The
+   registers whose next state differs between the patched synthesis and the
+   rebuilt routed netlist are found by simulating both. For each, the pin of
+   its cone that takes the new function with the fewest cells is chosen,
+   and the new logic is mapped, with the routed netlist's names, onto NAND2,
+   NOR2 and INV, which the groups hold as NAND2, NOR2, INV, AOI22 with its B
+   pair on tie-low and OAI22 with its B pair moved to tie-high. An old net
+   stands for a new input only if it reads no other register, and every
+   spare must join nets that already have a pin within 25 um of it. The
+   patch file lists each pin whose net changes, and the derived file must
+   equal the committed ``eco/spare_patch.csv``.
+4. The ECO stage (``eco/eco.tcl``) reads the released final database,
+   clears ``dont_touch`` on the used spares alone, rewires them as the
+   patch states, removes the wires of every net whose pins changed and
+   routes those nets again. No cell is added, removed, resized or moved,
+   fill included. The router also moves wires of neighbouring nets, so
+   every signal layer may change. The top's final stage then writes the
+   patched database, netlist, constraints and extraction in
+   ``build/kaunas_bgs_eco/``, and the GDS merge and the hand-off read them
+   from there.
+5. The patched top is signed off by ``signoff/kaunas_bgs_eco.toml``, which
+   includes the top's locked limits and a ``[frozen]`` table against the
+   release DEF, with goals of zero cells added, removed, resized and moved.
+   The table keeps the base layers, pins, pin order, outline, ports and
+   clock tree, and holds every metal and via layer, M2 to M7 and V1 to V6
+   included, with the nets whose wiring the change moved named as its only
+   exceptions. ``make eco-frozen`` writes that list from the patched DEF
+   (``eco/rerouted.py``), stops on a clock net or a special net among them,
+   and compares it with the committed ``signoff/kaunas_bgs_eco.frozen.toml``.
+   The own checks then run on the patched top (``make check-own-eco``), the
+   spare check reading the patch file.
 
-.. code-block:: toml
+The change of release 1.2 is given in the table below.
 
-   [frozen]
-   start  = "build/kaunas_bgs/final.def"
-   keep   = ["base_layers", "pins", "outline"]
-   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+============================  ==============================================
+Item                          Release 1.2
+============================  ==============================================
+register changed              ``u_cfg_decoder.shadow_iterations[0]``
+pin rewired                   A3 of the AO32 ``_39318_``, its data input
+spares used                   7 of groups g25 and g03: two NAND2, one NOR2,
+                              one AOI22 as NAND2, three OAI22 as NOR2
+pin changes                   26
+nets with new pins            20: 7 new, 8 buffered value bits of the beat,
+                              the net left by A3, and 4 tie nets of the
+                              two groups
+nets with moved wires         160 in all, no clock net and no special net
+layers changed                wires and vias on M2 to M7, V1 to V6, of the
+                              160 nets alone
+patched paths                 setup +118.7 ps at SS, hold +143.5 ps at FF
+                              (layout tool, run of ``make eco-report``)
+============================  ==============================================
 
-``base_layers`` fails on any cell added, removed or moved, fill included,
-and ``pins`` and ``outline`` keep the LEF of section 7. A change of the slice
-is made once and serves every instance, after which the top is signed off
-again with the slice's new views.
+A change of the slice is made the same way once and serves every
+instance, after which the top is signed off again with the slice's new
+views.
 
 10.3 Changes that need base layers
 ----------------------------------

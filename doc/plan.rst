@@ -1074,3 +1074,34 @@ timing of the whole engine, the scan shift simulation through every chain, the
 four-state reset simulation, utilization, channel widths and pin sides, the
 SLVT share of each level (at most 35% of cells), and the IR drop of each slice
 instance.
+
+10.1 Metal-only change of release 1.2
+-------------------------------------
+
+Release 1.2 takes an iteration count of 0 as 1 (Kaunas-BGS interface,
+section 4.1) and makes the change in metal alone on the released top, with
+its spare groups. The frozen RTL, testbench, flow and release 1.1
+configurations are not edited, so ``make`` still rebuilds release 1.1. The
+RTL and test changes are patches in ``eco/`` that ``make`` applies to a copy
+in the ECO's build folder, where the patched RTL is also synthesized. The
+rebuilt release 1.1 layouts must match the checksums of their release
+record before the ECO starts.
+
+The patch is derived, not typed. The registers whose next state differs
+between the patched synthesis and the rebuilt routed netlist are found by
+simulating both, and each one's new logic is mapped, with the routed
+netlist's net names, onto two-input NAND and NOR gates and inverters, which
+the groups hold as NAND2, NOR2, AOI22 with one pair on tie-low, OAI22 with
+one pair on tie-high, and INV. The ECO stage rewires those spares in the
+release database, removes the wires of every net whose pins changed and
+routes them again, and the top's own final stage then writes the patched
+database, netlist and extraction in ``build/kaunas_bgs_eco/``.
+
+The patched top is signed off by the configuration ``kaunas_bgs_eco``, with
+the top's locked limits, the patched design and bench, and a ``[frozen]``
+table that compares its final DEF with the release 1.1 DEF. The base
+layers, pins, pin order, outline, ports and clock tree must not change, and
+the router may change wires and vias on the signal layers, M2 to M7 and V1
+to V6. Its goals are zero cells added, removed, resized and moved. The
+slice does not change and is signed off in the same run of ``make
+signoff``, and the own checks run on the patched top.

@@ -152,10 +152,14 @@ folder `build/` is created on first use.
 | `make synth-bgs_slice`, `make place-bgs_slice` | slice netlist and placed slice |
 | `make views-bgs_slice` | slice LEF and one Liberty view a corner |
 | `make place-kaunas_bgs` | placed top level |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make eco-sources`, `make eco-synth` | the RTL and testbench copied and patched by `eco/rtl.patch` and `eco/tb.patch`, and the patched RTL synthesized, in `build/kaunas_bgs_eco/` |
+| `make eco-patch` | the spare patch derived again from the patched synthesis and the release netlist, and compared with `eco/spare_patch.csv` |
+| `make eco`, `make eco-gds` | the release 1.1 top, held to its checksums, changed in metal by `eco/spare_patch.csv`, and its GDS, in `build/kaunas_bgs_eco/` |
+| `make eco-report` | the nets whose wiring the change moved, and the slack through them before and after |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and the patched top in `build/handoff/` |
 | `make handoff-release` | the top's LEF and Liberty views and both spare inventories copied from `build/handoff/` to `views/kaunas_bgs/` |
-| `make check-own` | the own checks of [checks/](checks/README.rst) on the built databases |
-| `make signoff` | both levels rebuilt to GDS, signed off, then the own checks |
+| `make check-own-eco` | the own checks of [checks/](checks/README.rst) on the slice and the patched top (`make check-own` on the release 1.1 top) |
+| `make signoff` | both levels of release 1.1 rebuilt to their checksums, the slice signed off, the top changed by the ECO and signed off, then the own checks |
 | `make ci` | the continuous-integration checks (the test command) |
 
 The test command is `make ci`, which `.ci/run` calls.
