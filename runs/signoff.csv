@@ -35,3 +35,22 @@ kaunas_bgs,slice_cycles_per_pixel,1.00488
 kaunas_bgs,synth_cells,23102
 kaunas_bgs,timed_endpoints,36351
 kaunas_bgs,wire_length_um,437073
+kaunas_bgs_eco,bench_iteration_cycles,6193
+kaunas_bgs_eco,bench_slice_cycles,4116
+kaunas_bgs_eco,bench_slice_pixels,4096
+kaunas_bgs_eco,bench_solve_end_ns,27738.5
+kaunas_bgs_eco,bench_solve_start_ns,2966.5
+kaunas_bgs_eco,cell_area_um2,5599.39
+kaunas_bgs_eco,core_area_um2,161925
+kaunas_bgs_eco,die_area_um2,163800
+kaunas_bgs_eco,excepted_endpoints,1698
+kaunas_bgs_eco,exceptions,10
+kaunas_bgs_eco,hold_slack_ns,0.007573
+kaunas_bgs_eco,max_delays_ns,1
+kaunas_bgs_eco,period_ns,1
+kaunas_bgs_eco,power_mw,216.416
+kaunas_bgs_eco,setup_slack_ns,0.080931
+kaunas_bgs_eco,slice_cycles_per_pixel,1.00488
+kaunas_bgs_eco,synth_cells,21975
+kaunas_bgs_eco,timed_endpoints,36351
+kaunas_bgs_eco,wire_length_um,437247
