@@ -34,5 +34,8 @@ signoff-kaunas_bgs_eco: signoff-bgs_slice views-bgs_slice eco-start eco-frozen $
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice-eco check-fault-inputs
 	signoff run signoff/kaunas_bgs_eco.toml
 
+# After the own checks, the patched bench's limits run at gate level: it must
+# fail on the frozen netlists and pass on the patched ones.
 signoff: signoff-kaunas_bgs_eco
 	$(MAKE) --no-print-directory check-own-eco
+	$(MAKE) --no-print-directory eco-bench-rtl eco-bench-netlist

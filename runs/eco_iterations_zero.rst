@@ -89,8 +89,10 @@ Run                                    Outcome                        Wall time
 limits run, netlists of release 1.1    passes                         10.8 s
 =====================================  =============================  ===========
 
-``eco-bench-rtl`` therefore takes about 4 s, and ``eco-bench-netlist``
-should take about 17 s once the patched netlist exists.
+``eco-bench-rtl`` therefore takes about 4 s. Once the patched top was
+built, ``eco-bench-netlist-patched`` (the patched top's ``final.v`` with the
+slice's ``final.v``) passed the limits run in 11 s, and the whole
+``eco-bench-netlist`` target, frozen and patched runs together, passed.
 
 Each target was seen to fail on a bad input. The expected failure was
 refused when the frozen run was given the patched RTL (exit code 0 and
@@ -98,15 +100,12 @@ BENCH PASS), when the simulation was cut by a 0.3 s time-out (exit code
 124), and when another frame was named. The patched netlist run stops with
 an error while ``build/kaunas_bgs_eco/final.v`` is missing.
 
-5 Not run
-=========
+5 Sign-off of the patched sources
+=================================
 
-The following runs are still open:
-
-- ``eco-bench-netlist-patched``, because the patched netlist has not been
-  built. Its result is pending.
-- The sign-off command's bench check of the patched sources, because the
-  ECO's sign-off configuration did not exist yet. Verilator's lint of the
-  patched RTL and bench reported no error.
-- Gate-level runs other than the limits run, and mutants and coverage on
-  the patched RTL.
+The sign-off of the patched top (development run ``eco-signoff-1``) ran
+the patched bench on the patched RTL (bench, 16 of 16 items), on its
+netlists at gate level (gatesim, 24 of 24), with coverage (3 of 3) and
+with mutants drawn on the patched RTL (26 of 30 and 18 of 20, the record
+of mutant survivors, section 5). Gate-level runs other than the limits run
+were made only by that check.

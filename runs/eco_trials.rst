@@ -8,7 +8,10 @@ Kaunas-BGS metal-only change, trials (1.2)
 
 The change of release 1.2 takes an iteration count of 0 as 1. These runs
 derived its spare patch and routed it on the release 1.1 top, in the
-development build, before the release run. Each started from the rebuilt
+development build, before the release run. Trials 1 to 3 ran on forms of
+the derivation that were not committed, over commit 2a28410; trial 4 ran
+the derivation of commit b654efe. They are rows ``eco-trial-1`` to
+``eco-trial-4`` of the run table. Each started from the rebuilt
 release 1.1 databases, whose final DEF and GDS files had the checksums of
 the release 1.1 record. The timing figures are the layout tool's, on its
 own extraction, at SS (setup) and FF (hold), not the sign-off's.

@@ -143,3 +143,23 @@ survivors 0 and 93 were built in a copy of the bench outside the
 repository. Gate-level simulation, which repeats the bench on the
 netlists, was not run with the new checks. The top bench has twelve runs, the most that the sign-off command allows,
 so the new checks went into existing runs.
+
+5 Draw of release 1.2
+=====================
+
+The sign-off of the patched top (``kaunas_bgs_eco``) draws its mutants on
+the patched RTL copy, with the patched testbench. Its development run
+``eco-signoff-1`` caught 26 of 30 in the draw of all modules and 18 of 20
+in the draw of control logic, against bars of 26 and 14. The survivors
+are top 0, 9 and 19 and control 101 and 108 of section 2, and one new
+one, given below. No test was changed for it, and it has not been proved
+equivalent.
+
+- Top 11, in ``bgs_solver_ctrl``, ``all_responded`` stuck at 1 in the
+  logic of ``slice_start`` in the prepare state. It changes only the
+  branch that goes from prepare straight to slicing when the working
+  iteration count is 0. The working count is loaded only from the shadow
+  count, whose reset value is 4 and which a write of 0 now sets to 1, so
+  after the change no run can reach that branch. Release 1.1 caught this
+  mutant in the limits run's frame with a count of 0, which now runs one
+  iteration.
