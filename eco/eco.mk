@@ -172,3 +172,22 @@ $(ECO_BUILD)/reports/path_slack.txt: $(ECO_SLACK)/kaunas_bgs.txt $(ECO_SLACK)/ka
 
 .PHONY: eco-report
 eco-report: $(ECO_BUILD)/reports/path_slack.txt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The patched top between the row channel and the centre pocket, with the
+# used spares and the nets that the patch joins highlighted
+ECO_PICTURE_CELLS = $(shell awk -F, 'NR > 3 && $$2 != "" { print $$1 }' $(ECO_PATCH) | sort -u)
+ECO_PICTURE_NETS  = $(shell awk -F, 'NR > 3 && $$6 !~ /^spare_/ { print $$6 }' $(ECO_PATCH) | sort -u)
+
+doc/figures/kaunas_bgs_eco.png: $(ECO_BUILD)/final.odb eco/picture.tcl $(ECO_PATCH)
+	mkdir -p doc/figures
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_OUT=$@ PICTURE_AREA='190 110 280 150' \
+	PICTURE_CELLS='$(ECO_PICTURE_CELLS)' PICTURE_NETS='$(ECO_PICTURE_NETS)' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/logs/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: picture-eco
+picture-eco: doc/figures/kaunas_bgs_eco.png
