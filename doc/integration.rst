@@ -495,6 +495,12 @@ release 1.1. The own checks of that make ran on the same databases. The scan
 chain lengths are given in section 4.2, and the figures of release 1.0 in
 its release record.
 
+Release 1.2 changed the top in metal alone (section 10.2). Its runs,
+``slice-signoff-16`` and ``eco-signoff-2`` at commit 0c495f8, gave the
+setup and hold slack, clock slew, power, IR drop and flat timing of the
+table, as the release 1.2 record shows; the other rows were not measured
+again. Seven of the top's spare cells are now used and 545 unused.
+
 =============================================  ==================================  ======================
 Figure                                         Value                               Run
 =============================================  ==================================  ======================
@@ -642,8 +648,9 @@ nets with new pins            20: 7 new, 8 buffered value bits of the beat,
                               the net left by A3, and 4 tie nets of the
                               two groups
 nets with moved wires         160 in all, no clock net and no special net
-layers changed                wires and vias on M2 to M7, V1 to V6, of the
-                              160 nets alone
+layers changed                wires on M2 to M7, vias on V1 to V6 (the V1
+                              vias' landing shapes on M1), of the 160 nets
+                              alone
 patched paths                 setup +118.7 ps at SS, hold +143.5 ps at FF
                               (layout tool, run of ``make eco-report``)
 ============================  ==============================================

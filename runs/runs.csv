@@ -39,3 +39,7 @@ eco-trial-2,kaunas_bgs_eco,eco,-148.7,-148.7,11.6,,0,119471.5,2a28410
 eco-trial-3,kaunas_bgs_eco,eco,80.1,0.0,11.6,,0,119471.5,2a28410
 eco-trial-4,kaunas_bgs_eco,eco,80.1,0.0,11.6,,0,119471.5,b654efe
 eco-signoff-1,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,08ee7dd
+slice-signoff-16,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,0c495f8
+eco-signoff-2,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,0c495f8
+slice-release-3,bgs_slice,release,39.3,0.0,16.5,0,0,8401.6,0c495f8
+eco-release-1,kaunas_bgs_eco,release,80.9,0.0,7.6,0,0,119471.5,0c495f8

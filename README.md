@@ -13,61 +13,66 @@ solver slices (`bgs_slice`, 64 SRAM macros in all) and one top level
 The routed top level of release 1.1 (run top-signoff-10, commit a48d692):
 slices in two rows around the keep-out at the middle of the south edge,
 stream logic in the north-west pocket, the solver control in the centre
-pocket and the buses in the channel between the rows.
+pocket and the buses in the channel between the rows. Release 1.2 changes
+it in metal alone, with the same cells in the same places.
 
 ## Status
 
-Release 1.1 is commit a48d692, and both levels are signed off from one
-clean run at it. `make signoff`, started from an empty build folder at that
-commit, rebuilt both levels to GDS, gave SIGNOFF PASS in a whole run of
-each (`bgs_slice` in run slice-signoff-15, `kaunas_bgs` in run
-top-signoff-10, which read the slice's verdict and power) and then passed
-all 21 own checks on the same databases, the spare and abstract checks
-included. Both runs judged the outline goals, the planted faults and the
-record of main figures. The release runs of the sign-off command on the
-same build, each into a folder of its own, gave SIGNOFF PASS at both levels
-with nothing open (runs slice-release-2 and top-release-2). A second build
-of the layouts at that commit, in another build folder, gave the same final
-DEF and GDS files at both levels, byte for byte. The table below gives each
-target against the measured result; unless it says otherwise, a figure
-comes from those two runs or from the own checks that followed them. Runs
-are described in [runs/](runs/), this release in
-[runs/release_1_1.rst](runs/release_1_1.rst), and
+Release 1.2 is commit 0c495f8, and it is signed off from one clean run at
+it. `make signoff`, started from an empty build folder at that commit,
+rebuilt both levels of release 1.1 to the checksums of the release 1.1
+record, gave SIGNOFF PASS for the slice (run slice-signoff-16), applied the
+metal-only change to the top and gave SIGNOFF PASS for the patched top
+under its own configuration, `kaunas_bgs_eco` (run eco-signoff-2, with its
+`[frozen]` table against release 1.1, its goals, the planted faults and
+the record judged). It then passed all 21 own checks on the slice and the
+patched top, and the patched bench failed in its changed frame on the
+frozen RTL and netlist and passed on the patched ones. The release runs of
+the sign-off command on the same build, each into a folder of its own,
+gave SIGNOFF PASS for both (runs slice-release-3 and eco-release-1). A
+second build at that commit gave the same final DEF and GDS files at every
+level, byte for byte. The table below gives each target against the
+measured result; unless it says otherwise, a figure comes from those runs
+or from the own checks that followed them. Runs are described in
+[runs/](runs/), this release in
+[runs/release_1_2.rst](runs/release_1_2.rst), and
 [signoff/pending](signoff/pending) holds no row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Iteration count of 0 | taken as 1 (interface, section 4.1) | one iteration in the limits run's frame with a count of 0 | bench `test=limits`, RTL and gate level |
+| Metal-only change | no cell added, removed, resized or moved; base layers, pins, outline, ports and clock tree kept | 0, 0, 0 and 0; 160 nets routed again, no clock net | eco-signoff-2 |
 | Iteration time | at most 6,200 cycles | 6,193 cycles | bench `test=workload` |
 | Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` |
-| Slice setup, SS, 5% OCV | met | +39.3 ps | slice-signoff-15 |
-| Slice hold, SS and FF | met | +16.5 ps | slice-signoff-15 |
-| Top setup, SS | met | +80.9 ps | top-signoff-10 |
-| Top hold, SS and FF | met | +7.6 ps | top-signoff-10 |
+| Slice setup, SS, 5% OCV | met | +39.3 ps | slice-signoff-16 |
+| Slice hold, SS and FF | met | +16.5 ps | slice-signoff-16 |
+| Top setup, SS | met | +80.9 ps | eco-signoff-2 |
+| Top hold, SS and FF | met | +7.6 ps | eco-signoff-2 |
 | Flat timing, whole engine | met | setup +38.7 ps, hold +9.4 ps | own check |
 | Clock slew at the registers, TT | at most 60 ps | 31.9 ps (slice), 44.7 ps (top) | both runs |
-| Slice IR drop | 0.6% of the 2.4% at peak | 0.50% | slice-signoff-15 |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.50% | slice-signoff-16 |
 | IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.09% (`u_slice_3`, VDD) | own check |
-| Top IR drop, slices at 26.64 mW each | 1.8% | 0.51% VDD, 0.91% VSS | top-signoff-10 |
-| Power, workload at TT | none | 216.4 mW | top-signoff-10 |
-| SRAM macros | 64 | 64, eight a slice | top-signoff-10 |
-| Placed cells, slice | estimate 26,000 (plan 19,666) | 19,426 and 300 spare cells | slice-signoff-15 |
-| Placed cells, top | estimate 16,000 (plan 30,209) | 28,995 and 552 spare cells | top-signoff-10 |
+| Top IR drop, slices at 26.64 mW each | 1.8% | 0.91% VSS | eco-signoff-2 |
+| Power, workload at TT | none | 216.4 mW | eco-signoff-2 |
+| SRAM macros | 64 | 64, eight a slice | eco-signoff-2 |
+| Placed cells, slice | estimate 26,000 (plan 19,666) | 19,426 and 300 spare cells | slice-signoff-16 |
+| Placed cells, top | estimate 16,000 (plan 30,209) | 28,995 and 552 spare cells, 7 of them used | eco-signoff-2 |
 | Placed cells, engine | estimate 224,000 (plan 187,537) | 184,403 and 2,952 spare cells | both runs |
-| Spare cells | 1% to 2% of each level, every logic cell within 25 um of a group | slice 25 groups, 1.54%, 19.9 um; top 46 groups, 1.90%, 23.3 um | own spare checks |
-| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-signoff-15 |
-| Top outline | goal of at most 164,000 um2 | 163,800 um2 | top-signoff-10 |
-| Outline, pins, bumps and port budgets | as in release 1.0 | unchanged; the top's 217 signal pins placed from the LEF of release 1.0 | floorplan, view check |
+| Spare cells | 1% to 2% of each level, every logic cell within 25 um of a group | slice 25 groups, 1.54%, 19.9 um; top 46 groups, 545 unused (1.88%), 23.3 um | own spare checks |
+| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-signoff-16 |
+| Top outline | goal of at most 164,000 um2 | 163,800 um2 | eco-signoff-2 |
+| Outline, pins, bumps and port budgets | as in release 1.0 | unchanged; the top's LEF is that of release 1.1, byte for byte | view check, eco-signoff-2 |
 | Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | floorplan check |
 | SLVT share | at most 35% | slice 17.8%, top 11.4% | own check |
 | Clock arrival at SRAM and slice pins | own bound of 5% | 2.0% (slice), 1.3% (top) | own check |
 | Hand-off views, every corner | within 10 ps of the layout | slice 4.0 ps, top 5.7 ps | own view checks |
-| Slice abstract | protects the slice without the top's blockage | every drawn shape under a pin or obstruction; no top blockage, 0 router violations | abstract check, top-signoff-10 |
+| Slice abstract | protects the slice without the top's blockage | every drawn shape under a pin or obstruction; no top blockage, 0 router violations | abstract check, eco-signoff-2 |
 | Both resets in mid-traffic | outcome of the interface, section 3.2 of the integration notes | passes in splat and in slicing | bench `test=both_resets` |
-| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-signoff-15 |
-| Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | top-signoff-10 |
-| Coverage | 90% lines and branches | 99.8% and 99.6% | top-signoff-10 |
-| Planted faults | each caught | 10 of 10 (slice), 24 of 24 (top) | slice-release-2, top-release-2 |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | slice-signoff-15, top-signoff-10 |
+| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-signoff-16 |
+| Mutants, top draw (patched RTL) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | eco-signoff-2 |
+| Coverage | 90% lines and branches | met | eco-signoff-2 |
+| Planted faults | each caught | 10 of 10 (slice), 25 of 25 (patched top) | slice-release-3, eco-release-1 |
+| Sign-off | SIGNOFF PASS at both levels | PASS for `bgs_slice` and `kaunas_bgs_eco` | slice-signoff-16, eco-signoff-2 |
 
 The cell counts exclude tap, fill and decap cells, and count the spare
 cells apart. The estimates are those of the specification, and the plan's
@@ -80,7 +85,7 @@ fix of each serious review finding that a simulation shows, and damage an
 input of each own check (Kaunas-BGS design review, section 1, and the own
 checks' README, section 3).
 
-What stays open or unchecked at commit a48d692:
+What stays open or unchecked at commit 0c495f8:
 
 - The sign-off DRC deck ran on 36 of the slice's 156 windows and on 331 of
   the top's 1,652, as the command draws them. The rest of each die was not
@@ -89,26 +94,56 @@ What stays open or unchecked at commit a48d692:
   states. The SRAM timing margins, the power and every IR drop are
   therefore estimates; the 64 SRAMs draw an estimated 181.5 mW of
   the 216.4 mW.
-- No metal-only change has been made on the released databases, so the
-  procedure of the Kaunas-BGS integration notes, section 10.2, and the
-  spare groups' use are untried. The abstract check does not see the SRAMs'
-  metal, which the kit does not draw.
 - Mutant survivors, none proved equivalent: one of the slice's all-modules
-  draw and four of its control draw, three of the top's all-modules draw
-  and two of its control draw. Each changes nothing that a port shows in
-  any run that the top can make, or changes power only (a bank's read clock
-  gate held open, which the testbench cannot see without reaching inside
-  the design). The reasons are in the record of mutant survivors.
+  draw and four of its control draw, four of the patched top's all-modules
+  draw and two of its control draw. Each changes nothing that a port shows
+  in any run that the top can make, or changes power only (a bank's read
+  clock gate held open, which the testbench cannot see without reaching
+  inside the design). One of the top's, new in release 1.2, changes only
+  the branch for a working iteration count of 0, which the change made
+  unreachable. The reasons are in the record of mutant survivors.
 - The review finding R14 in its asynchronous form (the core side of the
   stream reset asserted without a clock edge) has no planted fault, because
   a simulation without delays does not show it.
 - The sign-off's comparison of RTL and netlist rests on 64 random runs of
   20,000 cycles for 268 of the slice's 9,923 compare points and 212 of the
   top's 26,613.
+- The derivation of the spare patch compared 785 of the top's 8,479
+  registers on random patterns alone; the sign-off's equivalence check of
+  the patched netlist against the patched synthesis passed.
+- The abstract check does not see the SRAMs' metal, which the kit does not
+  draw.
 
 The RTL is frozen at 4ef3308 (record `rtl_freeze`) and did not change for
-release 1.1; the testbench and its reference model changed after that, as
-the records of mutant survivors and of release 1.1 describe.
+releases 1.1 and 1.2; the change of release 1.2 is the patch
+`eco/rtl.patch`, which `make` applies to a copy. The testbench and its
+reference model changed after the freeze, as the records of mutant
+survivors and of releases 1.1 and 1.2 describe.
+
+## Release 1.2
+
+Release 1.2 is commit 0c495f8, a metal-only change of the release 1.1 top:
+an iteration count of 0 is taken as 1. The frozen RTL, testbench, flow and
+release 1.1 configurations are unchanged; the RTL and test changes are
+patches in [eco/](eco/), and the change is a derived spare patch,
+[eco/spare_patch.csv](eco/spare_patch.csv), that rewires seven spare cells
+of the top's groups g25 and g03 (26 pins) next to the shadow registers of
+the configuration decoder. Its wiring moved 160 nets, none of them a clock
+net, and no cell was added, removed, resized or moved. The picture below
+(`make picture-eco`, from a build whose final DEF has the checksum of the
+release record) shows the patched top between the row channel and the
+centre pocket, with the nets that the patch joins highlighted.
+
+![Patched nets](doc/figures/kaunas_bgs_eco.png)
+
+The record [runs/release_1_2.rst](runs/release_1_2.rst) gives the
+verdicts, the figures against release 1.1, the checksums of the released
+layouts and the trace of the slice's cell count between releases 1.0 and
+1.1; [runs/eco_trials.rst](runs/eco_trials.rst) the trial patches that led
+to the released one; and the Kaunas-BGS integration notes, section 10.2,
+the procedure as run. The hand-off views of the patched top are in
+[views/kaunas_bgs/](views/kaunas_bgs/); its LEF and both spare inventories
+are those of release 1.1.
 
 ## Release 1.1
 
@@ -122,9 +157,11 @@ of the floorplan check. The record
 [runs/release_1_1.rst](runs/release_1_1.rst) gives the verdicts, every
 target against its measured figure, the figures that moved since release
 1.0 and the checksums of the released layouts, and the Kaunas-BGS
-integration notes, section 10, say how a metal-only change is made. The
-released views of the top and the spare inventories of both levels are in
-[views/kaunas_bgs/](views/kaunas_bgs/).
+integration notes, section 10, say how a metal-only change is made. Its
+views of the top and the spare inventories of both levels are those of
+[views/kaunas_bgs/](views/kaunas_bgs/) at commit a48d692. Its levels were
+signed off in runs slice-signoff-15 and top-signoff-10 and released in
+runs slice-release-2 and top-release-2.
 
 ## Release 1.0
 
