@@ -234,6 +234,8 @@ include ci.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 include eco/eco.mk
+include eco/slice.mk
+include eco/slice_bench.mk
 include signoff.mk
 include handoff.mk
 
