@@ -19,6 +19,14 @@ ci-function-bgs_slice:
 ci-function-kaunas_bgs_eco: eco-sources
 	signoff run signoff/kaunas_bgs_eco.toml --only lock,design,bench --out $(CI_OUT)/function_kaunas_bgs_eco
 
+# Release 1.3: the slice and the top with both releases' patches
+.PHONY: ci-function-bgs_slice_eco ci-function-kaunas_bgs_eco_slice
+ci-function-bgs_slice_eco: eco-slice-sources
+	signoff run signoff/bgs_slice_eco.toml --only lock,design,bench --out $(CI_OUT)/function_bgs_slice_eco
+
+ci-function-kaunas_bgs_eco_slice: eco-slice-sources
+	signoff run signoff/kaunas_bgs_eco_slice.toml --only lock,design,bench --out $(CI_OUT)/function_kaunas_bgs_eco_slice
+
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
@@ -48,6 +56,7 @@ check-bank-schedule:
 # Each step runs on its own, so one failure does not hide the others. The last
 # line counts the steps that passed and failed.
 CI_STEPS = ci-function-kaunas_bgs ci-function-bgs_slice ci-function-kaunas_bgs_eco eco-bench-rtl \
+           ci-function-bgs_slice_eco ci-function-kaunas_bgs_eco_slice eco-slice-bench-rtl \
            check-bank-schedule place-bgs_slice \
            $(CI_TARGETS) ci-early-bgs_slice ci-early-kaunas_bgs
 

@@ -6,7 +6,8 @@
 # The runs write to the sign-off command's default folder, where the top's
 # levels check finds the slice's verdict. The slice's abstract is built
 # ahead of its run, whose planted faults check it.
-.PHONY: signoff signoff-bgs_slice signoff-kaunas_bgs signoff-kaunas_bgs_eco
+.PHONY: signoff signoff-bgs_slice signoff-kaunas_bgs signoff-kaunas_bgs_eco signoff-bgs_slice_eco \
+        signoff-kaunas_bgs_eco_slice
 signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds $(SLICE_LEF)
 	signoff run signoff/bgs_slice.toml
 
@@ -34,8 +35,22 @@ signoff-kaunas_bgs_eco: signoff-bgs_slice views-bgs_slice eco-start eco-frozen $
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice-eco check-fault-inputs
 	signoff run signoff/kaunas_bgs_eco.toml
 
-# After the own checks, the patched bench's limits run at gate level: it must
-# fail on the frozen netlists and pass on the patched ones.
+# Release 1.3: the release 1.1 slice, held to its checksums, changed by the
+# slice's patch and judged by its own configuration, whose frozen table is
+# the committed comparison. The comparison is also seen to stop on its two
+# damaged inputs. The release 1.2 top, held to its checksums, is then judged
+# with the changed slice, whose run its levels check reads.
+signoff-bgs_slice_eco: eco-slice-start eco-slice-compare check-eco-slice-compare eco-slice-handoff $(CELL_MODELS)
+	signoff run signoff/bgs_slice_eco.toml
+
+signoff-kaunas_bgs_eco_slice: signoff-bgs_slice_eco eco-slice-top
+	signoff run signoff/kaunas_bgs_eco_slice.toml
+
+# After the own checks of each release, its patched bench at gate level: it
+# must fail on the release before and pass on the patched netlists.
 signoff: signoff-kaunas_bgs_eco
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory eco-bench-rtl eco-bench-netlist
+	$(MAKE) --no-print-directory signoff-kaunas_bgs_eco_slice
+	$(MAKE) --no-print-directory check-own-eco-slice
+	$(MAKE) --no-print-directory eco-slice-bench-rtl eco-slice-bench-netlist

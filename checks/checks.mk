@@ -26,7 +26,9 @@ IR_SLICE_LIMIT_PCT  := 2.4
 # Each check reads a level from CHECK_FROM_LEVEL. CHECK_ECO=1 takes the top of
 # release 1.2, the metal-only change built in the ECO folder and signed off
 # into its own run, and writes the results under checks/eco/. The slice is
-# the same in both releases.
+# the same in both releases. CHECK_ECO=2 takes release 1.3, whose slice
+# change and top are built and signed off in folders of their own, and
+# writes the results under checks/eco_slice/.
 CHECK_ECO            ?= 0
 CHECK_FROM_bgs_slice ?= $(BUILD)/bgs_slice
 
@@ -41,6 +43,24 @@ SPARE_PATCH_kaunas_bgs  ?= eco/spare_patch.csv
 # clock tree stage. The checks of those stages read its final database.
 PLACED_STAGE_kaunas_bgs  := final
 CLOCKED_STAGE_kaunas_bgs := final
+else ifeq ($(CHECK_ECO),2)
+CHECKS_DIR              := $(BUILD)/checks/eco_slice
+CHECK_FROM_bgs_slice     = $(ECO_SLICE_BUILD)
+CHECK_FROM_kaunas_bgs   ?= $(ECO_SLICE_TOP_BUILD)
+CHECK_DESIGN_bgs_slice  ?= $(ECO_SLICE_BUILD)/design.json
+CHECK_DESIGN_kaunas_bgs ?= $(ECO_SLICE_TOP_BUILD)/design.json
+SIGNOFF_OUT_bgs_slice   ?= $(BUILD)/signoff/bgs_slice_eco
+SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/kaunas_bgs_eco_slice
+SPARE_PATCH_kaunas_bgs  ?= eco/spare_patch.csv
+
+# Neither change folder keeps a placed or clock tree stage, so the checks of
+# those stages read its final database. The slice's floorplan is release
+# 1.1's, whose placed stage the floorplan check reads, since its channel
+# blockages are gone from a final database.
+FLOORPLAN_FROM_bgs_slice := $(BUILD)/bgs_slice
+CLOCKED_STAGE_bgs_slice  := final
+PLACED_STAGE_kaunas_bgs  := final
+CLOCKED_STAGE_kaunas_bgs := final
 else
 CHECKS_DIR            := $(BUILD)/checks
 CHECK_FROM_kaunas_bgs ?= $(BUILD)/kaunas_bgs
@@ -53,6 +73,11 @@ CHECK_DESIGN_kaunas_bgs ?= $(DESIGN_kaunas_bgs)
 # check-own-eco, check-scan-shift-kaunas_bgs-eco or check-faults-eco.
 check-%-eco:
 	$(MAKE) --no-print-directory check-$* CHECK_ECO=1
+
+# make check-NAME-eco-slice makes check-NAME on release 1.3, the patched slice
+# in every instance of the release 1.2 top, with the views of that slice
+check-%-eco-slice:
+	$(MAKE) --no-print-directory check-$* CHECK_ECO=2 $(ECO_SLICE_OVERRIDES)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -245,14 +270,15 @@ check-faults-reset:
 # are newer. The sign-off plants its faults in a copy whose file dates differ
 # from the build's, and a stage must never be remade there. The failures and
 # the count are shown, then the result line that check-own reads.
-floorplan_def    = $(CHECK_FROM_$(1))/$(or $(PLACED_STAGE_$(1)),$(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1)))).def
+floorplan_from   = $(or $(FLOORPLAN_FROM_$(1)),$(CHECK_FROM_$(1)))
+floorplan_def    = $(call floorplan_from,$(1))/$(or $(PLACED_STAGE_$(1)),$(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1)))).def
 floorplan_report = $(CHECKS_DIR)/floorplan/$(1)/report.txt
 
 define floorplan_built_rules
 .PHONY: check-floorplan-built-$(1)
 check-floorplan-built-$(1):
 	mkdir -p $$(CHECKS_DIR)/floorplan/$(1)
-	CHECK_LEVEL=$(1) CHECK_DEF=$$(call floorplan_def,$(1)) CHECK_NETLIST=$$(CHECK_FROM_$(1))/synth.v \
+	CHECK_LEVEL=$(1) CHECK_DEF=$$(call floorplan_def,$(1)) CHECK_NETLIST=$$(call floorplan_from,$(1))/synth.v \
 	    $$(VIEWER) checks/floorplan_check.tcl > $$(call floorplan_report,$(1)) 2>&1 \
 	    || { grep -h -E '^(FAIL|ERROR)|passed|^floorplan:' $$(call floorplan_report,$(1)) \
 	         || echo "floorplan: ERROR, $(1): no result in $$(call floorplan_report,$(1))"; exit 1; }
@@ -357,7 +383,7 @@ own_check_list = \
     $(call check_entry,check-views-bgs_slice,$(HANDOFF)/bgs_slice/bgs_slice.v $(HANDOFF)/bgs_slice/bgs_slice_ff.spef \
                                              $(SLICE_LIB_FF) $(SLICE_LEF) $(call check_last,bgs_slice).def) \
     $(call check_entry,check-views-kaunas_bgs,$(HANDOFF)/kaunas_bgs/README.rst $(call check_last,kaunas_bgs).def) \
-    $(call check_entry,check-floorplan-built-bgs_slice,$(call floorplan_def,bgs_slice) $(CHECK_FROM_bgs_slice)/synth.v) \
+    $(call check_entry,check-floorplan-built-bgs_slice,$(call floorplan_def,bgs_slice) $(call floorplan_from,bgs_slice)/synth.v) \
     $(call check_entry,check-floorplan-built-kaunas_bgs,$(call floorplan_def,kaunas_bgs) $(CHECK_FROM_kaunas_bgs)/synth.v) \
     $(call check_entry,check-spares-bgs_slice,$(CHECK_FROM_bgs_slice)/$(SPARE_STAGE).odb) \
     $(call check_entry,check-spares-kaunas_bgs,$(CHECK_FROM_kaunas_bgs)/$(SPARE_STAGE).odb) \

@@ -287,3 +287,13 @@ check-eco-slice-compare: $(ECO_SLICE_COMPARE) tests/faults/eco_slice_moved_neigh
 	expected="mask_compare: FAIL, net $$net changed on M5, outside M1 to M4 and V1 to V3"; \
 	$(call eco_slice_caught,lifted_wire)
 	rm -f $(ECO_SLICE_FAULTS)/*.def
+
+# The committed views of release 1.3: the changed slice's Liberty views and
+# inventory, and the top's Liberty views, which change with the slice's
+.PHONY: eco-slice-views-release
+eco-slice-views-release: eco-slice-handoff
+	mkdir -p views/bgs_slice_eco views/kaunas_bgs_eco_slice
+	cp $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_ss.lib $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_tt.lib \
+	    $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_ff.lib $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_spares.csv views/bgs_slice_eco/
+	cp $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_ss.lib $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_tt.lib \
+	    $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_ff.lib views/kaunas_bgs_eco_slice/
