@@ -297,3 +297,23 @@ eco-slice-views-release: eco-slice-handoff
 	    $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_ff.lib $(ECO_SLICE_HANDOFF)/bgs_slice/bgs_slice_spares.csv views/bgs_slice_eco/
 	cp $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_ss.lib $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_tt.lib \
 	    $(ECO_SLICE_HANDOFF)/kaunas_bgs/kaunas_bgs_ff.lib views/kaunas_bgs_eco_slice/
+
+# ----------------------------------------------------------------------------
+# Slack of the patched paths, ports and halo
+# ----------------------------------------------------------------------------
+# The release 1.1 slice and the changed one, each extracted and timed alone
+ECO_SLICE_SLACK := $(ECO_SLICE_BUILD)/slack
+
+$(ECO_SLICE_SLACK)/%.txt: eco/slice_slack.tcl $(SDC_bgs_slice) $(ECO_SLICE_BUILD)/final.odb
+	mkdir -p $(ECO_SLICE_SLACK)/$*
+	LEVEL=bgs_slice BUILD_DIR=$(ECO_SLICE_SLACK)/$* SDC='$(SDC_bgs_slice)' \
+	SLACK_DB=$(if $(filter start,$*),$(BUILD)/bgs_slice,$(ECO_SLICE_BUILD))/final.odb SLACK_OUT=$@.new \
+	$(LAYOUT_TOOL) -threads 4 -no_splash -exit eco/slice_slack.tcl > $(ECO_SLICE_SLACK)/$*.log 2>&1 \
+	    || { tail -n 20 $(ECO_SLICE_SLACK)/$*.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco-slice-report
+eco-slice-report: $(ECO_SLICE_SLACK)/start.txt $(ECO_SLICE_SLACK)/eco.txt
+	paste $^ | awk 'NR == 1 { printf "%-34s %13s %13s %13s %13s\n", "paths", "setup_ss_1.1", "setup_ss_1.3", "hold_ff_1.1", "hold_ff_1.3"; next } \
+	    { n = split($$0, field, "\t"); split(field[1], before, "  +"); split(field[2], after, "  +"); \
+	      printf "%-34s %13s %13s %13s %13s\n", before[1], before[2], after[2], before[3], after[3] }'
