@@ -16,6 +16,23 @@ bgs_slice,setup_slack_ns,0.039258
 bgs_slice,synth_cells,15832
 bgs_slice,timed_endpoints,13722
 bgs_slice,wire_length_um,127738
+bgs_slice_eco,bench_iteration_cycles,6193
+bgs_slice_eco,bench_slice_cycles,4116
+bgs_slice_eco,bench_slice_pixels,4096
+bgs_slice_eco,bench_solve_end_ns,27738.5
+bgs_slice_eco,bench_solve_start_ns,2966.5
+bgs_slice_eco,cell_area_um2,2786.24
+bgs_slice_eco,core_area_um2,14234
+bgs_slice_eco,die_area_um2,14234
+bgs_slice_eco,excepted_endpoints,0
+bgs_slice_eco,exceptions,2
+bgs_slice_eco,hold_slack_ns,0.01645
+bgs_slice_eco,period_ns,1
+bgs_slice_eco,power_mw,26.7956
+bgs_slice_eco,setup_slack_ns,0.039258
+bgs_slice_eco,synth_cells,15423
+bgs_slice_eco,timed_endpoints,13722
+bgs_slice_eco,wire_length_um,127917
 kaunas_bgs,bench_iteration_cycles,6193
 kaunas_bgs,bench_slice_cycles,4116
 kaunas_bgs,bench_slice_pixels,4096
@@ -54,3 +71,22 @@ kaunas_bgs_eco,slice_cycles_per_pixel,1.00488
 kaunas_bgs_eco,synth_cells,21975
 kaunas_bgs_eco,timed_endpoints,36351
 kaunas_bgs_eco,wire_length_um,437247
+kaunas_bgs_eco_slice,bench_iteration_cycles,6193
+kaunas_bgs_eco_slice,bench_slice_cycles,4116
+kaunas_bgs_eco_slice,bench_slice_pixels,4096
+kaunas_bgs_eco_slice,bench_solve_end_ns,27738.5
+kaunas_bgs_eco_slice,bench_solve_start_ns,2966.5
+kaunas_bgs_eco_slice,cell_area_um2,5599.39
+kaunas_bgs_eco_slice,core_area_um2,161925
+kaunas_bgs_eco_slice,die_area_um2,163800
+kaunas_bgs_eco_slice,excepted_endpoints,1698
+kaunas_bgs_eco_slice,exceptions,10
+kaunas_bgs_eco_slice,hold_slack_ns,0.007573
+kaunas_bgs_eco_slice,max_delays_ns,1
+kaunas_bgs_eco_slice,period_ns,1
+kaunas_bgs_eco_slice,power_mw,217.674
+kaunas_bgs_eco_slice,setup_slack_ns,0.080931
+kaunas_bgs_eco_slice,slice_cycles_per_pixel,1.00488
+kaunas_bgs_eco_slice,synth_cells,21975
+kaunas_bgs_eco_slice,timed_endpoints,36351
+kaunas_bgs_eco_slice,wire_length_um,437247
