@@ -460,3 +460,130 @@ used spares alone, which the spare check judges. The released final DEF
 already holds the fillers, so the ECO neither removes nor inserts them, and
 ``[frozen]`` keeps ``base_layers`` with the goals of zero cells added,
 removed, resized and moved.
+
+4 Release 1.3
+=============
+
+Release 1.3 rounds the slice's reciprocal code to nearest (Kaunas-BGS
+interface, section 5.3). It was planned as a metal-only change inside the
+slice, made on as few masks as the patch allows and with no other net
+moved, so that one new slice layout serves all eight instances under the
+release 1.2 top. The first form of that plan was reviewed before the change
+was made, and the five serious findings below were fixed in the plan. The
+trial later showed that the change needs base layers, as the paragraph after
+the table says. The fixes apply to the base-layer patch unchanged, because
+its changed nets are routed, compared and judged as the plan states. Each
+row names the sign-off check, run or planted fault that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The release ``make signoff`` was to write the record rows of the two
+       new configurations. A run with ``--record`` writes its rows without
+       judging them and changes ``runs/signoff.csv`` after the release
+       commit, and the ``--release`` run that follows compares the build
+       with its own figures. ``kaunas_bgs_eco_slice`` had no row, so its
+       record check could not run and none of its runs could pass.
+     - serious
+     - Development runs with ``--record`` write the rows of both new
+       configurations, which are committed before the release. The release
+       runs judge them.
+     - record check of ``bgs_slice_eco`` and ``kaunas_bgs_eco_slice`` in
+       the release runs slice-eco-release-1 and
+       top-eco-slice-release-1
+   * - H2
+     - A frame in which a vertex takes each changed code shows nothing by
+       itself. An empty vertex on a face has D = 80 and f = 4, a changed
+       code, but r = 0 gives z = 0 with either table. A small r loses the
+       difference in the shift, and with one iteration only the z of
+       prepare reaches x. A patch that is wrong at such a code passes the
+       bench, and ``equiv`` and ``rtl`` compare the layout only with the
+       patched RTL.
+     - serious
+     - Six planted faults, one for each changed code, each the patched RTL
+       with that code alone at its release 1.2 value, which the patched
+       bench must fail. A code that no frame shows gets a frame in the test
+       patch.
+     - the six faults of ``bgs_slice_eco``, each caught by the run and
+       frame named: ``eco_mu_f3``, ``eco_mu_f4``, ``eco_mu_f10``,
+       ``eco_mu_f11``, ``eco_mu_f13`` and ``eco_mu_f15`` each stop the
+       sparse run in its frame 0, "rounded codes", which the test patch
+       adds (faults check of slice-eco-signoff-1 and slice-eco-release-1)
+   * - H3
+     - Nothing held the patch to M2 to M4 and V1 to V3. ``[frozen]``
+       matches its exceptions by net name on every layer, so a patched net
+       taken up to M5 or M6 passes. The goals bound only the five figures
+       of ``[frozen]``, and the stage stopped only on router markers and
+       antennas, which ASAP7 does not judge.
+     - serious
+     - The changed nets are routed with the signal layers set to M2 to M4.
+       A comparison of the patched DEF with the start, net by net and layer
+       by layer, stops on a changed shape of a net that the patch does not
+       change and on a layer outside M1 to M4 and V1 to V3, unless the
+       release names that net or layer with its reason. Its output is the
+       release's list of masks.
+     - the stage's comparison (``eco/mask_compare.py``, target
+       ``eco-slice-compare``) and its two failing inputs, a neighbour's
+       wire moved by one track (``eco_slice_moved_neighbour``) and a
+       patched wire lifted to M5 (``eco_slice_lifted_wire``)
+   * - H4
+     - The proposed way of holding the other nets fails. FIXED wires stall
+       the router and hold nothing, a route started from the database
+       crashes, and the plan wrote the new wiring into the start database,
+       which the release 1.1 checksums hold, which ``[frozen]`` reads as
+       its start and whose GDS the release 1.1 and 1.2 tops merge.
+     - serious
+     - In a session read from a copy of the patched DEF, every held net is
+       special, with its shapes as special wires of ROUTED status. The
+       changed wiring is spliced into a copy of the DEF in
+       ``build/bgs_slice_eco/``, and nothing under ``build/bgs_slice/`` is
+       written.
+     - the checksum stop ``eco-slice-start``; the router's check on the
+       spliced database, which stops on any marker
+   * - H5
+     - A neighbour that had to move was to be named in the release, but
+       the ``[frozen]`` exceptions were fixed to the patch's nets and
+       ``nets_rerouted`` was bounded by their number. That case could only
+       end in SIGNOFF FAIL.
+     - serious
+     - As in release 1.2, the exception list and the bound are written from
+       the comparison of the built change and committed, and every build
+       compares them again. No neighbour should move, and each net beyond
+       the patch's own is named with its reason.
+     - ``[frozen]`` and goals of ``bgs_slice_eco``, from the committed
+       comparison
+
+Five minor points were fixed with them. ASAP7 has no antenna rules, so a
+stop on antennas checks nothing there. The DRC deck draws 36 of the slice's
+156 windows, so the release record says whether the windows of the patch
+were drawn and covers them by further draws if not. The abstract check is
+the only check that holds the new slice GDS under the unchanged LEF, and it
+must run on the new slice. The release 1.3 top keeps the ``[frozen]`` table
+of release 1.2, which starts from the release 1.1 top DEF, because a table
+that starts from the release 1.2 DEF compares the file with itself. The
+slice's views and GDS are read through make variables that the release 1.1
+and 1.2 stages share, so the release 1.3 top reads them through variables
+of its own.
+
+The trial then showed that the change cannot be made in metal alone. The
+spare-cell derivation of release 1.2 found three registers changed,
+``u_prepare.stage2_mu[0]``, ``[1]`` and ``[2]``, with bit 3 unchanged.
+Synthesis had merged the fraction selection and the code table into one
+cone of the eleven ``stage1_diagonal`` bits, and the release netlist holds
+no net for the four fraction bits. Over the release nets, bit 0 alone needs
+41 NAND2 and 27 NOR2, 68 cells at a depth of 11. The six groups within
+25 um of its register (g07, g13, g14, g12, g23 and g10) hold 12 cells of the
+NAND2 kind (NAND2 and AOI22), 12 of the NOR2 kind (NOR2 and OAI22) and 12
+INV. With every group of the slice allowed, bit 0 takes 68 of the 100
+two-input spares, and bit 1 then needs 14 NAND2 and 18 NOR2 where 9 of the
+NAND2 kind are left. The change is therefore a base-layer change of the
+slice (Kaunas-BGS integration notes, section 10.3), and the specification
+was not cut to fit. These figures come from the trial run slice-eco-derive-1 (the record of
+the release 1.3 trials).

@@ -581,7 +581,9 @@ the datapath band and the macro channels. At the top they stand in both
 pockets, along the channel between the rows, along the north edge and at the
 north ends of the vertical channels. The slice has 25 groups, 300 cells beside its
 19,426 other placed cells (1.54%), and the top 46 groups, 552 cells beside
-28,995 (1.90%), as the spare check counts them (section 9). The inventory of each level
+28,995 (1.90%), as the spare check counts them in release 1.1 (section 9).
+Release 1.3 adds 45 logic cells to the slice and removes 17, and it uses
+none of the slice's spare cells (section 10.3). The inventory of each level
 (``LEVEL_spares.csv`` in the hand-off folder, committed in
 ``views/kaunas_bgs/``) gives each cell's name, kind, group, cell and centre
 in um.
@@ -618,8 +620,9 @@ the steps below are those it ran. ``make signoff`` runs them all.
    patch states, removes the wires of every net whose pins changed and
    routes those nets again. No cell is added, removed, resized or moved,
    fill included. The router also moves wires of neighbouring nets, so
-   every signal layer may change. The top's final stage then writes the
-   patched database, netlist, constraints and extraction in
+   every signal layer may change. Release 1.3 holds those nets while the
+   changed ones are routed (section 10.3). The top's final stage then
+   writes the patched database, netlist, constraints and extraction in
    ``build/kaunas_bgs_eco/``, and the GDS merge and the hand-off read them
    from there.
 5. The patched top is signed off by ``signoff/kaunas_bgs_eco.toml``, which
@@ -655,9 +658,9 @@ patched paths                 setup +118.7 ps at SS, hold +143.5 ps at FF
                               (layout tool, run of ``make eco-report``)
 ============================  ==============================================
 
-A change of the slice is made the same way once and serves every
-instance, after which the top is signed off again with the slice's new
-views.
+A change of the slice serves every instance. The one of release 1.3
+needed base layers, and section 10.3 describes it with the way in which a
+changed slice reaches the top.
 
 10.3 Changes that need base layers
 ----------------------------------
@@ -667,6 +670,110 @@ change: a second flip-flop at one place, a clock gate, a cell that the mix
 lacks, or more than the two buffers of a group. Hold repair at an SRAM input
 is the common case. The slice keeps a strip beside each SRAM's pins for the
 hold buffers of its 74 inputs, about five each, and the groups in the macro
-channels give two buffers each. A fix that needs more goes through the flow
-from the netlist, with the new cells placed by the legalizer, and the level
-and every level above it are signed off again without a ``[frozen]`` table.
+channels give two buffers each. A small fix is made as a patch on the
+released database, as release 1.3 made its change of the slice. The level
+and every level above it are then judged again, the level itself with a
+``[frozen]`` table against its release. A fix too large for that goes
+through the flow from the netlist, with the new cells placed by the
+legalizer, and the level and every level above it are signed off again
+without a ``[frozen]`` table.
+
+Release 1.3 rounds the slice's reciprocal code to nearest (Kaunas-BGS
+interface, section 5.3). It was planned in metal alone, but the spare cells
+within reach cannot hold the new logic, as the trial figures in the
+Kaunas-BGS design review, section 4, show. The steps below are those it
+ran.
+
+1. The release 1.1 slice and the release 1.2 top are rebuilt by their own
+   stages. The change stops unless their final DEF and GDS files have the
+   checksums of the release records (``eco/slice_start.sha256``, target
+   ``eco-slice-start``).
+2. The patches ``eco/rtl.patch``, ``eco/tb.patch``, ``eco/slice_rtl.patch``
+   and ``eco/slice_tb.patch`` are applied in this order to a copy of
+   ``rtl/`` and ``tb/`` in ``build/bgs_slice_eco/src/``, and the patched
+   slice is synthesized with the slice's settings.
+3. The spare-cell derivation of section 10.2 runs on the slice first, and
+   make stops unless it reports that the change needs base layers. Its list
+   of changed registers feeds ``eco/slice_cone.py``, which copies their
+   cones from the patched synthesis into a patch of added cells
+   (``eco_rounding_N``, with nets ``eco_rounding_net_N``), removed cells
+   (those of the old cone that fed only these registers) and pin
+   connections. The derived file must equal the committed
+   ``eco/slice_patch.csv`` (target ``eco-slice-patch``).
+4. ``eco/slice_base.tcl`` reads the released final database, removes the
+   fill, adds and removes the cells, and places the new ones with the
+   legalizer while every other cell is locked. It then puts the fill back
+   and removes the wires of the changed nets.
+5. ``eco/slice_hold.tcl`` reads a copy of the patched DEF in a session of
+   its own. Every other routed net becomes special there, its shapes
+   special wires of ROUTED status, so the router cannot move them, and the
+   changed nets are routed with the signal layers set to M2 to M4.
+   ``eco/splice.py`` splices their wiring into another copy of the patched
+   DEF, and ``eco/slice_check.tcl`` reads it, runs the router's check,
+   stops on any marker and writes the database. The slice's own final
+   stage follows, and every file is written in ``build/bgs_slice_eco/``.
+6. ``eco/mask_compare.py`` (target ``eco-slice-compare``) compares the
+   patched DEF with the start, net by net and layer by layer. It stops on a
+   changed shape of a net that the patch does not change and on a changed
+   layer outside M1 to M4 and V1 to V3, unless its allowance file names
+   that net or layer with a reason. Its output is the list of masks and of nets
+   routed again, from which the exceptions of ``[frozen]`` are written.
+7. The changed slice is signed off by ``signoff/bgs_slice_eco.toml``, whose
+   ``[frozen]`` table starts from the release 1.1 slice DEF. Its views are
+   written in ``build/bgs_slice_eco/views/``, and the build stops unless
+   its LEF equals that of release 1.1, byte for byte.
+
+The change of release 1.3 is given in the table below, as the trial build
+slice-eco-trial-2 made it, which the release build repeats.
+
+============================  ==============================================
+Item                          Release 1.3
+============================  ==============================================
+registers changed             ``u_prepare.stage2_mu[0]``, ``[1]`` and
+                              ``[2]``, with bit 3 unchanged
+cells removed                 17, the cells of the old cone that fed those
+                              three registers alone
+cells added                   45, ``eco_rounding_0`` to ``eco_rounding_44``,
+                              each at most 3.3 um from its target
+pins rewired                  the D pins of the three registers
+spare cells used              none
+nets routed again             68, on M2 to M4, with 20,809 other nets held
+                              as special wires
+nets that differ from         85, the 68 routed again and the 17 removed
+release 1.1                   with their cells. No other net's wiring moved.
+router markers                0 after the route, 0 in the check of the
+                              spliced database
+masks                         every base layer (the cells, their M1
+                              included), V1 to V3 and M2 to M4, and M5 and
+                              V4 for the removed wires of ``_02563_``
+slack of the slice            setup WNS +34.2 ps, hold +15.0 ps, the same
+                              as the release 1.1 slice (layout tool
+                              report)
+sign-off slack of the slice   setup +39.3 ps, hold +16.5 ps
+                              (slice-eco-signoff-1)
+============================  ==============================================
+
+One of the rerouted nets, ``_02563_`` (``stage1_diagonal[6]``), had one M5
+wire and two V4 vias in release 1.1. They are removed with the rest of its
+old wiring, and no new wire is drawn on either layer, but the M5 and V4
+masks change with them. A first trial routed the changed nets with the
+router free to move their neighbours, as release 1.2 did. It moved 5
+neighbouring nets and used M1 to M6, where the held route moved none
+(slice-eco-trial-1).
+
+A change of the slice serves all eight instances and reaches the top as a
+new slice GDS and new Liberty views, one a corner, with the slice's LEF
+unchanged. The top's layout is not touched. Its database, netlist,
+constraints, extraction and spare inventory are those of release 1.2,
+copied into ``build/kaunas_bgs_eco_slice/`` and held to the release 1.2
+checksum of the final DEF, and only its GDS is merged again with the new
+slice GDS. The top is then judged again by
+``signoff/kaunas_bgs_eco_slice.toml``, with the top's locked limits, the
+patched design and bench, the new slice's GDS, Liberty views and power, and
+the ``[frozen]`` table of release 1.2, which starts from the release 1.1 top
+DEF. Its levels check reads the verdict of ``bgs_slice_eco``. The release
+1.3 top reads the new slice views through make variables of its own, and
+the release 1.1 and 1.2 stages keep reading those of release 1.1, so their
+checksums still hold. Because routing reads the
+slice as its LEF, the abstract check is the only check that holds the new
+slice GDS under the unchanged LEF.

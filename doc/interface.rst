@@ -262,12 +262,41 @@ For each vertex with position (x, y, z):
   scale of 1/256, so the solution converges to the mean disparity m.
 - D = max(w + lambda * deg, 16). With e = floor(log2 D) and f the four bits
   of D below its leading one, the reciprocal code holds sh = e - 3 (1 to 7)
-  and mu = min(floor(512 / (16 + f)) - 16, 15).
+  and mu = min(round(512 / (16 + f)) - 16, 15), rounded to the nearest
+  integer.
 - z = sat16((r * (16 + mu)) >>> sh), p = z.
 
 From prepare on, a vertex word holds x in [15:0], r in [31:16], p in
 [47:32], w in [55:48], mu in [59:56] and sh in [63:60]. The reduction of
 prepare is rho = sum of r * z over the grid.
+
+The code mu is rounded from release 1.3, a base-layer change of the slice.
+For f = 0 to 15, 512 / (16 + f) never lies midway between two integers, so
+the rounding has no tie. Releases 1.0 to 1.2 take the floor instead, with
+mu = min(floor(512 / (16 + f)) - 16, 15). The code of each f under both
+rules is given in the table below. The two differ at f = 3, 4, 10, 11, 13
+and 15, and sh is the same in every release.
+
+====  ==============  ========================  ===============
+f     512 / (16 + f)  mu, releases 1.0 to 1.2   mu, release 1.3
+====  ==============  ========================  ===============
+0     32.00           15                        15
+1     30.12           14                        14
+2     28.44           12                        12
+3     26.95           10                        11
+4     25.60           9                         10
+5     24.38           8                         8
+6     23.27           7                         7
+7     22.26           6                         6
+8     21.33           5                         5
+9     20.48           4                         4
+10    19.69           3                         4
+11    18.96           2                         3
+12    18.29           2                         2
+13    17.66           1                         2
+14    17.07           1                         1
+15    16.52           0                         1
+====  ==============  ========================  ===============
 
 5.4 Iteration
 -------------

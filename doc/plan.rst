@@ -1105,3 +1105,78 @@ the router may change wires and vias on the signal layers, M2 to M7 and V1
 to V6. Its goals are zero cells added, removed, resized and moved. The
 slice does not change and is signed off in the same run of ``make
 signoff``, and the own checks run on the patched top.
+
+10.2 Base-layer change of the slice in release 1.3
+--------------------------------------------------
+
+Release 1.3 rounds the reciprocal code of prepare to nearest (Kaunas-BGS
+interface, section 5.3). With the floor, 16 + mu never exceeds
+512 / (16 + f), so the reciprocal, and z with it, is low at every code.
+Taking the error of a code as (16 + mu) (16 + f) / 512 - 1, the floor gives
+-2.3% on average over the sixteen codes and -5.1% at f = 11. Rounded, the
+mean is -0.4% and the worst is -3.1%, at f = 0, where the clamp holds mu
+at 15. The RTL change is ``eco/slice_rtl.patch``, on the table of
+``bgs_prepare`` that feeds ``stage2_mu``, and the test change is
+``eco/slice_tb.patch``, on the reference model. Both stack on the release
+1.2 patches, and ``make`` applies all four in order to a copy in
+``build/bgs_slice_eco/src/``. The frozen sources, the release 1.1 and 1.2
+configurations and the release 1.2 patches and make rules are not edited,
+so ``make`` still rebuilds releases 1.1 and 1.2 exactly.
+
+The change was planned in metal alone inside the slice, so that one new
+slice layout serves all eight instances. The spare-cell derivation of
+release 1.2, run on the slice, finds three registers changed, bits 0 to 2
+of ``u_prepare.stage2_mu``. Synthesis merged the fraction selection and the
+code table into one cone of the eleven ``stage1_diagonal`` bits, and the
+release netlist has no net for the four fraction bits. The new logic must
+therefore be built from the diagonal bits, which takes far more two-input
+gates than the groups within reach hold (Kaunas-BGS design review,
+section 4). The change is made in the base layers of the slice, as a patch
+on the released database, and the specification is not cut to fit.
+
+The slice starts from the rebuilt release 1.1 slice and the top from the
+release 1.2 top, both held to the checksums of their release records. The
+change writes its databases, netlist, GDS, extraction and views in
+``build/bgs_slice_eco/``, and the top with the changed slice is merged and
+judged in ``build/kaunas_bgs_eco_slice/``. Nothing under
+``build/bgs_slice/`` is written, because the release 1.1 and 1.2 tops merge
+its GDS and the slice's ``[frozen]`` table starts from its DEF.
+
+The patch copies the patched synthesis's cone of the three registers into
+the released database and removes the cells of the old cone that fed those
+registers alone. It is derived again on every build and must equal the
+committed ``eco/slice_patch.csv``. The fill is removed, the new cells are
+placed by the legalizer while every other cell is locked, and the fill is
+put back. The router moves neighbouring wires whatever their wire type, so
+the changed nets are routed in a session of their own, read from a copy of
+the patched DEF, in which every other routed net is special and keeps its
+shapes as ROUTED special wires. The signal layers of that route are M2 to
+M4. The new wiring is spliced into a copy of the patched DEF, the router's
+check must find no marker on it, and the slice's final stage follows.
+
+A comparison of the patched DEF with the start, net by net and layer by
+layer, stops on a changed shape of a net that the patch does not change and
+on a changed layer outside M1 to M4 and V1 to V3, unless the release names
+that net or layer with its reason. Its output is the release's list of masks
+and of nets routed again. The changed slice is signed off by
+``bgs_slice_eco``, with the slice's locked limits, the patched design and
+bench (the top's bench, instance ``dut.u_slice_0``) and the patched slice
+synthesis as ``files.synth``. Its ``[frozen]`` table starts from the
+release 1.1 slice DEF, keeps the pins, pin order, outline, ports and clock
+tree, and holds every layer, with the nets of the committed comparison as
+its exceptions. Its goals bound the cells added and removed to the patch
+file's counts, the cells resized and moved to zero, and ``nets_rerouted``
+to the length of that list. Six planted faults each put one changed code
+back to its release 1.2 value, and the patched bench must fail on each. The
+slice's LEF must equal that of release 1.1, byte for byte.
+
+The top's layout is that of release 1.2, byte for byte. It is merged with
+the new slice GDS and signed off by ``kaunas_bgs_eco_slice``, with the
+top's locked limits, the new slice's GDS, Liberty views and power, the
+patched design and bench, and the ``[frozen]`` table of release 1.2, which
+starts from the release 1.1 top DEF. The record rows of both configurations
+are written by development runs and committed before the release. One
+``make signoff`` from an empty build folder then rebuilds releases 1.1 and
+1.2 to their checksums, makes the change, signs off both configurations and
+runs every own check on the release 1.3 build, and the release runs of the
+sign-off command judge the same build.
