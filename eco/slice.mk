@@ -317,3 +317,20 @@ eco-slice-report: $(ECO_SLICE_SLACK)/start.txt $(ECO_SLICE_SLACK)/eco.txt
 	paste $^ | awk 'NR == 1 { printf "%-34s %13s %13s %13s %13s\n", "paths", "setup_ss_1.1", "setup_ss_1.3", "hold_ff_1.1", "hold_ff_1.3"; next } \
 	    { n = split($$0, field, "\t"); split(field[1], before, "  +"); split(field[2], after, "  +"); \
 	      printf "%-34s %13s %13s %13s %13s\n", before[1], before[2], after[2], before[3], after[3] }'
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The changed slice around the prepare unit, with the added cells and the
+# nets routed again highlighted
+doc/figures/bgs_slice_eco.png: $(ECO_SLICE_BUILD)/final.odb eco/picture.tcl $(ECO_SLICE_PATCH)
+	mkdir -p doc/figures
+	PICTURE_DEF=$(ECO_SLICE_BUILD)/final.def PICTURE_OUT=$@ PICTURE_AREA='70 13 83 25' \
+	PICTURE_CELLS="$$(awk -F, '$$1 == "add" { print $$2 }' $(ECO_SLICE_PATCH) | tr '\n' ' ')" \
+	PICTURE_NETS="$$(tr '\n' ' ' < $(ECO_SLICE_BUILD)/changed_nets.txt)" SLICE_LEF=$(ECO_SLICE_VIEWS)/bgs_slice.lef \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO_SLICE_BUILD)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_SLICE_BUILD)/logs/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: picture-eco-slice
+picture-eco-slice: doc/figures/bgs_slice_eco.png
