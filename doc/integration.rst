@@ -678,8 +678,8 @@ through the flow from the netlist, with the new cells placed by the
 legalizer, and the level and every level above it are signed off again
 without a ``[frozen]`` table.
 
-Release 1.3 rounds the slice's reciprocal code to nearest (Kaunas-BGS
-interface, section 5.3). It was planned in metal alone, but the spare cells
+Release 1.3, commit 1a08e1b, rounds the slice's reciprocal code to nearest
+(Kaunas-BGS interface, section 5.3). It was planned in metal alone, but the spare cells
 within reach cannot hold the new logic, as the trial figures in the
 Kaunas-BGS design review, section 4, show. The steps below are those it
 ran.
@@ -724,7 +724,8 @@ ran.
    its LEF equals that of release 1.1, byte for byte.
 
 The change of release 1.3 is given in the table below, as the trial build
-slice-eco-trial-2 made it, which the release build repeats.
+slice-eco-trial-2 made it and the release build at commit 1a08e1b
+repeated, byte for byte.
 
 ============================  ==============================================
 Item                          Release 1.3

@@ -135,7 +135,9 @@ The release 1.2 top netlist with the changed slice netlist
 eco-slice-bench-netlist-patched``, 2026-12-23). That slice netlist was a
 development build of the change, written at 15:51 UTC that day (sha256
 7740912b...), and not a released one. The run must be made again on the
-netlist that is signed off.
+netlist that is signed off. ``make signoff`` at the release commit 1a08e1b
+made it again on the released slice netlist, and it passed
+(``eco-slice-bench-netlist``, record of release 1.3).
 
 The sign-off command's own bench, which runs in another simulator, was run
 on a copy of the ``kaunas_bgs_eco`` configuration that reads

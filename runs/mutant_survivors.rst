@@ -163,3 +163,14 @@ equivalent.
   after the change no run can reach that branch. Release 1.1 caught this
   mutant in the limits run's frame with a count of 0, which now runs one
   iteration.
+
+6 Draw of release 1.3
+=====================
+
+The changed slice (``bgs_slice_eco``, run slice-eco-signoff-1) caught 29
+of 30 in the draw of all modules and 16 of 20 in the draw of control
+logic. Its survivors are slice 26 and control 93, 96, 100 and 102 of
+section 2, as in release 1.1. The top with the changed slice
+(``kaunas_bgs_eco_slice``, run top-eco-slice-signoff-1) caught 26 of 30 and
+18 of 20, with the survivors of release 1.2 (top 0, 9, 11 and 19, control
+101 and 108). No survivor is new, and none has been proved equivalent.

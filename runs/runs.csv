@@ -43,3 +43,16 @@ slice-signoff-16,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,0c495f8
 eco-signoff-2,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,0c495f8
 slice-release-3,bgs_slice,release,39.3,0.0,16.5,0,0,8401.6,0c495f8
 eco-release-1,kaunas_bgs_eco,release,80.9,0.0,7.6,0,0,119471.5,0c495f8
+slice-eco-derive-1,bgs_slice_eco,patch,,,,,,,779b802
+slice-eco-trial-1,bgs_slice_eco,eco,34.2,0.0,15.0,,0,8404.1,779b802
+slice-eco-trial-2,bgs_slice_eco,eco,34.2,0.0,15.0,,0,8404.1,779b802
+slice-eco-record-1,bgs_slice_eco,signoff,39.3,0.0,16.5,0,0,8404.1,c3f839b
+top-eco-slice-record-1,kaunas_bgs_eco_slice,signoff,80.9,0.0,7.6,0,0,119471.5,c3f839b
+slice-eco-drc-seed2,bgs_slice_eco,drc,,,,,0,,c3f839b
+slice-signoff-17,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,1a08e1b
+eco-signoff-3,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,1a08e1b
+slice-eco-signoff-1,bgs_slice_eco,signoff,39.3,0.0,16.5,0,0,8404.1,1a08e1b
+top-eco-slice-signoff-1,kaunas_bgs_eco_slice,signoff,80.9,0.0,7.6,0,0,119471.5,1a08e1b
+slice-eco-release-1,bgs_slice_eco,release,39.3,0.0,16.5,0,0,8404.1,1a08e1b
+slice-eco-drc-seed2-release,bgs_slice_eco,drc,,,,,0,,1a08e1b
+top-eco-slice-release-1,kaunas_bgs_eco_slice,release,80.9,0.0,7.6,0,0,119471.5,1a08e1b

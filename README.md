@@ -14,65 +14,72 @@ The routed top level of release 1.1 (run top-signoff-10, commit a48d692):
 slices in two rows around the keep-out at the middle of the south edge,
 stream logic in the north-west pocket, the solver control in the centre
 pocket and the buses in the channel between the rows. Release 1.2 changes
-it in metal alone, with the same cells in the same places.
+it in metal alone, with the same cells in the same places, and release 1.3
+changes the slice inside it, in its base layers, with the top's layout that
+of release 1.2 byte for byte.
 
 ## Status
 
-Release 1.2 is commit 0c495f8, and it is signed off from one clean run at
+Release 1.3 is commit 1a08e1b, and it is signed off from one clean run at
 it. `make signoff`, started from an empty build folder at that commit,
-rebuilt both levels of release 1.1 to the checksums of the release 1.1
-record, gave SIGNOFF PASS for the slice (run slice-signoff-16), applied the
-metal-only change to the top and gave SIGNOFF PASS for the patched top
-under its own configuration, `kaunas_bgs_eco` (run eco-signoff-2, with its
-`[frozen]` table against release 1.1, its goals, the planted faults and
-the record judged). It then passed all 21 own checks on the slice and the
-patched top, and the patched bench failed in its changed frame on the
-frozen RTL and netlist and passed on the patched ones. The release runs of
-the sign-off command on the same build, each into a folder of its own,
-gave SIGNOFF PASS for both (runs slice-release-3 and eco-release-1). A
-second build at that commit gave the same final DEF and GDS files at every
-level, byte for byte. The table below gives each target against the
-measured result; unless it says otherwise, a figure comes from those runs
-or from the own checks that followed them. Runs are described in
-[runs/](runs/), this release in
-[runs/release_1_2.rst](runs/release_1_2.rst), and
+rebuilt release 1.1 and release 1.2 to the checksums of their records and
+signed off both again (runs slice-signoff-17 and eco-signoff-3, with the
+own checks and the patched bench of release 1.2). It then made the slice
+change of release 1.3 and gave SIGNOFF PASS for the changed slice under its
+own configuration, `bgs_slice_eco` (run slice-eco-signoff-1, with its
+`[frozen]` table against the release 1.1 slice, its goals, the planted
+faults and the record judged), and for the release 1.2 top around it,
+`kaunas_bgs_eco_slice` (run top-eco-slice-signoff-1, whose levels check
+read slice-eco-signoff-1). All 21 own checks passed on the release 1.3
+build, and the bench of both patches failed in its new frame on the
+release 1.2 RTL and netlists and passed on the release 1.3 ones. The
+release runs of the sign-off command on the same build, each into a folder
+of its own, gave SIGNOFF PASS for both (runs slice-eco-release-1 and
+top-eco-slice-release-1). A second build at that commit gave the same
+final DEF and GDS files at every level, byte for byte. The table below
+gives each target against the measured result for release 1.3; unless it
+says otherwise, a figure comes from those runs or from the own checks that
+followed them. Runs are described in [runs/](runs/), this release in
+[runs/release_1_3.rst](runs/release_1_3.rst), and
 [signoff/pending](signoff/pending) holds no row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration count of 0 | taken as 1 (interface, section 4.1) | one iteration in the limits run's frame with a count of 0 | bench `test=limits`, RTL and gate level |
-| Metal-only change | no cell added, removed, resized or moved; base layers, pins, outline, ports and clock tree kept | 0, 0, 0 and 0; 160 nets routed again, no clock net | eco-signoff-2 |
+| Reciprocal code | rounded to nearest (interface, section 5.3) | each of the six changed codes shown by the sparse run's frame "rounded codes"; each put back alone is caught | bench `test=sparse`, RTL and gate level; slice-eco-signoff-1 faults |
+| Slice change | no other net moved; new wiring on M2 to M4 | 45 cells added, 17 removed, 0 resized or moved; 85 nets differ, all of the patch; masks: base layers, V1 to V4, M2 to M5 (M5 and V4 by removal only) | slice-eco-signoff-1, `make eco-slice-compare` |
+| Top metal-only change (release 1.2) | no cell added, removed, resized or moved; base layers, pins, outline, ports and clock tree kept | 0, 0, 0 and 0; 160 nets routed again, no clock net; layout unchanged in release 1.3 | top-eco-slice-signoff-1 |
 | Iteration time | at most 6,200 cycles | 6,193 cycles | bench `test=workload` |
 | Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` |
-| Slice setup, SS, 5% OCV | met | +39.3 ps | slice-signoff-16 |
-| Slice hold, SS and FF | met | +16.5 ps | slice-signoff-16 |
-| Top setup, SS | met | +80.9 ps | eco-signoff-2 |
-| Top hold, SS and FF | met | +7.6 ps | eco-signoff-2 |
+| Slice setup, SS, 5% OCV | met | +39.3 ps | slice-eco-signoff-1 |
+| Slice hold, SS and FF | met | +16.5 ps | slice-eco-signoff-1 |
+| Top setup, SS | met | +80.9 ps | top-eco-slice-signoff-1 |
+| Top hold, SS and FF | met | +7.6 ps | top-eco-slice-signoff-1 |
 | Flat timing, whole engine | met | setup +38.7 ps, hold +9.4 ps | own check |
 | Clock slew at the registers, TT | at most 60 ps | 31.9 ps (slice), 44.7 ps (top) | both runs |
-| Slice IR drop | 0.6% of the 2.4% at peak | 0.50% | slice-signoff-16 |
-| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.09% (`u_slice_3`, VDD) | own check |
-| Top IR drop, slices at 26.64 mW each | 1.8% | 0.91% VSS | eco-signoff-2 |
-| Power, workload at TT | none | 216.4 mW | eco-signoff-2 |
-| SRAM macros | 64 | 64, eight a slice | eco-signoff-2 |
-| Placed cells, slice | estimate 26,000 (plan 19,666) | 19,426 and 300 spare cells | slice-signoff-16 |
-| Placed cells, top | estimate 16,000 (plan 30,209) | 28,995 and 552 spare cells, 7 of them used | eco-signoff-2 |
-| Placed cells, engine | estimate 224,000 (plan 187,537) | 184,403 and 2,952 spare cells | both runs |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.50% | slice-eco-signoff-1 |
+| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.10% (`u_slice_3`, VDD) | own check |
+| Top IR drop, slices at 26.80 mW each | 1.8% | 0.91% VSS | top-eco-slice-signoff-1 |
+| Power, workload at TT | none | 217.7 mW | top-eco-slice-signoff-1 |
+| SRAM macros | 64 | 64, eight a slice | top-eco-slice-signoff-1 |
+| Placed cells, slice | estimate 26,000 (plan 19,666) | 19,454 and 300 spare cells | slice-eco-signoff-1 |
+| Placed cells, top | estimate 16,000 (plan 30,209) | 28,995 and 552 spare cells, 7 of them used | top-eco-slice-signoff-1 |
+| Placed cells, engine | estimate 224,000 (plan 187,537) | 184,627 and 2,952 spare cells | both runs |
 | Spare cells | 1% to 2% of each level, every logic cell within 25 um of a group | slice 25 groups, 1.54%, 19.9 um; top 46 groups, 545 unused (1.88%), 23.3 um | own spare checks |
-| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-signoff-16 |
-| Top outline | goal of at most 164,000 um2 | 163,800 um2 | eco-signoff-2 |
-| Outline, pins, bumps and port budgets | as in release 1.0 | unchanged; the top's LEF is that of release 1.1, byte for byte | view check, eco-signoff-2 |
+| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-eco-signoff-1 |
+| Top outline | goal of at most 164,000 um2 | 163,800 um2 | top-eco-slice-signoff-1 |
+| Outline, pins, bumps and port budgets | as in release 1.0 | unchanged; the LEF of each level is that of release 1.1, byte for byte | view check, top-eco-slice-signoff-1 |
 | Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | floorplan check |
 | SLVT share | at most 35% | slice 17.8%, top 11.4% | own check |
-| Clock arrival at SRAM and slice pins | own bound of 5% | 2.0% (slice), 1.3% (top) | own check |
+| Clock arrival at SRAM and slice pins | own bound of 5% | 2.0% (slice), 1.8% (top) | own check |
 | Hand-off views, every corner | within 10 ps of the layout | slice 4.0 ps, top 5.7 ps | own view checks |
-| Slice abstract | protects the slice without the top's blockage | every drawn shape under a pin or obstruction; no top blockage, 0 router violations | abstract check, eco-signoff-2 |
+| Slice abstract | protects the slice without the top's blockage | every drawn shape of the changed slice's GDS under a pin or obstruction; no top blockage, 0 router violations | abstract check, top-eco-slice-signoff-1 |
 | Both resets in mid-traffic | outcome of the interface, section 3.2 of the integration notes | passes in splat and in slicing | bench `test=both_resets` |
-| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-signoff-16 |
-| Mutants, top draw (patched RTL) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | eco-signoff-2 |
-| Coverage | 90% lines and branches | met | eco-signoff-2 |
-| Planted faults | each caught | 10 of 10 (slice), 25 of 25 (patched top) | slice-release-3, eco-release-1 |
-| Sign-off | SIGNOFF PASS at both levels | PASS for `bgs_slice` and `kaunas_bgs_eco` | slice-signoff-16, eco-signoff-2 |
+| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-eco-signoff-1 |
+| Mutants, top draw (patched RTL) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-eco-slice-signoff-1 |
+| Coverage | 90% lines and branches | met | slice-eco-signoff-1, top-eco-slice-signoff-1 |
+| Planted faults | each caught | 15 of 15 (changed slice), 10 of 10 (top) | slice-eco-release-1, top-eco-slice-release-1 |
+| Sign-off | SIGNOFF PASS at both levels | PASS for `bgs_slice_eco` and `kaunas_bgs_eco_slice` | slice-eco-signoff-1, top-eco-slice-signoff-1 |
 
 The cell counts exclude tap, fill and decap cells, and count the spare
 cells apart. The estimates are those of the specification, and the plan's
@@ -85,40 +92,83 @@ fix of each serious review finding that a simulation shows, and damage an
 input of each own check (Kaunas-BGS design review, section 1, and the own
 checks' README, section 3).
 
-What stays open or unchecked at commit 0c495f8:
+What stays open or unchecked at commit 1a08e1b:
 
+- The slice change of release 1.3 needs base layers (the spare groups
+  cannot hold the new code logic), so every base-layer mask of the slice is
+  made again, with V1 to V4 and M2 to M5. M5 and V4 change only by the
+  removal of one rerouted net's old wire and vias.
+- The eleven input nets of the new code logic also lost pins of removed
+  cells, and were routed anew on M2 to M4 instead of keeping their wiring
+  and gaining a branch.
 - The sign-off DRC deck ran on 36 of the slice's 156 windows and on 331 of
-  the top's 1,652, as the command draws them. The rest of each die was not
-  checked by the deck in these runs.
+  the top's 1,652, as the command draws them. The four windows that hold
+  the slice change were all drawn by a further run with another draw
+  (slice-eco-drc-seed2-release). The rest of each die was not checked by the deck
+  in these runs.
 - The SRAM has a typical-only timing view, and its power is what that view
   states. The SRAM timing margins, the power and every IR drop are
-  therefore estimates; the 64 SRAMs draw an estimated 181.5 mW of
-  the 216.4 mW.
+  therefore estimates.
 - Mutant survivors, none proved equivalent: one of the slice's all-modules
-  draw and four of its control draw, four of the patched top's all-modules
-  draw and two of its control draw. Each changes nothing that a port shows
-  in any run that the top can make, or changes power only (a bank's read
-  clock gate held open, which the testbench cannot see without reaching
-  inside the design). One of the top's, new in release 1.2, changes only
-  the branch for a working iteration count of 0, which the change made
-  unreachable. The reasons are in the record of mutant survivors.
+  draw and four of its control draw, and four of the all-modules draw and two of the control draw of the top's. Each
+  changes nothing that a port shows in any run that the top can make, or
+  changes power only (a bank's read clock gate held open, which the
+  testbench cannot see without reaching inside the design). One of the
+  top's changes only the branch for a working iteration count of 0, which
+  release 1.2 made unreachable. The reasons are in the record of mutant
+  survivors.
 - The review finding R14 in its asynchronous form (the core side of the
   stream reset asserted without a clock edge) has no planted fault, because
   a simulation without delays does not show it.
 - The sign-off's comparison of RTL and netlist rests on 64 random runs of
-  20,000 cycles for 268 of the slice's 9,923 compare points and 212 of the
-  top's 26,613.
-- The derivation of the spare patch compared 785 of the top's 8,479
-  registers on random patterns alone; the sign-off's equivalence check of
-  the patched netlist against the patched synthesis passed.
+  20,000 cycles for 271 of the changed slice's 9,923 compare points and 212
+  of the top's 26,613.
+- The derivations compared 785 of the top's 8,479 registers (release 1.2)
+  and 504 of the slice's 3,075 (release 1.3) on random patterns alone; the
+  sign-off's equivalence checks of both changed netlists against their
+  patched synthesis passed.
 - The abstract check does not see the SRAMs' metal, which the kit does not
   draw.
 
 The RTL is frozen at 4ef3308 (record `rtl_freeze`) and did not change for
-releases 1.1 and 1.2; the change of release 1.2 is the patch
-`eco/rtl.patch`, which `make` applies to a copy. The testbench and its
-reference model changed after the freeze, as the records of mutant
-survivors and of releases 1.1 and 1.2 describe.
+releases 1.1 to 1.3; the changes of releases 1.2 and 1.3 are the patches
+`eco/rtl.patch` and `eco/slice_rtl.patch`, which `make` applies to a copy.
+The testbench and its reference model changed after the freeze, as the
+records of mutant survivors and of releases 1.1 to 1.3 describe.
+
+## Release 1.3
+
+Release 1.3 is commit 1a08e1b. The reciprocal code of the slice's prepare
+unit is rounded to nearest (Kaunas-BGS interface, section 5.3), which
+changes six of its sixteen codes. The change was planned in metal alone
+inside the slice, but the spare-cell derivation showed that the new code
+logic needs far more cells than the slice's spare groups hold (68 NAND2 and
+NOR2 for one bit against 12 and 12 within reach), so it is a base-layer
+change of the slice. The patch, [eco/slice_patch.csv](eco/slice_patch.csv),
+copies the patched synthesis's cone of the three changed code registers
+into the release 1.1 slice: 45 cells added and 17 removed, no other cell
+moved or resized, no spare cell used. The 68 changed nets were routed on
+M2 to M4 with every other net held as special wires, so no other net's
+wiring moved. The masks that change are every base layer (the cells, their
+M1 included) and V1 to V3, M2 to M4, and M5 and V4, on which one rerouted
+net lost its old wires and no shape was added. The slice's LEF is that of
+release 1.1, byte for byte, and the top's layout is that of release 1.2;
+one new slice GDS and new slice Liberty views serve all eight instances.
+The picture below (`make picture-eco-slice`) shows the changed slice around
+the prepare unit, with the added cells and the nets routed again
+highlighted.
+
+![Changed slice](doc/figures/bgs_slice_eco.png)
+
+The record [runs/release_1_3.rst](runs/release_1_3.rst) gives the verdicts,
+the masks, the checksums of the released layouts and the DRC windows of the
+patch; [runs/eco_slice_trials.rst](runs/eco_slice_trials.rst) the trials
+that showed the need for base layers and for holding the other nets;
+[runs/eco_rounding.rst](runs/eco_rounding.rst) the failing bench on the
+release 1.2 design and the six planted faults of the changed codes; and
+the Kaunas-BGS integration notes, section 10.3, the procedure as run. The
+views of release 1.3 are in [views/bgs_slice_eco/](views/bgs_slice_eco/)
+and [views/kaunas_bgs_eco_slice/](views/kaunas_bgs_eco_slice/).
 
 ## Release 1.2
 
@@ -129,7 +179,8 @@ patches in [eco/](eco/), and the change is a derived spare patch,
 [eco/spare_patch.csv](eco/spare_patch.csv), that rewires seven spare cells
 of the top's groups g25 and g03 (26 pins) next to the shadow registers of
 the configuration decoder. Its wiring moved 160 nets, none of them a clock
-net, and no cell was added, removed, resized or moved. The picture below
+net, on thirteen masks (every metal and via layer from M1 to M7), and no
+cell was added, removed, resized or moved. The picture below
 (`make picture-eco`, from a build whose final DEF has the checksum of the
 release record) shows the patched top between the row channel and the
 centre pocket, with the nets that the patch joins highlighted.
@@ -196,7 +247,14 @@ folder `build/` is created on first use.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice and the patched top in `build/handoff/` |
 | `make handoff-release` | the top's LEF and Liberty views and both spare inventories copied from `build/handoff/` to `views/kaunas_bgs/` |
 | `make check-own-eco` | the own checks of [checks/](checks/README.rst) on the slice and the patched top (`make check-own` on the release 1.1 top) |
-| `make signoff` | both levels of release 1.1 rebuilt to their checksums, the slice signed off, the top changed by the ECO and signed off, then the own checks |
+| `make eco-slice-sources`, `make eco-slice-synth` | the RTL and testbench copied and patched by both releases' patches, and the patched slice synthesized, in `build/bgs_slice_eco/` |
+| `make eco-slice-patch` | the spare-cell derivation on the slice, which must stop for base layers, and the base-layer patch derived again and compared with `eco/slice_patch.csv` |
+| `make eco-slice`, `make eco-slice-gds`, `make eco-slice-views` | the release 1.1 slice, held to its checksums, changed by `eco/slice_patch.csv` with every other net held, its GDS and its views, in `build/bgs_slice_eco/` |
+| `make eco-slice-compare`, `make check-eco-slice-compare` | the per-net, per-layer comparison with the release 1.1 slice, and its two damaged inputs |
+| `make eco-slice-top`, `make eco-slice-handoff` | the release 1.2 top merged with the changed slice, and the hand-off views of release 1.3, in `build/kaunas_bgs_eco_slice/` |
+| `make eco-slice-report` | the slack of the changed code registers, the ports and the halo, against release 1.1 |
+| `make check-own-eco-slice` | the own checks on release 1.3 |
+| `make signoff` | releases 1.1 and 1.2 rebuilt to their checksums and signed off, the slice change made, `bgs_slice_eco` and `kaunas_bgs_eco_slice` signed off, then the own checks and benches of both changes |
 | `make ci` | the continuous-integration checks (the test command) |
 
 The test command is `make ci`, which `.ci/run` calls.
@@ -212,4 +270,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | [doc/grid.rst](doc/grid.rst) | power grid and IR drop of each slice instance |
 | [checks/README.rst](checks/README.rst) | the own checks, their limits and planted faults |
 | [views/kaunas_bgs/](views/kaunas_bgs/) | released LEF and Liberty views of the top and the spare inventories of both levels, written by `make handoff` |
+| [views/bgs_slice_eco/](views/bgs_slice_eco/), [views/kaunas_bgs_eco_slice/](views/kaunas_bgs_eco_slice/) | Liberty views of the changed slice and of the top around it, and the slice's inventory, written by `make eco-slice-handoff` |
 | [runs/](runs/) | run table and run records |
