@@ -10,7 +10,16 @@ SHELL       := bash
 BUILD  := build
 LEVELS := bgs_slice kaunas_bgs
 
+# make GRADE=NAME builds a speed grade by the same rules, each level into a
+# folder of its own (build/LEVEL_NAME), with the sources, constraints and
+# views that grade/grade.mk names
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
 include tools/tools.mk
+ifneq ($(GRADE),)
+include grade/grade.mk
+endif
 -include flow/kaunas_bgs/rules.mk
 -include checks/checks.mk
 
@@ -70,15 +79,16 @@ FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,$(so
 # Synthesis
 # ----------------------------------------------------------------------------
 define synth_rules
-$(BUILD)/$(1)/synth.stamp: $$(RTL_$(1)) $$(SDC_$(1)) $$(LIBS_$(1)) tools/synth.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/synth.stamp: $$(RTL_$(1)) $$(SDC_$(1)) $$(LIBS_$(1)) tools/synth.tcl $$(SYNTH_AFTER_INPUTS_$(1)) $(FLOW_COMMON) FORCE
 	@test -n '$$(RTL_$(1))' || { echo "no RTL files for $(1): $$(DESIGN_$(1)) missing or empty"; exit 1; }
 	@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_SETTINGS) $$(RESETS_$(1)) $$(BLACKBOX_$(1)))
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+$(BUILD)/$(1)$(GRADE_SUFFIX)/synth.v: $(BUILD)/$(1)$(GRADE_SUFFIX)/synth.stamp
 	$$(call synthesize,$(1),$(1),$$(SDC_$(1)),$$(RTL_$(1)),$$(RESETS_$(1)),$$(BLACKBOX_$(1)),$$(LIBS_$(1)))
+	$$(SYNTH_AFTER_$(1))
 
 .PHONY: synth-$(1)
-synth-$(1): $(BUILD)/$(1)/synth.v
+synth-$(1): $(BUILD)/$(1)$(GRADE_SUFFIX)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
@@ -89,19 +99,19 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # netlist) and writes its own .odb and .def under build/LEVEL/.
 # $(call stage_rules,level,stage,previous result)
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(3) $$(SDC_$(1)) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).stamp: $(3) $$(SDC_$(1)) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/settings.tcl) $$(GRADE_FLOW_$(1)) $(FLOW_COMMON) FORCE
 	@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_SETTINGS))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+$(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).stamp
 	$$(call layout_stage,$(1),$(2),$$(SDC_$(1)))
 
 .PHONY: $(2)-$(1)
-$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+$(2)-$(1): $(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).odb
 endef
 
 # $(call stage_before,stage,before,remaining stages)
 stage_before = $(if $(3),$(if $(filter $(1),$(firstword $(3))),$(2),$(call stage_before,$(1),$(firstword $(3)),$(wordlist 2,$(words $(3)),$(3)))))
-previous_result = $(if $(filter synth,$(1)),$(BUILD)/$(2)/synth.v,$(BUILD)/$(2)/$(1).odb)
+previous_result = $(if $(filter synth,$(1)),$(BUILD)/$(2)$(GRADE_SUFFIX)/synth.v,$(BUILD)/$(2)$(GRADE_SUFFIX)/$(1).odb)
 
 $(foreach level,$(LEVELS),\
   $(foreach stage,$(STAGES_$(level)),\
@@ -114,25 +124,25 @@ $(foreach level,$(LEVELS),\
 # what it measures. A level without CHECK_STAGE takes its last stage.
 CHECK_STAGE_bgs_slice  ?= place
 CHECK_STAGE_kaunas_bgs ?= place
-last_result = $(BUILD)/$(1)/$(or $(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1))))
+last_result = $(BUILD)/$(1)$(GRADE_SUFFIX)/$(or $(CHECK_STAGE_$(1)),$(lastword $(STAGES_$(1))))
 
 define check_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(call last_result,$(1)).odb
-	mkdir -p $(BUILD)/$(1)/reports
-	CHECK_LEVEL=$(1) CHECK_DEF=$(call last_result,$(1)).def CHECK_NETLIST=$(BUILD)/$(1)/synth.v \
-	    $(VIEWER) checks/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.txt 2>&1 \
-	    || { grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)/reports/floorplan_check.txt; exit 1; }
-	grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)/reports/floorplan_check.txt
+	mkdir -p $(BUILD)/$(1)$(GRADE_SUFFIX)/reports
+	CHECK_LEVEL=$(1) CHECK_DEF=$(call last_result,$(1)).def CHECK_NETLIST=$(BUILD)/$(1)$(GRADE_SUFFIX)/synth.v \
+	    $(VIEWER) checks/floorplan_check.tcl > $(BUILD)/$(1)$(GRADE_SUFFIX)/reports/floorplan_check.txt 2>&1 \
+	    || { grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)$(GRADE_SUFFIX)/reports/floorplan_check.txt; exit 1; }
+	grep -E '^(FAIL|ERROR)|passed' $(BUILD)/$(1)$(GRADE_SUFFIX)/reports/floorplan_check.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 .PHONY: picture-bgs_slice
-picture-bgs_slice: $(BUILD)/bgs_slice/place.png
+picture-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.png
 
-$(BUILD)/bgs_slice/place.png: $(BUILD)/bgs_slice/place.odb flow/common/picture.tcl
-	PICTURE_DEF=$(BUILD)/bgs_slice/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
-	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice/logs/picture.log 2>&1
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.png: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.odb flow/common/picture.tcl
+	PICTURE_DEF=$(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/picture.log 2>&1
 	test -s $@
 
 # ----------------------------------------------------------------------------
@@ -145,15 +155,15 @@ KIT_GDS   := $(call kit_files,$$kit_cell_gds)
 KIT_LYT   := $(call kit_files,$$kit_lyt)
 KIT_EMPTY := $(call kit_files,$$kit_empty_cells)
 
-$(BUILD)/bgs_slice/final.gds: $(BUILD)/bgs_slice/final.odb flow/common/gds_merge.py flow/common/kit.tcl
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.gds: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.odb flow/common/gds_merge.py flow/common/kit.tcl
 	@test -n '$(KIT_GDS)' || { echo "no kit GDS files: FLOW_HOME unset or kit.tcl unreadable"; exit 1; }
-	klayout -zz -r flow/common/gds_merge.py -rd design=$(BUILD)/bgs_slice/final.def -rd lyt=$(KIT_LYT) \
+	klayout -zz -r flow/common/gds_merge.py -rd design=$(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.def -rd lyt=$(KIT_LYT) \
 	    -rd lefs='$(KIT_LEFS)' -rd gds='$(KIT_GDS)' -rd empty='$(KIT_EMPTY)' -rd out=$@.new \
-	    > $(BUILD)/bgs_slice/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/bgs_slice/logs/gds.log; rm -f $@.new; exit 1; }
+	    > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 .PHONY: gds-bgs_slice
-gds-bgs_slice: $(BUILD)/bgs_slice/final.gds
+gds-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.gds
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
@@ -162,16 +172,16 @@ gds-bgs_slice: $(BUILD)/bgs_slice/final.gds
 # slow view.
 VIEW_STAGE_bgs_slice ?= final
 
-$(BUILD)/bgs_slice/views/bgs_slice_%.lib: $(BUILD)/bgs_slice/$(VIEW_STAGE_bgs_slice).odb flow/bgs_slice/views.tcl $(SDC_bgs_slice)
-	mkdir -p $(BUILD)/bgs_slice/logs
-	LEVEL=bgs_slice BUILD_DIR=$(BUILD)/bgs_slice SDC='$(SDC_bgs_slice)' SDC_NO_DRIVERS=1 \
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_%.lib: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/$(VIEW_STAGE_bgs_slice).odb flow/bgs_slice/views.tcl $(SDC_bgs_slice)
+	mkdir -p $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs
+	LEVEL=bgs_slice BUILD_DIR=$(BUILD)/bgs_slice$(GRADE_SUFFIX) SDC='$(SDC_bgs_slice)' SDC_NO_DRIVERS=1 \
 	VIEW_STAGE=$(VIEW_STAGE_bgs_slice) VIEW_CORNER=$* \
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/bgs_slice/views.tcl \
-	    > $(BUILD)/bgs_slice/logs/views_$*.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/bgs_slice/logs/views_$*.log; exit 1; }
+	    > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/views_$*.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/views_$*.log; exit 1; }
 	test -s $@
 
-$(BUILD)/bgs_slice/views/bgs_slice_drawn.lef: $(BUILD)/bgs_slice/views/bgs_slice_ss.lib
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_drawn.lef: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_ss.lib
 	test -s $@
 
 # Each pin takes the metal of its net that touches it on its layer, which the
@@ -180,18 +190,18 @@ $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef: $(BUILD)/bgs_slice/views/bgs_slice
 # the slice's highest metal is obstructed over the outline, 0.5 um inside it on
 # the signal pin layers, where the signal pins now end, and open around the
 # supply pins, so that the top needs no blockage of its own.
-$(BUILD)/bgs_slice/views/bgs_slice.lef: $(BUILD)/bgs_slice/views/bgs_slice_drawn.lef flow/bgs_slice/abstract_pins.py flow/bgs_slice/abstract_cover.py
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice.lef: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_drawn.lef flow/bgs_slice/abstract_pins.py flow/bgs_slice/abstract_cover.py
 	{ python3 flow/bgs_slice/abstract_pins.py --band 1.0 $< $@.pins && $${PYTHON_EXE:-python3} flow/bgs_slice/abstract_cover.py \
-	    --technology '$(call kit_files,$$kit_tech_lef)' --inset 0.5 $< $@.pins $@.new; } > $(BUILD)/bgs_slice/logs/abstract_pins.log 2>&1 \
-	    || { cat $(BUILD)/bgs_slice/logs/abstract_pins.log; rm -f $@.pins $@.new; exit 1; }
-	cat $(BUILD)/bgs_slice/logs/abstract_pins.log
+	    --technology '$(call kit_files,$$kit_tech_lef)' --inset 0.5 $< $@.pins $@.new; } > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/abstract_pins.log 2>&1 \
+	    || { cat $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/abstract_pins.log; rm -f $@.pins $@.new; exit 1; }
+	cat $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/abstract_pins.log
 	rm $@.pins
 	mv $@.new $@
 
 .PHONY: views-bgs_slice
-views-bgs_slice: $(BUILD)/bgs_slice/views/bgs_slice.lef \
-                 $(BUILD)/bgs_slice/views/bgs_slice_tt.lib \
-                 $(BUILD)/bgs_slice/views/bgs_slice_ff.lib
+views-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice.lef \
+                 $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_tt.lib \
+                 $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice_ff.lib
 
 # ----------------------------------------------------------------------------
 # Committed results
@@ -199,23 +209,23 @@ views-bgs_slice: $(BUILD)/bgs_slice/views/bgs_slice.lef \
 # Each is made again by its own target and compared with the committed copy
 # by check-generated.
 .PHONY: figures power-sources check-generated
-figures: $(BUILD)/bgs_slice/place.odb $(BUILD)/bgs_slice/final.odb
+figures: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.odb $(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.odb
 	mkdir -p doc/figures
-	PICTURE_DEF=$(BUILD)/bgs_slice/place.def PICTURE_PNG=doc/figures/bgs_slice_placed.png PICTURE_WIDTH=480 \
-	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice/logs/figures.log 2>&1
-	PICTURE_DEF=$(BUILD)/bgs_slice/final.def PICTURE_PNG=doc/figures/bgs_slice.png PICTURE_WIDTH=480 PICTURE_ROUTING=1 \
-	    $(VIEWER) flow/common/picture.tcl >> $(BUILD)/bgs_slice/logs/figures.log 2>&1
-	test -s doc/figures/bgs_slice.png
+	PICTURE_DEF=$(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.def PICTURE_PNG=doc/figures/bgs_slice_placed$(GRADE_SUFFIX).png PICTURE_WIDTH=480 \
+	    $(VIEWER) flow/common/picture.tcl > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/figures.log 2>&1
+	PICTURE_DEF=$(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.def PICTURE_PNG=doc/figures/bgs_slice$(GRADE_SUFFIX).png PICTURE_WIDTH=480 PICTURE_ROUTING=1 \
+	    $(VIEWER) flow/common/picture.tcl >> $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/figures.log 2>&1
+	test -s doc/figures/bgs_slice$(GRADE_SUFFIX).png
 
-$(BUILD)/bgs_slice/power_sources.toml: $(BUILD)/bgs_slice/place.odb flow/bgs_slice/ir_sources.tcl flow/common/grid.tcl
-	SOURCES_DEF=$(BUILD)/bgs_slice/place.def SOURCES_OUT=$@ \
-	    $(VIEWER) flow/bgs_slice/ir_sources.tcl > $(BUILD)/bgs_slice/logs/ir_sources.log 2>&1
+$(BUILD)/bgs_slice$(GRADE_SUFFIX)/power_sources.toml: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.odb flow/bgs_slice/ir_sources.tcl flow/common/grid.tcl
+	SOURCES_DEF=$(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.def SOURCES_OUT=$@ \
+	    $(VIEWER) flow/bgs_slice/ir_sources.tcl > $(BUILD)/bgs_slice$(GRADE_SUFFIX)/logs/ir_sources.log 2>&1
 	test -s $@
 
-power-sources: $(BUILD)/bgs_slice/power_sources.toml
+power-sources: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/power_sources.toml
 	cp $< flow/bgs_slice/power_sources.toml
 
-check-generated: $(BUILD)/bgs_slice/power_sources.toml
+check-generated: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/power_sources.toml
 	diff -q $< flow/bgs_slice/power_sources.toml
 
 # ----------------------------------------------------------------------------
@@ -236,6 +246,7 @@ include ci.mk
 include eco/eco.mk
 include eco/slice.mk
 include eco/slice_bench.mk
+include grade/measure.mk
 include signoff.mk
 include handoff.mk
 

@@ -14,12 +14,12 @@ HANDOFF_MODES   := func shift
 # The final database and GDS of a level are read from HANDOFF_FROM_LEVEL.
 # Release 1.2 hands off the top of its metal-only change, and
 # HANDOFF_FROM_kaunas_bgs=$(BUILD)/kaunas_bgs gives the top of release 1.1.
-HANDOFF_FROM_bgs_slice  ?= $(BUILD)/bgs_slice
+HANDOFF_FROM_bgs_slice  ?= $(BUILD)/bgs_slice$(GRADE_SUFFIX)
 HANDOFF_FROM_kaunas_bgs ?= $(ECO_BUILD)
 
 # The slice's abstract is the one that the top reads, taken from the slice
 # views. The top's is written by the hand-off run.
-HANDOFF_LEF_bgs_slice  ?= $(BUILD)/bgs_slice/views/bgs_slice.lef
+HANDOFF_LEF_bgs_slice  ?= $(BUILD)/bgs_slice$(GRADE_SUFFIX)/views/bgs_slice.lef
 HANDOFF_LEF_kaunas_bgs ?=
 
 # The top times its slices by their hand-off view of the same corner
@@ -144,7 +144,7 @@ handoff:
 # and its sign-off run compares them with the ones built here. After a
 # layout change, make handoff-release copies the new views there, to be
 # committed with the change.
-HANDOFF_RELEASE  := views/kaunas_bgs
+HANDOFF_RELEASE  ?= views/kaunas_bgs
 handoff_released := $(addprefix $(HANDOFF)/kaunas_bgs/kaunas_bgs,.lef _spares.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
                     $(HANDOFF)/bgs_slice/bgs_slice_spares.csv
 

@@ -8,8 +8,8 @@
 # ahead of its run, whose planted faults check it.
 .PHONY: signoff signoff-bgs_slice signoff-kaunas_bgs signoff-kaunas_bgs_eco signoff-bgs_slice_eco \
         signoff-kaunas_bgs_eco_slice
-signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds $(SLICE_LEF)
-	signoff run signoff/bgs_slice.toml
+signoff-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.gds $(SLICE_LEF)
+	signoff run signoff/bgs_slice$(GRADE_SUFFIX).toml
 
 # The top's run reads the slice views of every corner, while its flow
 # builds only the slow one. The top's hand-off views and both spare
@@ -20,11 +20,11 @@ signoff-bgs_slice: $(BUILD)/bgs_slice/final.gds $(SLICE_LEF)
 # only the report of a sign-off run.
 # The release 1.1 top, judged by its own configuration. Its hand-off views
 # are then those of release 1.1.
-signoff-kaunas_bgs: signoff-bgs_slice views-bgs_slice $(BUILD)/kaunas_bgs/final.gds
-	$(MAKE) --no-print-directory HANDOFF_FROM_kaunas_bgs=$(BUILD)/kaunas_bgs handoff-kaunas_bgs \
+signoff-kaunas_bgs: signoff-bgs_slice views-bgs_slice $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/final.gds
+	$(MAKE) --no-print-directory HANDOFF_FROM_kaunas_bgs=$(BUILD)/kaunas_bgs$(GRADE_SUFFIX) handoff-kaunas_bgs \
 	    $(HANDOFF)/bgs_slice/bgs_slice_spares.csv
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
-	signoff run signoff/kaunas_bgs.toml
+	signoff run signoff/kaunas_bgs$(GRADE_SUFFIX).toml
 
 # Release 1.2: the release 1.1 top, held to its checksums, changed in metal
 # by the ECO stage and judged by the ECO's configuration. Its [frozen] table
@@ -48,9 +48,38 @@ signoff-kaunas_bgs_eco_slice: signoff-bgs_slice_eco eco-slice-top
 
 # After the own checks of each release, its patched bench at gate level: it
 # must fail on the release before and pass on the patched netlists.
-signoff: signoff-kaunas_bgs_eco
+signoff-releases: signoff-kaunas_bgs_eco
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory eco-bench-rtl eco-bench-netlist
 	$(MAKE) --no-print-directory signoff-kaunas_bgs_eco_slice
 	$(MAKE) --no-print-directory check-own-eco-slice
 	$(MAKE) --no-print-directory eco-slice-bench-rtl eco-slice-bench-netlist
+
+# ----------------------------------------------------------------------------
+# 1.1 GHz grade
+# ----------------------------------------------------------------------------
+# The targets above, made in the grade's folders from its own sources and
+# constraints. Its slice's hand-off views are written ahead of the slice's
+# run, whose rebuilt check compares them with the committed ones.
+.PHONY: signoff-bgs_slice_1100 signoff-kaunas_bgs_1100 signoff-grade signoff-releases
+signoff-bgs_slice_1100:
+	$(MAKE) --no-print-directory GRADE=1100 signoff-bgs_slice
+
+signoff-kaunas_bgs_1100:
+	$(MAKE) --no-print-directory GRADE=1100 signoff-kaunas_bgs
+
+signoff-grade:
+	$(MAKE) --no-print-directory GRADE=1100 signoff-kaunas_bgs
+	$(MAKE) --no-print-directory GRADE=1100 check-own
+
+# Releases 1.1 to 1.3 and the grade share no built file but the cell models
+# of the own checks, which are made first. The two lines run side by side,
+# the releases' output going to a log of its own.
+.PHONY: signoff
+signoff: $(CELL_MODELS)
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory signoff-releases > $(BUILD)/signoff_releases.log 2>&1 & releases=$$!; \
+	status=0; $(MAKE) --no-print-directory signoff-grade || status=1; \
+	wait $$releases || { status=1; echo "releases 1.1 to 1.3 failed: see $(BUILD)/signoff_releases.log"; }; \
+	tail -n 30 $(BUILD)/signoff_releases.log; \
+	exit $$status

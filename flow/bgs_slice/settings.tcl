@@ -94,3 +94,11 @@ set slice_hold_margin   20
 # Share of each layer's tracks that global routing leaves to the detailed
 # router, as in the kit's own flow
 set slice_route_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# make GRADE=NAME builds a speed grade, whose settings then follow these
+if {[info exists ::env(FLOW_GRADE)]} {
+    source flow/bgs_slice/grade_$::env(FLOW_GRADE).tcl
+}

@@ -450,8 +450,15 @@ set test_y1   [expr {floor($top_y)}]
 # Release 1.1 keeps the pins of release 1.0, which the pin placer chose
 # within these regions. Run again on the layout of release 1.1, the placer
 # moved 162 of the 217 signal pins, so each pin now stands where the LEF of
-# release 1.0 has it (release_pins.tcl), and the regions are checked.
-source flow/kaunas_bgs/release_pins.tcl
+# release 1.0 has it (release_pins.tcl), and the regions are checked. A
+# speed grade takes the table of release 1.1 (top_pin_table), which holds
+# the same pins.
+if {[info exists top_pin_table]} {
+    source $top_pin_table
+    set release_pins $release_1_1_pins
+} else {
+    source flow/kaunas_bgs/release_pins.tcl
+}
 set port_regions [dict create]
 foreach {patterns edge low high} [list $stream_ports top $stream_x0 $stream_x1 \
                                        $core_ports top $core_x0 $core_x1 \

@@ -176,3 +176,11 @@ set route_bottom_layer M2
 # sites they move by in each
 set route_repair_rounds 3
 set route_repair_sites  8
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# make GRADE=NAME builds a speed grade, whose settings then follow these
+if {[info exists ::env(FLOW_GRADE)]} {
+    source flow/kaunas_bgs/grade_$::env(FLOW_GRADE).tcl
+}
