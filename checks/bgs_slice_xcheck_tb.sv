@@ -5,6 +5,8 @@
 
 module bgs_slice_xcheck_tb;
 
+  import xcheck_clocks::*;
+
   localparam realtime RELEASE_NS = 40.3;
   localparam realtime WINDOW_NS  = 1000.0;
 
@@ -18,7 +20,10 @@ module bgs_slice_xcheck_tb;
   // ==========================================================================
 
   initial clk_core = 1'b0;
-  always #0.5 clk_core = ~clk_core;
+  always begin
+    #(CORE_LOW_NS) clk_core = 1'b1;
+    #(CORE_PERIOD_NS - CORE_LOW_NS) clk_core = 1'b0;
+  end
 
   // The slice reset is synchronous, so it is released between clock edges
   initial begin

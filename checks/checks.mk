@@ -28,11 +28,23 @@ IR_SLICE_LIMIT_PCT  := 2.4
 # into its own run, and writes the results under checks/eco/. The slice is
 # the same in both releases. CHECK_ECO=2 takes release 1.3, whose slice
 # change and top are built and signed off in folders of their own, and
-# writes the results under checks/eco_slice/.
+# writes the results under checks/eco_slice/. A speed grade (make GRADE=NAME)
+# is read from its own folders and sign-off runs, with its own constraints
+# and views, and writes the results under checks/grade_NAME/.
 CHECK_ECO            ?= 0
 CHECK_FROM_bgs_slice ?= $(BUILD)/bgs_slice
 
-ifeq ($(CHECK_ECO),1)
+ifneq ($(GRADE),)
+ifneq ($(CHECK_ECO),0)
+$(error a speed grade is a base-layer build of its own; give GRADE or CHECK_ECO, not both)
+endif
+CHECKS_DIR             := $(BUILD)/checks/grade_$(GRADE)
+CHECK_FROM_bgs_slice    = $(BUILD)/bgs_slice$(GRADE_SUFFIX)
+CHECK_FROM_kaunas_bgs  ?= $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)
+SIGNOFF_OUT_bgs_slice  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_bgs_slice)
+SIGNOFF_OUT_kaunas_bgs ?= $(BUILD)/signoff/$(SIGNOFF_NAME_kaunas_bgs)
+FAULT_INPUTS           := $(CHECKS_DIR)/fault_inputs
+else ifeq ($(CHECK_ECO),1)
 CHECKS_DIR              := $(BUILD)/checks/eco
 CHECK_FROM_kaunas_bgs   ?= $(ECO_BUILD)
 CHECK_DESIGN_kaunas_bgs ?= $(ECO_BUILD)/design.json
@@ -101,17 +113,21 @@ check_netlists = $(call check_netlist,$(1),$(2)) $(if $(filter-out $(CHECK_BLOCK
 $(CELL_MODELS): checks/cell_models.tcl
 	tclsh checks/cell_models.tcl $@
 
+# The reset check's clocks follow the level's constraints, which a grade
+# names. Without them the check reads constraints/LEVEL.sdc.
+xcheck_sdc = $(if $(GRADE),$(check_space)--sdc $(SDC_$(1)))
+
 # ----------------------------------------------------------------------------
 # Checks of each level
 # ----------------------------------------------------------------------------
 define own_check_rules
 .PHONY: check-reset-xcheck-$(1)-rtl check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout
 check-reset-xcheck-$(1)-rtl:
-	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) --design $$(CHECK_DESIGN_$(1)) \
+	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1)$$(call xcheck_sdc,$(1)) --design $$(CHECK_DESIGN_$(1)) \
 	    $$(addprefix --model ,$$(RTL_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_rtl
 
 check-reset-xcheck-$(1)-synth check-reset-xcheck-$(1)-layout: check-reset-xcheck-$(1)-%: $$(CELL_MODELS)
-	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1) $$(addprefix --netlist ,$$(call check_netlists,$(1),$$*)) \
+	$$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top $(1)$$(call xcheck_sdc,$(1)) $$(addprefix --netlist ,$$(call check_netlists,$(1),$$*)) \
 	    $$(addprefix --model ,$$(NETLIST_MODELS)) --out $$(CHECKS_DIR)/reset_xcheck/$(1)_$$*
 
 .PHONY: check-scan-shift-$(1)
@@ -209,17 +225,20 @@ check-ir-slices:
 	$(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(IR_SOURCES) \
 	    --out $(CHECKS_DIR)/ir_slices
 
-# A functional core period cut from 1,000 to 700 ps in a copy of the top's
-# constraints, the west half of the bumps taken out of a copy of the
-# sources, and a missing input for each. Each must give FAIL or ERROR as due.
-FAULTS_FLAT := $(CHECKS_DIR)/flat_timing/fault
-FAULTS_IR   := $(CHECKS_DIR)/ir_slices/fault
+# The functional core period cut to 70% in a copy of the top's constraints
+# (1,000 to 700 ps, 909 to 636 ps in the 1.1 GHz grade), the west half of the
+# bumps taken out of a copy of the sources, and a missing input for each.
+# Each must give FAIL or ERROR as due.
+FAULTS_FLAT       := $(CHECKS_DIR)/flat_timing/fault
+FAULTS_IR         := $(CHECKS_DIR)/ir_slices/fault
+FAULT_PERIOD_PCT  := 70
 
 .PHONY: check-faults-flat-timing check-faults-ir-slices
 check-faults-flat-timing:
 	mkdir -p $(FAULTS_FLAT)
-	sed 's/^\( *func *{\)1000 /\1700  /' $(SDC_kaunas_bgs) > $(FAULTS_FLAT)/kaunas_bgs.sdc
-	grep -q 'func *{700 ' $(FAULTS_FLAT)/kaunas_bgs.sdc
+	cp $(SDC_kaunas_bgs) $(FAULTS_FLAT)/kaunas_bgs.sdc
+	tclsh tests/faults/check_cut_period.tcl $(FAULTS_FLAT)/kaunas_bgs.sdc $(FAULT_PERIOD_PCT)
+	! cmp -s $(SDC_kaunas_bgs) $(FAULTS_FLAT)/kaunas_bgs.sdc
 	status=0; $(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(FAULTS_FLAT)/kaunas_bgs.sdc \
 	    --mode func --corner ss --out $(FAULTS_FLAT)/period || status=$$?; test $$status -eq 1
 	status=0; $(LAYOUT_ENV) tclsh checks/flat_timing.tcl $(flat_timing_args) --sdc $(SDC_kaunas_bgs) \
@@ -243,7 +262,7 @@ check-self-test: $(CELL_MODELS)
 	tclsh checks/slvt_share.tcl --self-test --out $(CHECKS_DIR)/slvt_share/self_test
 	$(CHECK_ENV) tclsh checks/scan_shift.tcl --self-test $(addprefix --model ,$(NETLIST_MODELS)) \
 	    --out $(CHECKS_DIR)/scan_shift/self_test
-	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice --design $(DESIGN_bgs_slice) \
+	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice$(call xcheck_sdc,bgs_slice) --design $(DESIGN_bgs_slice) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/self_test \
 	    --fault-file rtl/bgs_splat_accum.sv --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
 	for case in good skewed; do \
@@ -261,7 +280,7 @@ check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(l
               check-faults-flat-timing check-faults-ir-slices
 
 check-faults-reset:
-	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs --design $(CHECK_DESIGN_kaunas_bgs) \
+	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs$(call xcheck_sdc,kaunas_bgs) --design $(CHECK_DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
 	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
 
@@ -290,7 +309,7 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
 # so the slice's netlist and parasitics that flat timing reads are copied out
 # of the slice's run for the top's planted faults. Make this after the
 # slice's sign-off and before the top's.
-FAULT_INPUTS := $(BUILD)/checks/fault_inputs
+FAULT_INPUTS ?= $(BUILD)/checks/fault_inputs
 
 .PHONY: check-fault-inputs
 check-fault-inputs:
@@ -353,6 +372,68 @@ check-abstract-bgs_slice:
 	         || echo "abstract: ERROR, stopped with exit code $$status and no result"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Drop-in of a speed grade
+# ----------------------------------------------------------------------------
+# The grade's hand-off LEF of the top against the committed release 1.1 LEF,
+# its slice as drawn against the release 1.1 pin table, its slice abstract
+# against release 1.1's, its bump sources written again from its settings
+# against the committed ones, and the M9 supply wiring of its final DEF
+# against the committed LEF and, where it is built, release 1.1's final DEF.
+# A reference that is missing stops the check. Only the reference DEF may be
+# missing, since the committed LEF holds the same straps.
+DROPIN_OUT             := $(CHECKS_DIR)/dropin
+DROPIN_TOP_LEF         ?= $(HANDOFF)/kaunas_bgs/kaunas_bgs.lef
+DROPIN_TOP_REFERENCE   := views/kaunas_bgs/kaunas_bgs.lef
+DROPIN_SLICE_DRAWN     ?= $(CHECK_FROM_bgs_slice)/views/bgs_slice_drawn.lef
+DROPIN_SLICE_TABLE     := flow/bgs_slice/release_1_1_pins.tcl
+DROPIN_SLICE_REFERENCE ?= $(BUILD)/bgs_slice/views/bgs_slice.lef
+DROPIN_SOURCES         := signoff/kaunas_bgs.sources.toml
+DROPIN_REFERENCE_DEF   ?= $(BUILD)/kaunas_bgs/final.def
+DROPIN_BAND_UM         := 0.5
+
+dropin_args = --top-reference $(DROPIN_TOP_REFERENCE) --slice-table $(DROPIN_SLICE_TABLE) \
+    --slice-reference $(DROPIN_SLICE_REFERENCE) --slice-abstract $(SLICE_LEF) --band $(DROPIN_BAND_UM) \
+    --sources $(DROPIN_OUT)/sources.toml --sources-reference $(DROPIN_SOURCES) \
+    --top-def $(call check_last,kaunas_bgs).def --reference-def $(DROPIN_REFERENCE_DEF)
+
+# One pin of the top moved by a track along the north edge, and one of the
+# slice along the south edge, each in a copy. Each run must fail and name
+# the pin.
+DROPIN_FAULT           := $(DROPIN_OUT)/fault
+DROPIN_FAULT_TOP_PIN   := m_depth_tdata[3]
+DROPIN_FAULT_SLICE_PIN := ctl_alpha[0]
+
+.PHONY: check-dropin check-faults-dropin
+ifneq ($(GRADE),)
+check-dropin:
+	mkdir -p $(DROPIN_OUT)
+	rm -f $(DROPIN_OUT)/result.txt $(DROPIN_OUT)/sources.toml
+	FLOW_GRADE=$(GRADE) tclsh flow/kaunas_bgs/bump_sources.tcl $(DROPIN_OUT)/sources.toml > $(DROPIN_OUT)/sources.log 2>&1 \
+	    || { cat $(DROPIN_OUT)/sources.log; echo "dropin: ERROR, cannot run: the bump sources of the grade were not written"; exit 2; }
+	python3 checks/dropin_check.py $(dropin_args) --top-lef $(DROPIN_TOP_LEF) --slice-drawn $(DROPIN_SLICE_DRAWN) \
+	    --out $(DROPIN_OUT)
+
+check-faults-dropin:
+	rm -rf $(DROPIN_FAULT)
+	mkdir -p $(DROPIN_FAULT)
+	cp $(DROPIN_TOP_LEF) $(DROPIN_FAULT)/kaunas_bgs.lef
+	cp $(DROPIN_SLICE_DRAWN) $(DROPIN_FAULT)/bgs_slice_drawn.lef
+	tclsh tests/faults/check_shift_pin.tcl $(DROPIN_FAULT)/kaunas_bgs.lef '$(DROPIN_FAULT_TOP_PIN)' 0.048 0
+	tclsh tests/faults/check_shift_pin.tcl $(DROPIN_FAULT)/bgs_slice_drawn.lef '$(DROPIN_FAULT_SLICE_PIN)' 0.048 0
+	FLOW_GRADE=$(GRADE) tclsh flow/kaunas_bgs/bump_sources.tcl $(DROPIN_OUT)/sources.toml > $(DROPIN_FAULT)/sources.log 2>&1
+	status=0; python3 checks/dropin_check.py $(dropin_args) --top-lef $(DROPIN_FAULT)/kaunas_bgs.lef \
+	    --slice-drawn $(DROPIN_FAULT)/bgs_slice_drawn.lef --out $(DROPIN_FAULT)/moved || status=$$?; test $$status -eq 1
+	grep -q -F 'top pin $(DROPIN_FAULT_TOP_PIN) ' $(DROPIN_FAULT)/moved/report.txt
+	grep -q -F 'slice pin $(DROPIN_FAULT_SLICE_PIN) ' $(DROPIN_FAULT)/moved/report.txt
+
+check-faults: check-faults-dropin
+else
+check-dropin check-faults-dropin:
+	@echo "dropin: ERROR, cannot run: the drop-in check compares a speed grade with release 1.1 (make GRADE=1100 $@)"
+	@exit 2
+endif
+
+# ----------------------------------------------------------------------------
 # All checks whose inputs exist
 # ----------------------------------------------------------------------------
 # Each entry is a target and the files it reads, joined by commas. A check
@@ -388,6 +469,11 @@ own_check_list = \
     $(call check_entry,check-spares-bgs_slice,$(CHECK_FROM_bgs_slice)/$(SPARE_STAGE).odb) \
     $(call check_entry,check-spares-kaunas_bgs,$(CHECK_FROM_kaunas_bgs)/$(SPARE_STAGE).odb) \
     $(call check_entry,check-abstract-bgs_slice,$(CHECK_FROM_bgs_slice)/final.gds $(SLICE_LEF))
+
+ifneq ($(GRADE),)
+own_check_list += $(call check_entry,check-dropin,$(DROPIN_TOP_LEF) $(DROPIN_SLICE_DRAWN) $(SLICE_LEF) \
+                                                  $(call check_last,kaunas_bgs).def)
+endif
 
 .PHONY: check-own
 check-own:

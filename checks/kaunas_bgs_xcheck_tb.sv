@@ -5,6 +5,8 @@
 
 module kaunas_bgs_xcheck_tb;
 
+  import xcheck_clocks::*;
+
   localparam realtime RELEASE_NS = 50.3;
   localparam realtime WINDOW_NS  = 2000.0;
 
@@ -24,10 +26,13 @@ module kaunas_bgs_xcheck_tb;
   // ==========================================================================
 
   initial clk_core = 1'b0;
-  always #0.5 clk_core = ~clk_core;
+  always begin
+    #(CORE_LOW_NS) clk_core = 1'b1;
+    #(CORE_PERIOD_NS - CORE_LOW_NS) clk_core = 1'b0;
+  end
 
   initial clk_stream = 1'b0;
-  always #0.8335 clk_stream = ~clk_stream;
+  always #(STREAM_PERIOD_NS / 2) clk_stream = ~clk_stream;
 
   // Both resets are released together, away from either clock's edges
   initial begin

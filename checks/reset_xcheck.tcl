@@ -27,16 +27,49 @@ proc design_sources {path} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock periods
+# ----------------------------------------------------------------------------
+# The bench's clocks take the functional row of the period table in the
+# level's constraints (clk_core, then clk_stream at the top), in ps. The
+# package that holds them is written beside the run. The core clock's low
+# phase is a whole number of ps, because the bench resolves 1 ps and an odd
+# period halved would round to another period.
+proc sdc_periods {path} {
+    check_require_file $path
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\s*func\s+\{?\s*([0-9.]+)(?:\s+([0-9.]+))?\s*\}?\s*$} $text -> core stream]} {
+        check_error "$path has no functional row in its period table"
+    }
+    return [list $core $stream]
+}
+
+proc write_clocks {path periods} {
+    lassign $periods core stream
+    set channel [open $path w]
+    puts $channel "package xcheck_clocks;"
+    puts $channel "  localparam realtime CORE_PERIOD_NS   = [expr {$core / 1000.0}];"
+    puts $channel "  localparam realtime CORE_LOW_NS      = [expr {int($core) / 2 / 1000.0}];"
+    if {$stream ne ""} {
+        puts $channel "  localparam realtime STREAM_PERIOD_NS = [expr {$stream / 1000.0}];"
+    }
+    puts $channel "endpackage"
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
 # One run
 # ----------------------------------------------------------------------------
 # Returns {status text}
-proc reset_xcheck {top sources out} {
+proc reset_xcheck {top sources periods out} {
     global check_dir
     file mkdir $out
     set bench $check_dir/${top}_xcheck_tb.sv
     check_require_file $bench
+    write_clocks $out/xcheck_clocks.sv $periods
 
-    lassign [check_simulate [concat $sources [list $bench]] ${top}_xcheck_tb $out/simulation.log] exit_code log
+    lassign [check_simulate [concat $sources [list $out/xcheck_clocks.sv $bench]] ${top}_xcheck_tb $out/simulation.log] exit_code log
     set pattern {^XCHECK output (\S+) samples ([0-9]+) unknown ([0-9]+) first_ns (-?[0-9.]+)$}
     set lines [regexp -all -inline -line $pattern $log]
     if {$exit_code != 0 || ![regexp -line {^XCHECK DONE window_ns ([0-9.]+)$} $log -> window] || [llength $lines] == 0} {
@@ -66,10 +99,14 @@ proc reset_xcheck {top sources out} {
 # Main
 # ----------------------------------------------------------------------------
 proc main {argv} {
-    global check_out
-    set options [check_options $argv {top design netlist model out fault-file fault-regexp fault-with}]
+    global check_out check_dir
+    set options [check_options $argv {top design netlist model sdc out fault-file fault-regexp fault-with}]
     set check_out [check_option $options out]
     set top [check_option $options top]
+    set periods [sdc_periods [check_option $options sdc [file join $check_dir .. constraints $top.sdc]]]
+    if {$top ne "bgs_slice" && [lindex $periods 1] eq ""} {
+        check_error "the constraints of $top give no clk_stream period"
+    }
     set models [expr {[dict exists $options model] ? [dict get $options model] : {}}]
 
     if {[dict exists $options design]} {
@@ -88,7 +125,7 @@ proc main {argv} {
     }
 
     if {![dict exists $options fault-file]} {
-        lassign [reset_xcheck $top [concat $models $sources] $check_out] status text
+        lassign [reset_xcheck $top [concat $models $sources] $periods $check_out] status text
         check_finish $status "$top $view: $text"
     }
 
@@ -115,7 +152,7 @@ proc main {argv} {
     close $channel
     set line [llength [split [string range $original 0 $first] "\n"]]
 
-    lassign [reset_xcheck $top [concat $models [lreplace $sources $index $index $copy]] $folder] status result
+    lassign [reset_xcheck $top [concat $models [lreplace $sources $index $index $copy]] $periods $folder] status result
     puts "fault '$text' at $victim:$line: $status, $result"
     if {$status ne "FAIL"} {
         check_finish FAIL "$top $view with '$text' at $victim:$line made '$with' gave $status, not FAIL: $result"
