@@ -73,10 +73,10 @@ signoff-grade:
 	$(MAKE) --no-print-directory GRADE=1100 check-own
 
 # Releases 1.1 to 1.3 and the grade share no built file but the cell models
-# of the own checks, which are made first. The two lines run side by side,
-# the releases' output going to a log of its own.
+# of the own checks and the top's bump sources, which are made first. The
+# two lines run side by side, the releases' output going to a log of its own.
 .PHONY: signoff
-signoff: $(CELL_MODELS)
+signoff: $(CELL_MODELS) signoff/kaunas_bgs.sources.toml
 	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory signoff-releases > $(BUILD)/signoff_releases.log 2>&1 & releases=$$!; \
 	status=0; $(MAKE) --no-print-directory signoff-grade || status=1; \

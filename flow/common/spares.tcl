@@ -272,3 +272,83 @@ proc write_spare_inventory {stage} {
     close $channel
     puts "spare inventory: [llength $lines] cells in $build_dir/spares/$stage.csv"
 }
+
+# ----------------------------------------------------------------------------
+# Reach after repair
+# ----------------------------------------------------------------------------
+# Repair after the sites are chosen can stand a buffer where no logic stood,
+# out of every group's reach. Each logic cell beyond limit um of the nearest
+# group centre is moved straight toward that centre to limit um, left to the
+# legalizer, and its nets' wires are taken out to be routed again. Clock tree
+# cells, which the reach leaves out, stay where the tree put them.
+proc move_into_spare_reach {limit} {
+    set block [ord::get_db_block]
+    set dbu   [expr {double([$block getDefUnits])}]
+
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            dict lappend members $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                             [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set centres {}
+    dict for {group points} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    if {[llength $centres] == 0} {
+        error "no spare group to move logic into reach of"
+    }
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![spare_logic_cell $inst] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set tree 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set tree 1
+            }
+        }
+        if {$tree} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance {*}$centre]
+            }
+        }
+        lassign $nearest distance centre_x centre_y
+        if {$distance <= $limit + 0.1} {
+            continue
+        }
+        set scale [expr {$limit / $distance}]
+        set new_x [expr {round($centre_x + ($x - $centre_x) * $scale - [$box dx] / 2.0)}]
+        set new_y [expr {round($centre_y + ($y - $centre_y) * $scale - [$box dy] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $new_x $new_y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts [format "spare reach: %s moved %.1f um toward a group %.1f um away" \
+                  [$inst getName] [expr {$distance - $limit}] $distance]
+        incr moved
+    }
+    puts "spare reach: $moved cells moved into $limit um of a group"
+}

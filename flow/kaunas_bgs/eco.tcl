@@ -82,6 +82,10 @@ if {[dict size $missed_nets] > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$spare_reach_move} {
+    source flow/common/spares.tcl
+    move_into_spare_reach $spare_reach_um
+}
 detailed_placement
 global_route -end_incremental
 

@@ -178,7 +178,9 @@ global_connect
 # legalized once before the sites are chosen from its places.
 detailed_placement
 source flow/common/spares.tcl
-insert_spares $spare_groups clk_core
+if {!$spare_after_repair} {
+    insert_spares $spare_groups clk_core
+}
 
 detailed_placement
 improve_placement
@@ -192,6 +194,13 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 detailed_placement
+
+# Where the last repair stands buffers far from the logic of the first
+# placement (spare_after_repair), the sites are chosen from the final places
+if {$spare_after_repair} {
+    insert_spares $spare_groups clk_core
+    detailed_placement
+}
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_pocket_buffers
+if {$spare_reach_move} {
+    source flow/common/spares.tcl
+    move_into_spare_reach $spare_reach_um
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 

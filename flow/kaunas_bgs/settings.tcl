@@ -115,8 +115,14 @@ set scan_chains {
 }
 
 # Least number of spare groups of twelve cells, about 1.5% of the placed
-# cells. More are placed where the 25 um reach needs them.
-set spare_groups    40
+# cells. More are placed where the 25 um reach needs them. The sites are
+# chosen from the places after the first repair, or after the last with
+# spare_after_repair. With spare_reach_move, logic that later repair stands
+# farther than spare_reach_um from every group is moved into that reach.
+set spare_groups       40
+set spare_after_repair 0
+set spare_reach_move   0
+set spare_reach_um     23.0
 
 # Pockets whose clock tree buffers are placed inside them. The clock tree
 # step moves each leaf buffer to its registers, which in the centre pocket
