@@ -34,14 +34,39 @@ ci-function-kaunas_bgs_eco_slice: eco-slice-sources
 # synthesized against slice views written from the placed slice, so that CI
 # does not route the slice.
 .PHONY: ci-early-bgs_slice ci-early-kaunas_bgs ci-synth-kaunas_bgs
-ci-early-bgs_slice: $(BUILD)/bgs_slice/place.odb
-	signoff run signoff/bgs_slice.toml --early $(BUILD)/bgs_slice/place.def --out $(CI_OUT)/early_bgs_slice
+ci-early-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.odb
+	signoff run signoff/bgs_slice$(GRADE_SUFFIX).toml --early $(BUILD)/bgs_slice$(GRADE_SUFFIX)/place.def \
+	    --out $(CI_OUT)/early_bgs_slice$(GRADE_SUFFIX)
 
 ci-synth-kaunas_bgs:
 	$(MAKE) --no-print-directory VIEW_STAGE_bgs_slice=place views-bgs_slice synth-kaunas_bgs
 
 ci-early-kaunas_bgs: ci-synth-kaunas_bgs
-	signoff run signoff/kaunas_bgs.toml --early $(BUILD)/kaunas_bgs/synth.v --out $(CI_OUT)/early_kaunas_bgs
+	signoff run signoff/kaunas_bgs$(GRADE_SUFFIX).toml --early $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/synth.v \
+	    --out $(CI_OUT)/early_kaunas_bgs$(GRADE_SUFFIX)
+
+# ----------------------------------------------------------------------------
+# 1.1 GHz grade
+# ----------------------------------------------------------------------------
+# The same steps on the grade's sources, constraints and folders: its design
+# and bench, the slice through placement with its equivalence check, and the
+# early runs of both levels, which catch a constraint that matches nothing
+# or an endpoint left unconstrained.
+.PHONY: ci-function-bgs_slice_1100 ci-function-kaunas_bgs_1100 ci-place-bgs_slice_1100 \
+        ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100
+ci-function-bgs_slice_1100:
+	$(MAKE) --no-print-directory GRADE=1100 grade-sources
+	signoff run signoff/bgs_slice_1100.toml --only lock,design,bench --out $(CI_OUT)/function_bgs_slice_1100
+
+ci-function-kaunas_bgs_1100:
+	$(MAKE) --no-print-directory GRADE=1100 grade-sources
+	signoff run signoff/kaunas_bgs_1100.toml --only lock,design,bench --out $(CI_OUT)/function_kaunas_bgs_1100
+
+ci-place-bgs_slice_1100:
+	$(MAKE) --no-print-directory GRADE=1100 place-bgs_slice equiv-bgs_slice
+
+ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100: ci-early-%_1100:
+	$(MAKE) --no-print-directory GRADE=1100 ci-early-$*
 
 # ----------------------------------------------------------------------------
 # Bank schedule of the plan
@@ -58,7 +83,9 @@ check-bank-schedule:
 CI_STEPS = ci-function-kaunas_bgs ci-function-bgs_slice ci-function-kaunas_bgs_eco eco-bench-rtl \
            ci-function-bgs_slice_eco ci-function-kaunas_bgs_eco_slice eco-slice-bench-rtl \
            check-bank-schedule place-bgs_slice \
-           $(CI_TARGETS) ci-early-bgs_slice ci-early-kaunas_bgs
+           $(CI_TARGETS) ci-early-bgs_slice ci-early-kaunas_bgs \
+           ci-function-bgs_slice_1100 ci-function-kaunas_bgs_1100 ci-place-bgs_slice_1100 \
+           ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100
 
 .PHONY: ci
 ci:
