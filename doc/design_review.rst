@@ -587,3 +587,95 @@ NAND2 kind are left. The change is therefore a base-layer change of the
 slice (Kaunas-BGS integration notes, section 10.3), and the specification
 was not cut to fit. These figures come from the trial run slice-eco-derive-1 (the record of
 the release 1.3 trials).
+
+5 The 1.1 GHz grade
+===================
+
+The 1.1 GHz grade is a new base-layer implementation of both levels with a
+core period of 0.909 ns, a drop-in for release 1.3 (Kaunas-BGS plan,
+section 11). Its plan was reviewed before any layout, and the four serious
+findings below were fixed in it. Each row names the sign-off check, run or
+planted fault that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Built as release 1.3 builds it, the grade would copy the design
+       files with ``clk_core`` at 1.0 ns. The sign-off command gives every
+       bench run, the power workload included, the period of the design
+       file's first clock, and the power check holds it to the SDC's. The
+       workload would run 10% slow against a 0.909 ns SDC, power would
+       fail at both levels and IR would never be judged.
+     - serious
+     - The grade has design files of its own, written by
+       ``grade/design.py``, with ``clk_core`` first and at 0.909 ns
+       (period and target) and the grade's constraints as the flow's.
+     - ``power`` and ``ir`` of ``bgs_slice_1100`` and
+       ``kaunas_bgs_1100``; the bench's solve window of 22,542 ns for
+       four iterations, 5.64 us an iteration (24,772 ns at 1.0 GHz)
+   * - G2
+     - A new synthesis gives the pin placer a new netlist. The slice's
+       south pins were left to it, and in release 1.1 a new top netlist
+       moved 162 of 217 pins, so the drop-in comparison would stop the
+       grade with nothing in the plan to hold the pins.
+     - serious
+     - Every signal pin of both levels is placed from a table written from
+       the release 1.1 LEFs (``grade/pin_table.py``), as the top's release
+       pins are.
+     - own check ``check-dropin`` (top LEF, slice pins as drawn, slice
+       abstract, bump sources and M9 straps), seen to fail on a LEF with
+       one pin moved (``check-faults-dropin`` and the planted fault
+       ``check_dropin`` of ``kaunas_bgs_1100``)
+   * - G3
+     - The RTL fallback meets the locked testbench and the cycle budget. 7
+       cycles are left of 6,200, a reduction, broadcast or divider stage
+       costs 2 an iteration, and the pass pipeline takes no stage. A
+       changed top module redraws its mutants (the top's draw is 26 of 30,
+       at its bar), and a new survivor cannot get a better test while the
+       bench is locked.
+     - serious
+     - RTL is the last means, with the cycle cost of each stage stated.
+       Survivors and coverage holes from a change are listed misses, and
+       the grade is then not signed off. Slice changes are preferred. The
+       grade needed no RTL change: the one class that layout could not
+       close, the stream reset into three outputs, was closed in the
+       top's netlist with its function unchanged (record of the grade's
+       attempts, section 4).
+     - ``mutants``, ``coverage``, ``equiv`` and the goal
+       ``bench_iteration_cycles`` of both grade configurations
+   * - G4
+     - CI added only the design and bench checks for a new base-layer
+       implementation with new constraints. A grade SDC line that matches
+       nothing, or an unconstrained endpoint, would land with CI green and
+       first show in ``make signoff``.
+     - serious
+     - CI adds the grade slice's flow through placement with its
+       equivalence check, and ``signoff run --early`` on both grade levels,
+       the top on its synthesized netlist.
+     - CI steps ``ci-function-bgs_slice_1100``,
+       ``ci-function-kaunas_bgs_1100``, ``ci-place-bgs_slice_1100``,
+       ``ci-early-bgs_slice_1100`` and ``ci-early-kaunas_bgs_1100``
+
+A fifth finding, that a locked pending row ``*`` allows nothing, was shown
+not to be a fault: with the locked list holding ``*``, the command's lock
+check passes a project row, and the project keeps its one list,
+``signoff/pending``.
+
+Five minor points were fixed with them. The measuring copies of the
+constraints move the crossing and reset bounds with the period, since a
+copy that leaves them measures those classes 91 ps loose. The flat timing
+fault cuts whatever functional core period the constraints hold, since the
+old fault edited ``func {1000`` and would not damage a 0.909 ns file. The
+slice's own IR drop was measured at the first placed attempt (0.54%, under
+the 0.57% at which its grid was to be strengthened). The grade names every
+slice view and the slice GDS in make variables of its own, since the
+defaults are release 1.1's and have the same pins. A missed period would
+leave the grade unsigned, and no view or document could then call it a
+1.1 GHz part.

@@ -1180,3 +1180,73 @@ are written by development runs and committed before the release. One
 1.2 to their checksums, makes the change, signs off both configurations and
 runs every own check on the release 1.3 build, and the release runs of the
 sign-off command judge the same build.
+
+11 The 1.1 GHz grade
+====================
+
+The 1.1 GHz grade runs ``clk_core`` at 0.909 ns, which shortens an
+iteration of 6,193 cycles from 6.19 to 5.63 us. It is a new base-layer
+implementation of both levels with the function of release 1.3, made as a
+drop-in for release 1.3. It is signed off as ``bgs_slice_1100`` and
+``kaunas_bgs_1100``, with modules, instances, ports, clocks and modes named
+as in section 1.1, and built by ``make GRADE=1100`` into
+``build/bgs_slice_1100/`` and ``build/kaunas_bgs_1100/``. Releases 1.0 to
+1.3 stay as they are and are rebuilt to their checksums.
+
+11.1 What the grade keeps and changes
+-------------------------------------
+
+The items of the grade are given in the table below.
+
+==========================  ==================================================================
+Item                        1.1 GHz grade
+==========================  ==================================================================
+function                    release 1.3's: the RTL and bench of ``rtl/`` and ``tb/`` with
+                            the release 1.2 and 1.3 patches, applied to a copy in
+                            ``build/bgs_slice_1100/src/``
+design files                of the grade's own, with ``clk_core`` first at 0.909 ns (period
+                            and target), so that every bench run and the power workload run
+                            at the grade's period
+constraints                 ``constraints/bgs_slice_1100.sdc`` and
+                            ``constraints/kaunas_bgs_1100.sdc``: ``clk_core`` 909 ps in
+                            ``func``, the crossing and reset bounds at the functional core
+                            period in both modes; ``clk_stream``, the shift period, the
+                            stream and status budgets and the uncertainties as at 1.0 GHz
+pins                        every signal pin of both levels placed from a table written from
+                            the release 1.1 LEFs
+floorplan, grid, scan       those of release 1.1: macro places and orientations, channels,
+                            datapath band, pockets, straps, chains, spare groups
+slice views at the top      the grade's own slice LEF, Liberty, GDS and power, named by make
+                            variables of the grade
+==========================  ==================================================================
+
+11.2 Timing budget
+------------------
+
+The slice keeps 40% of the period at each port (364 ps) and the top the
+other 60%. The release 1.3 layouts timed at 0.909 ns passed at every port
+group on both sides of the boundary, by +71.6 ps at the least, so the split
+is kept. The slice's failing paths at that measurement (vector update,
+prepare, stencil and splat accumulator, up to 56.8 ps short) were limited
+by logic depth and were closed by synthesis and repair at the new period.
+No useful skew was taken, and the SRAMs keep the clock feed of release
+1.1, within 10 ps of the registers' mean arrival.
+
+The paths between ``clk_core`` and ``clk_stream``, and from the reset ports,
+are bounded to 0.909 ns without clock latency. A stream output that the
+stream reset clears has the bound less its output budget, 909 - 830 =
+79 ps, from ``rst_stream_n``. Synthesis reaches the three such outputs
+through the synchronizer's OAI21, an inverter and an AND2, which with the
+port buffers miss by 4 ps whatever their sizes. After synthesis,
+``grade/reset_last.py`` therefore makes each output's AND2 take the reset
+port itself and forms the rest of its term ahead of it, which leaves the
+reset two port buffers and one gate.
+
+11.3 Power
+----------
+
+The SRAMs draw their energy per access at the faster rate, and power at the
+workload rises about 10%. The slice's own drop is measured at its first
+placed attempt and its grid is strengthened if the drop passes 0.57% of
+VDD. Each slice instance's drop at 1.25 times peak power is computed on the
+grade's layouts, as for release 1.1.
