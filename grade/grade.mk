@@ -91,12 +91,15 @@ signoff-bgs_slice: handoff-bgs_slice
 # Netlist
 # ----------------------------------------------------------------------------
 # The stream reset reaches three stream outputs through five cells, which
-# miss the bound of one core period less the output budget. The gate at
-# each output is rebuilt so that the reset enters it last.
+# miss the bound of one core period less the output budget. Each output is
+# rebuilt from its register, as bgs_stream_port has it, so that the reset
+# enters its last gate.
+GRADE_RESET_OUTPUTS := m_depth_tvalid=u_stream_port.depth_held s_match_tready=u_stream_port.match_ready \
+                       s_guide_tready=u_stream_port.guide_ready
 SYNTH_AFTER_INPUTS_kaunas_bgs := grade/reset_last.py
 define SYNTH_AFTER_kaunas_bgs
-python3 grade/reset_last.py $(GRADE_TOP_BUILD)/synth.v rst_stream_n $(GRADE_TOP_BUILD)/synth.v.new \
-	    > $(GRADE_TOP_BUILD)/logs/reset_last.log
+python3 grade/reset_last.py $(GRADE_TOP_BUILD)/synth.v $(GRADE_TOP_BUILD)/synth.v.new rst_stream_n test_mode \
+	    u_stream_port.u_stream_reset.second $(GRADE_RESET_OUTPUTS) > $(GRADE_TOP_BUILD)/logs/reset_last.log
 	cat $(GRADE_TOP_BUILD)/logs/reset_last.log
 	mv $(GRADE_TOP_BUILD)/synth.v.new $(GRADE_TOP_BUILD)/synth.v
 endef
