@@ -69,3 +69,32 @@ with the power of ``top-signoff-10`` and the slice part of
 ``slice-signoff-15``. Release 1.0 (commit a80ae44) gave 1.13% at the same
 place, with the slice's own drop at 0.51% on VDD. The SRAM power
 rests on the kit's typical-only view, so all these figures are estimates.
+
+3 The 1.1 GHz grade
+===================
+
+The grade keeps both levels' straps and bumps as section 1 gives them. At
+0.909 ns each slice draws 29.57 mW at the workload (``slice-1100-record-1``),
+and the slice's own worst drop is 3.35 mV (0.48%) on VDD and 3.77 mV (0.54%)
+on VSS, under the 0.57% at which its grid was to be strengthened. The drop
+of each instance, counted as in section 2 with every slice at 29.57 mW, is
+given in the table below.
+
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+Instance   VDD top  VDD sum  VDD %  Margin  VSS top  VSS sum  VSS %  Margin
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+u_slice_0  2.64     5.99     0.86   1.54    2.99     6.76     0.97   1.43
+u_slice_1  2.27     5.62     0.80   1.60    2.86     6.62     0.95   1.45
+u_slice_2  4.50     7.85     1.12   1.28    3.90     7.67     1.10   1.30
+u_slice_3  4.84     8.20     1.17   1.23    4.13     7.90     1.13   1.27
+u_slice_4  4.76     8.11     1.16   1.24    4.25     8.02     1.15   1.25
+u_slice_5  4.71     8.06     1.15   1.25    4.15     7.91     1.13   1.27
+u_slice_6  2.27     5.63     0.80   1.60    2.21     5.98     0.85   1.55
+u_slice_7  3.58     6.93     0.99   1.41    3.12     6.89     0.98   1.42
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+
+The worst is again ``u_slice_3`` on VDD, 1.17% (1.46% at 1.25 times the
+power), at the same landing as in release 1.1. The top's own cells drop
+0.84% on VDD and 0.69% on VSS. These figures come from the drop check of the
+project on the grade's routed top (commit given in the README), with the
+power of ``top-1100-record-3``.

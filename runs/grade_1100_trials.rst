@@ -173,3 +173,27 @@ every group centre straight toward the nearest one (``spare_after_repair``
 and ``spare_reach_move`` in the top's grade settings). In the last trial
 three buffers moved, by 2.9, 7.6 and 3.2 um, and the estimated setup slack
 after the repair on routed wires was +15.5 ps.
+
+6 The netlist step made robust
+==============================
+
+The sign-off run of attempt 6, the layout of section 5 (top-1100-record-2),
+passed every check, and the own checks passed on it. CI then stopped in
+its early top run: there the top is synthesized against views of the
+placed slice, synthesis mapped the synchronizer otherwise, and the netlist
+step found no OAI21 on the reset port. A rebuild of the three outputs from
+their registers by name, as ``bgs_stream_port`` has them, was made the
+only form (attempt 7). Its netlist differs in a few cells, the placement
+followed, and the scan enable net of the guide FIFO's rows then ran 130 um
+down the north-west pocket: 87 pins over the 320 ps slew limit at
+sign-off, up to 709 ps (top-1100-record-3), which the repair on the routed
+top, working from estimated wires, did not see.
+
+The step now keeps synthesis's own form where it is found, rewiring each
+output's AND2 in place as attempts 2 to 6 did, and rebuilds by name only a
+netlist mapped otherwise. On the grade's own flow it writes the netlist of
+attempt 6, byte for byte, and on the netlist of CI's early run it takes
+the rebuild. The grade's layout is that of attempt 6, rebuilt at commit ea22f44
+(grade-a8). Its record rows are those that
+top-1100-record-2 wrote, which top-1100-record-3 had overwritten, restored
+from the figures that top-1100-record-2 printed (five significant digits).

@@ -56,3 +56,15 @@ top-eco-slice-signoff-1,kaunas_bgs_eco_slice,signoff,80.9,0.0,7.6,0,0,119471.5,1
 slice-eco-release-1,bgs_slice_eco,release,39.3,0.0,16.5,0,0,8404.1,1a08e1b
 slice-eco-drc-seed2-release,bgs_slice_eco,drc,,,,,0,,1a08e1b
 top-eco-slice-release-1,kaunas_bgs_eco_slice,release,80.9,0.0,7.6,0,0,119471.5,1a08e1b
+grade-1100-measure,kaunas_bgs_eco_slice,measure,-56.8,-66717.9,11.0,,,,01c035f
+grade-a1,bgs_slice_1100,final,22.6,0.0,12.3,,,8449.0,f2f6267
+grade-a1,kaunas_bgs_1100,final,-4.2,-11.9,10.9,,,119531.8,f2f6267
+slice-1100-trial-1,bgs_slice_1100,signoff,29.7,0.0,15.5,0,0,8449.0,f2f6267
+slice-1100-record-1,bgs_slice_1100,signoff,29.7,0.0,15.5,0,0,8449.0,f2f6267
+grade-a2,kaunas_bgs_1100,final,16.7,0.0,10.7,,,119420.8,f2f6267
+top-1100-record-1,kaunas_bgs_1100,signoff,17.1,0.0,4.0,0,0,119420.8,f2f6267
+grade-a6,kaunas_bgs_1100,final,15.5,0.0,11.4,,,119521.1,c7e1f99
+top-1100-record-2,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,c7e1f99
+grade-a7,kaunas_bgs_1100,final,14.4,0.0,10.4,,,119553.3,3ed357e
+top-1100-record-3,kaunas_bgs_1100,signoff,15.0,0.0,10.2,0,0,119553.3,3ed357e
+grade-a8,kaunas_bgs_1100,final,15.5,0.0,11.4,,,119521.1,ea22f44

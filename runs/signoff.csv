@@ -16,6 +16,23 @@ bgs_slice,setup_slack_ns,0.039258
 bgs_slice,synth_cells,15832
 bgs_slice,timed_endpoints,13722
 bgs_slice,wire_length_um,127738
+bgs_slice_1100,bench_iteration_cycles,6193
+bgs_slice_1100,bench_slice_cycles,4116
+bgs_slice_1100,bench_slice_pixels,4096
+bgs_slice_1100,bench_solve_end_ns,25298.5
+bgs_slice_1100,bench_solve_start_ns,2755.93
+bgs_slice_1100,cell_area_um2,2831.06
+bgs_slice_1100,core_area_um2,14234
+bgs_slice_1100,die_area_um2,14234
+bgs_slice_1100,excepted_endpoints,0
+bgs_slice_1100,exceptions,2
+bgs_slice_1100,hold_slack_ns,0.015476
+bgs_slice_1100,period_ns,0.909
+bgs_slice_1100,power_mw,29.5655
+bgs_slice_1100,setup_slack_ns,0.029748
+bgs_slice_1100,synth_cells,16184
+bgs_slice_1100,timed_endpoints,13722
+bgs_slice_1100,wire_length_um,130336
 bgs_slice_eco,bench_iteration_cycles,6193
 bgs_slice_eco,bench_slice_cycles,4116
 bgs_slice_eco,bench_slice_pixels,4096
@@ -52,6 +69,25 @@ kaunas_bgs,slice_cycles_per_pixel,1.00488
 kaunas_bgs,synth_cells,23102
 kaunas_bgs,timed_endpoints,36351
 kaunas_bgs,wire_length_um,437073
+kaunas_bgs_1100,bench_iteration_cycles,6193
+kaunas_bgs_1100,bench_slice_cycles,4116
+kaunas_bgs_1100,bench_slice_pixels,4096
+kaunas_bgs_1100,bench_solve_end_ns,25298
+kaunas_bgs_1100,bench_solve_start_ns,2755.9
+kaunas_bgs_1100,cell_area_um2,5649
+kaunas_bgs_1100,core_area_um2,161925
+kaunas_bgs_1100,die_area_um2,163800
+kaunas_bgs_1100,excepted_endpoints,1692
+kaunas_bgs_1100,exceptions,10
+kaunas_bgs_1100,hold_slack_ns,0.01136
+kaunas_bgs_1100,max_delays_ns,0.909
+kaunas_bgs_1100,period_ns,0.909
+kaunas_bgs_1100,power_mw,240.08
+kaunas_bgs_1100,setup_slack_ns,0.016158
+kaunas_bgs_1100,slice_cycles_per_pixel,1.0049
+kaunas_bgs_1100,synth_cells,22670
+kaunas_bgs_1100,timed_endpoints,36348
+kaunas_bgs_1100,wire_length_um,442080
 kaunas_bgs_eco,bench_iteration_cycles,6193
 kaunas_bgs_eco,bench_slice_cycles,4116
 kaunas_bgs_eco,bench_slice_pixels,4096
