@@ -778,3 +778,80 @@ the release 1.1 and 1.2 stages keep reading those of release 1.1, so their
 checksums still hold. Because routing reads the
 slice as its LEF, the abstract check is the only check that holds the new
 slice GDS under the unchanged LEF.
+
+11 The 1.1 GHz grade
+====================
+
+The 1.1 GHz grade runs ``clk_core`` at 0.909 ns and is a drop-in for release
+1.3: the same function, outline, pins, bumps and stream port timing, in a
+new base-layer implementation of both levels. An iteration of 6,193 cycles
+then takes 5.63 us instead of 6.19 us. Its views are in
+``views/kaunas_bgs_1100/`` and ``views/bgs_slice_1100/``, and its release
+is described in the README.
+
+11.1 What the SoC changes
+-------------------------
+
+The items that differ from release 1.3 are given in the table below.
+
+=====================  ==========================================================
+Item                   1.1 GHz grade
+=====================  ==========================================================
+core clock             ``create_clock -period 909`` on ``clk_core`` in the
+                       functional mode; the shift mode stays at 10 ns
+crossings and resets   the paths between the clocks and from the reset ports are
+                       bounded to 909 ps without clock latency, in both modes
+Liberty views          ``views/kaunas_bgs_1100/kaunas_bgs_ss.lib``, ``_tt.lib`` and
+                       ``_ff.lib``, written from the grade's layout
+power at the workload  240.1 mW at TT, against 217.7 mW for release 1.3
+GDS and netlist        the grade's, from ``make GRADE=1100 handoff``
+=====================  ==========================================================
+
+The SoC's core clock must be balanced to the grade's own insertion delay,
+430.8 ps at SS to the mean of the port registers (section 11.3).
+
+11.2 What the SoC keeps
+-----------------------
+
+The outline, every pin's name, layer, shape and position, and the supply
+pins of the grade's LEF equal those of release 1.1, which releases 1.2 and
+1.3 kept. So do the bumps and their nets, and the stream, status and scan
+port budgets of section 1.2. The own drop-in check compares the grade's LEF
+with the committed release 1.1 LEF, and its bump sources and M9 straps with
+release 1.1's. Only the obstructions inside the outline differ, since the
+top is placed and routed anew. The keep-out, layers, supply and test access
+are those of sections 4 to 6.
+
+The slice's abstract, which the top reads, keeps release 1.1's outline and
+every pin as drawn. Each of its pins also takes the net's own metal up to
+0.5 um inside the edge (section 7.1), and since the slice is routed anew, 125
+of its 238 pins reach a different depth inside the edge than in release
+1.1. Each still holds the release 1.1 pin and stays within the 0.5 um band,
+which the drop-in check requires. The SoC does not read this abstract.
+
+11.3 Measured figures
+---------------------
+
+The grade's figures are given in the table below, from the runs of
+``make signoff`` at commit 10216ab, the commit of release 2.0, and the own
+checks that followed them on the same build. The release runs are named in
+the README.
+
+=============================================  ==================================  ======================
+Figure                                         Value                               Run
+=============================================  ==================================  ======================
+setup and hold slack, slice                    +29.7 ps, +15.5 ps                  slice-1100-signoff-1
+setup and hold slack, top                      +16.2 ps (``rst_stream_n`` to       top-1100-signoff-1
+                                               ``m_depth_tvalid``), +11.4 ps
+flat timing of the engine, setup and hold      +16.1 ps, +11.1 ps                  own check
+mean ``clk_core`` arrival at the port          430.8 ps at SS                      top-1100-signoff-1
+registers
+power of a slice at the workload, TT           29.57 mW                            slice-1100-signoff-1
+peak power of the engine, TT                   240.1 mW                            top-1100-signoff-1
+IR drop of the top, bump to cell               0.57% VDD, 1.01% VSS (1.8%)         top-1100-signoff-1
+IR drop of the slice, landing to cell          0.48% VDD, 0.54% VSS (0.6%)         slice-1100-signoff-1
+IR drop, worst slice instance                  1.17% (2.4%), ``u_slice_3`` VDD     own check
+SLVT share                                     slice 25.5%, top 11.9%              own check
+cells of a slice and of the top, without tap,  20,176 and 30,791, of which 300     both runs
+fill and decap                                 and 528 spare cells
+=============================================  ==================================  ======================

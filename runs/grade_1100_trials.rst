@@ -93,8 +93,8 @@ Trial                                     Worst slack, ``rst_stream_n`` to ``m_d
 ========================================  ===============================================
 as routed                                 -4.2 ps
 each cell of the path resized, one at a   -3.1 ps at best (AND2x4); every other size of
-time (input and output buffers x2 to x6f,  either port buffer or the inverter is slower
-AND2 x2 to x6, inverter x2 to x5)
+time (input and output buffers x2 to      either port buffer or the inverter is slower
+x6f, AND2 x2 to x6, inverter x2 to x5)
 synthesis at high effort                  the reset then passes INV, AO21, INV and AND2
                                           ahead of the output buffer, one cell more
 AND2 of two inverted inputs taken as one  +0.9 ps (NOR2x2), with slow edges into the

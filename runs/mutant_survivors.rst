@@ -174,3 +174,15 @@ section 2, as in release 1.1. The top with the changed slice
 (``kaunas_bgs_eco_slice``, run top-eco-slice-signoff-1) caught 26 of 30 and
 18 of 20, with the survivors of release 1.2 (top 0, 9, 11 and 19, control
 101 and 108). No survivor is new, and none has been proved equivalent.
+
+7 Draw of release 2.0
+=====================
+
+The 1.1 GHz grade has release 1.3's RTL and bench, with the clock at
+0.909 ns. Its slice (``bgs_slice_1100``, run slice-1100-signoff-1) caught 29
+of 30 and 16 of 20, with survivors slice 26 and control 93, 96, 100 and 102,
+and its top (``kaunas_bgs_1100``, run top-1100-signoff-1) caught 26 of 30
+and 18 of 20, with survivors top 0, 9, 11 and 19 and control 101 and 108,
+the same as in release 1.3. The top's draw of all modules is at its bar of
+26. No survivor is new, none has been proved equivalent, and the testbench
+was locked for this release, so none got a new test.

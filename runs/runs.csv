@@ -68,3 +68,12 @@ top-1100-record-2,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,c7e1f99
 grade-a7,kaunas_bgs_1100,final,14.4,0.0,10.4,,,119553.3,3ed357e
 top-1100-record-3,kaunas_bgs_1100,signoff,15.0,0.0,10.2,0,0,119553.3,3ed357e
 grade-a8,kaunas_bgs_1100,final,15.5,0.0,11.4,,,119521.1,ea22f44
+slice-signoff-18,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,10216ab
+eco-signoff-4,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,10216ab
+slice-eco-signoff-2,bgs_slice_eco,signoff,39.3,0.0,16.5,0,0,8404.1,10216ab
+top-eco-slice-signoff-2,kaunas_bgs_eco_slice,signoff,80.9,0.0,7.6,0,0,119471.5,10216ab
+slice-1100-signoff-1,bgs_slice_1100,signoff,29.7,0.0,15.5,0,0,8449.0,10216ab
+top-1100-signoff-1,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,10216ab
+slice-1100-release-1,bgs_slice_1100,release,29.7,0.0,15.5,0,0,8449.0,10216ab
+top-1100-release-1,kaunas_bgs_1100,release,16.2,0.0,11.4,0,0,119521.1,10216ab
+grade-1100-second-build,kaunas_bgs_1100,final,15.5,0.0,11.4,,,119521.1,10216ab

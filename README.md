@@ -6,7 +6,9 @@ by Jacobi-preconditioned conjugate gradient on a seven-point stencil, and
 slices the solution back along the guide image into a dense depth map of up
 to 512 x 512 pixels. It is built in ASAP7 for 1.0 GHz from eight hardened
 solver slices (`bgs_slice`, 64 SRAM macros in all) and one top level
-(`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock.
+(`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock. Release
+2.0 adds a 1.1 GHz grade of the engine, a drop-in for release 1.3 built by
+`make GRADE=1100` (section "Release 2.0").
 
 ![Routed top level](doc/figures/kaunas_bgs.png)
 
@@ -19,6 +21,21 @@ changes the slice inside it, in its base layers, with the top's layout that
 of release 1.2 byte for byte.
 
 ## Status
+
+Release 2.0, the 1.1 GHz grade of the engine, is commit 10216ab, and it is
+signed off from one clean run at it. `make signoff`, started from an empty
+build folder at that commit, rebuilt releases 1.1, 1.2 and 1.3 to the
+checksums of their records and signed them off again as before, and, side
+by side, built the grade and gave SIGNOFF PASS for `bgs_slice_1100` and
+`kaunas_bgs_1100` (runs slice-1100-signoff-1 and top-1100-signoff-1, with
+the planted faults and the record judged), after which all 22 own checks
+passed on the grade's build. The release runs of the sign-off command on
+the same build gave SIGNOFF PASS for both grade levels (runs
+slice-1100-release-1 and top-1100-release-1), and a second build gave the
+grade's final DEF and GDS files byte for byte. The grade's targets and
+figures are in the section "Release 2.0" below, and its record in
+[runs/release_2_0.rst](runs/release_2_0.rst); the status of release 1.3
+follows as it stood at its own release.
 
 Release 1.3 is commit 1a08e1b, and it is signed off from one clean run at
 it. `make signoff`, started from an empty build folder at that commit,
@@ -135,6 +152,112 @@ releases 1.1 to 1.3; the changes of releases 1.2 and 1.3 are the patches
 `eco/rtl.patch` and `eco/slice_rtl.patch`, which `make` applies to a copy.
 The testbench and its reference model changed after the freeze, as the
 records of mutant survivors and of releases 1.1 to 1.3 describe.
+
+## Release 2.0: the 1.1 GHz grade
+
+Release 2.0 is commit 10216ab. It is a 1.1 GHz speed grade of the engine, a
+new base-layer implementation of both levels with `clk_core` at 0.909 ns,
+made as a drop-in for release 1.3: the same function (release 1.3's RTL and
+bench), outline, pins, bumps and stream port timing. An iteration of 6,193
+cycles takes 5.63 us instead of 6.19 us. `make GRADE=1100` builds it into
+`build/bgs_slice_1100/` and `build/kaunas_bgs_1100/`, and it is signed off
+as `bgs_slice_1100` and `kaunas_bgs_1100`. Releases 1.0 to 1.3 are
+unchanged and still rebuild to their checksums.
+
+![Routed top level of the 1.1 GHz grade](doc/figures/kaunas_bgs_1100.png)
+
+The routed top of the grade (`make GRADE=1100 picture-kaunas_bgs`, commit
+10216ab, the layout judged in run top-1100-signoff-1), with the floorplan,
+pins and grid of release 1.1.
+
+The release 1.3 layouts were first timed at 0.909 ns
+([runs/grade_1100_measure.rst](runs/grade_1100_measure.rst)). The slice
+missed by up to 56.8 ps in four units limited by logic depth, and the top
+by 10.6 ps on the stream reset bound and a few ps in the slicer and
+divider. Synthesis and repair at the new period closed the slice and the
+top's own paths. The stream reset into three stream outputs, bounded by one
+core period less the 830 ps output budget (79 ps), could not be closed by
+sizing, so the top's netlist feeds the reset port into the last gate of
+those outputs. At the top the spare sites are chosen after the last repair
+of placement, and the three buffers that later repair stood beyond 23 um of
+every group are moved toward one. The attempts are recorded in
+[runs/grade_1100_trials.rst](runs/grade_1100_trials.rst). No RTL, port
+budget or grid changed, no useful skew was taken, and the testbench is the
+locked one.
+
+The table below gives the grade's targets against its figures, from the
+runs of `make signoff` at 10216ab (slice-1100-signoff-1, top-1100-signoff-1)
+and the own checks that followed them on the same build. The release runs
+are listed in [runs/release_2_0.rst](runs/release_2_0.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 0.909 ns in `func` | met at both levels and flat | both runs, own check |
+| Iteration time | at most 6,200 cycles | 6,193 cycles, 5.63 us | bench `test=workload` |
+| Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` |
+| Slice setup, SS, 5% OCV | met | +29.7 ps | slice-1100-signoff-1 |
+| Slice hold, SS and FF | met | +15.5 ps | slice-1100-signoff-1 |
+| Top setup, SS | met | +16.2 ps, `rst_stream_n` to the stream handshake outputs | top-1100-signoff-1 |
+| Top hold, SS and FF | met | +11.4 ps | top-1100-signoff-1 |
+| Flat timing, whole engine | met | setup +16.1 ps, hold +11.1 ps | own check |
+| Clock slew at the registers, TT | at most 60 ps | 30.4 ps (slice), 46.8 ps (top) | both runs |
+| Slice IR drop | 0.6% of the 2.4% at peak | 0.54% | slice-1100-signoff-1 |
+| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.17% (`u_slice_3`, VDD) | own check |
+| Top IR drop, slices at 29.57 mW each | 1.8% | 1.01% VSS | top-1100-signoff-1 |
+| Power, workload at TT | none | 240.1 mW (217.7 mW in release 1.3) | top-1100-signoff-1 |
+| SRAM macros | 64 | 64, eight a slice | top-1100-signoff-1 |
+| Placed cells, slice | estimate 26,000 | 19,876 and 300 spare cells | slice-1100-signoff-1 |
+| Placed cells, top | estimate 16,000 | 30,263 and 528 spare cells | top-1100-signoff-1 |
+| Placed cells, engine | estimate 224,000 | 189,271 and 2,928 spare cells | both runs |
+| Spare cells | 1% to 2% of each level, every logic cell within 25 um of a group | slice 25 groups, 1.51%, 20.3 um; top 44 groups, 1.74%, 23.0 um | own spare checks |
+| Slice outline | goal of at most 14,300 um2 | 14,234 um2 | slice-1100-signoff-1 |
+| Top outline | goal of at most 164,000 um2 | 163,800 um2 | top-1100-signoff-1 |
+| Outline, pins and bumps | those of release 1.1 | top LEF outline and all 219 pins equal; slice outline and 238 pins as drawn equal; bump sources and M9 straps equal | own drop-in check |
+| Channels between slices | at most 12 um | 11.72 um | floorplan check |
+| SLVT share | at most 35%, planned at most 30% | slice 25.5%, top 11.9% | own check |
+| Clock arrival at SRAM and slice pins | own bound of 5% | 2.4% (slice), 1.8% (top) | own check |
+| Hand-off views, every corner | within 10 ps of the layout | slice 3.3 ps, top 1.0 ps | own view checks |
+| Slice abstract | protects the slice without the top's blockage | every drawn shape of the slice GDS under a pin or obstruction | abstract check |
+| Mutants, slice draw | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | slice-1100-signoff-1 |
+| Mutants, top draw | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-1100-signoff-1 |
+| Coverage | 90% lines and branches | met | both runs |
+| Planted faults | each caught | 16 of 16 (slice), 23 of 23 (top) | both runs |
+| Sign-off | SIGNOFF PASS at both levels | PASS for `bgs_slice_1100` and `kaunas_bgs_1100` | slice-1100-signoff-1, top-1100-signoff-1 |
+
+The cell counts exclude tap, fill and decap cells and count the spare
+cells apart, as for release 1.3. The slice's figures of setup, hold, power
+and IR are those of the development run slice-1100-record-1 to the last
+digit, and the top's those of top-1100-record-2, on the same layouts.
+
+What stays open or unchecked in the grade at commit 10216ab, beyond the
+items of release 1.3 below, which hold for it too:
+
+- In the slice's abstract, which only the top reads, each pin also takes
+  its net's own metal up to 0.5 um inside the edge. The slice is routed
+  anew, so 125 of its 238 pins reach a different depth than in release
+  1.1. The pins as drawn, the outline and the top's LEF equal release
+  1.1's.
+- The top's record rows come from the development run top-1100-record-2 on
+  this layout. A later run on another layout overwrote them, and they were
+  put back from that run's printed figures, to five significant digits.
+  The release runs judged them (21 of 21).
+- After synthesis, a project script rewrites the gates of the three
+  stream outputs that the stream reset clears, so the top's netlist is not
+  synthesis's own there. The sign-off's equivalence check proves it
+  against the RTL.
+- At the top, three buffers that repair stood beyond 23 um of every spare
+  group were moved toward one, by 2.9 to 7.6 um.
+- The top's mutant draw of all modules is at its bar, 26 of 30, with the
+  survivors of release 1.3. The testbench was locked, so none got a new
+  test.
+- The measuring copies of the constraints scaled the `stat_phase` budget
+  with the period (454.5 ps), which the grade keeps at 500 ps, as its
+  configuration does.
+
+The grade's views are in [views/bgs_slice_1100/](views/bgs_slice_1100/) and
+[views/kaunas_bgs_1100/](views/kaunas_bgs_1100/), and the Kaunas-BGS
+integration notes, section 11, say what the SoC changes for the grade and
+what it keeps.
 
 ## Release 1.3
 
@@ -254,7 +377,12 @@ folder `build/` is created on first use.
 | `make eco-slice-top`, `make eco-slice-handoff` | the release 1.2 top merged with the changed slice, and the hand-off views of release 1.3, in `build/kaunas_bgs_eco_slice/` |
 | `make eco-slice-report` | the slack of the changed code registers, the ports and the halo, against release 1.1 |
 | `make check-own-eco-slice` | the own checks on release 1.3 |
-| `make signoff` | releases 1.1 and 1.2 rebuilt to their checksums and signed off, the slice change made, `bgs_slice_eco` and `kaunas_bgs_eco_slice` signed off, then the own checks and benches of both changes |
+| `make measure-1100` | the release 1.3 layouts timed at 0.909 ns, in `build/measure_1100/` |
+| `make GRADE=1100 TARGET` | a target above for the 1.1 GHz grade, such as `gds-kaunas_bgs`, `handoff`, `check-own` or `check-dropin`, in `build/bgs_slice_1100/` and `build/kaunas_bgs_1100/` |
+| `make GRADE=1100 grade-views-release` | the grade's views copied from its hand-off folder to `views/bgs_slice_1100/` and `views/kaunas_bgs_1100/` |
+| `make signoff-releases` | releases 1.1 and 1.2 rebuilt to their checksums and signed off, the slice change made, `bgs_slice_eco` and `kaunas_bgs_eco_slice` signed off, then the own checks and benches of both changes |
+| `make signoff-grade` | the 1.1 GHz grade built, signed off as `bgs_slice_1100` and `kaunas_bgs_1100`, and every own check run on it |
+| `make signoff` | `signoff-releases` and `signoff-grade` side by side, the first logging to `build/signoff_releases.log` |
 | `make ci` | the continuous-integration checks (the test command) |
 
 The test command is `make ci`, which `.ci/run` calls.
@@ -271,4 +399,5 @@ The test command is `make ci`, which `.ci/run` calls.
 | [checks/README.rst](checks/README.rst) | the own checks, their limits and planted faults |
 | [views/kaunas_bgs/](views/kaunas_bgs/) | released LEF and Liberty views of the top and the spare inventories of both levels, written by `make handoff` |
 | [views/bgs_slice_eco/](views/bgs_slice_eco/), [views/kaunas_bgs_eco_slice/](views/kaunas_bgs_eco_slice/) | Liberty views of the changed slice and of the top around it, and the slice's inventory, written by `make eco-slice-handoff` |
+| [views/bgs_slice_1100/](views/bgs_slice_1100/), [views/kaunas_bgs_1100/](views/kaunas_bgs_1100/) | LEF, Liberty views and spare inventories of both levels of the 1.1 GHz grade, written by `make GRADE=1100 grade-views-release` |
 | [runs/](runs/) | run table and run records |
