@@ -98,8 +98,11 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # Each stage reads the database of the stage before it (the first reads the
 # netlist) and writes its own .odb and .def under build/LEVEL/.
 # $(call stage_rules,level,stage,previous result)
+# A build may give a stage a script of its own in STAGE_SCRIPT_level_stage.
+stage_script = $(or $(STAGE_SCRIPT_$(1)_$(2)),flow/$(1)/$(2).tcl)
+
 define stage_rules
-$(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).stamp: $(3) $$(SDC_$(1)) flow/$(1)/$(2).tcl $(wildcard flow/$(1)/settings.tcl) $$(GRADE_FLOW_$(1)) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).stamp: $(3) $$(SDC_$(1)) $$(call stage_script,$(1),$(2)) $(wildcard flow/$(1)/settings.tcl) $$(GRADE_FLOW_$(1)) $(FLOW_COMMON) FORCE
 	@$$(call write_stamp,$$@,$$(filter-out FORCE,$$^),$(TOOL_SETTINGS))
 
 $(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).stamp
