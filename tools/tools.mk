@@ -37,7 +37,7 @@ endef
 define layout_stage
 	mkdir -p $(BUILD)/$(1)$(GRADE_SUFFIX)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)$(GRADE_SUFFIX) SDC='$(3)' \
-	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit flow/$(1)/$(2).tcl \
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(call stage_script,$(1),$(2)) \
 	    > $(BUILD)/$(1)$(GRADE_SUFFIX)/logs/$(2).log 2>&1 \
 	    || { tail -n 30 $(BUILD)/$(1)$(GRADE_SUFFIX)/logs/$(2).log; exit 1; }
 	test -s $(BUILD)/$(1)$(GRADE_SUFFIX)/$(2).odb
