@@ -16,9 +16,22 @@ LEVELS := bgs_slice kaunas_bgs
 GRADE        ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
+# make DERIVATIVE=6 builds the six-slice derivative's top into build/kaunas_bgs6
+# around the release 1.3 slice, as kaunas_bgs6/derivative.mk sets it up
+DERIVATIVE   ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(GRADE),)
+$(error give GRADE or DERIVATIVE, not both)
+endif
+GRADE_SUFFIX := $(DERIVATIVE)
+endif
+
 include tools/tools.mk
 ifneq ($(GRADE),)
 include grade/grade.mk
+endif
+ifneq ($(DERIVATIVE),)
+include kaunas_bgs6/derivative.mk
 endif
 -include flow/kaunas_bgs/rules.mk
 -include checks/checks.mk
@@ -246,10 +259,14 @@ include ci.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The derivative reads the release 1.3 slice as built by the release line,
+# so with DERIVATIVE set no rule of the releases' changes can remake it.
+ifeq ($(DERIVATIVE),)
 include eco/eco.mk
 include eco/slice.mk
 include eco/slice_bench.mk
 include grade/measure.mk
+endif
 include signoff.mk
 include handoff.mk
 

@@ -46,12 +46,28 @@ signoff-bgs_slice_eco: eco-slice-start eco-slice-compare check-eco-slice-compare
 signoff-kaunas_bgs_eco_slice: signoff-bgs_slice_eco eco-slice-top
 	signoff run signoff/kaunas_bgs_eco_slice.toml
 
+# Release 3.0: the six-slice derivative reads the release 1.3 slice's views,
+# GDS and sign-off run. Once that slice is signed off, the two tops that read
+# its run are judged side by side, and its configuration is not run again:
+# the release 1.2 top with the changed slice, and the derivative, whose own
+# make writes its output to a log of its own.
+.PHONY: signoff-kaunas_bgs6 signoff-slice-eco-tops
+signoff-kaunas_bgs6: signoff-bgs_slice_eco
+	$(MAKE) --no-print-directory DERIVATIVE=6 derivative-signoff
+
+signoff-slice-eco-tops: signoff-bgs_slice_eco eco-slice-top
+	$(MAKE) --no-print-directory DERIVATIVE=6 derivative-signoff > $(BUILD)/signoff_kaunas_bgs6.log 2>&1 & derivative=$$!; \
+	status=0; signoff run signoff/kaunas_bgs_eco_slice.toml || status=1; \
+	wait $$derivative || { status=1; echo "kaunas_bgs6 failed: see $(BUILD)/signoff_kaunas_bgs6.log"; }; \
+	tail -n 40 $(BUILD)/signoff_kaunas_bgs6.log; \
+	exit $$status
+
 # After the own checks of each release, its patched bench at gate level: it
 # must fail on the release before and pass on the patched netlists.
 signoff-releases: signoff-kaunas_bgs_eco
 	$(MAKE) --no-print-directory check-own-eco
 	$(MAKE) --no-print-directory eco-bench-rtl eco-bench-netlist
-	$(MAKE) --no-print-directory signoff-kaunas_bgs_eco_slice
+	$(MAKE) --no-print-directory signoff-slice-eco-tops
 	$(MAKE) --no-print-directory check-own-eco-slice
 	$(MAKE) --no-print-directory eco-slice-bench-rtl eco-slice-bench-netlist
 
@@ -72,14 +88,15 @@ signoff-grade:
 	$(MAKE) --no-print-directory GRADE=1100 signoff-kaunas_bgs
 	$(MAKE) --no-print-directory GRADE=1100 check-own
 
-# Releases 1.1 to 1.3 and the grade share no built file but the cell models
-# of the own checks and the top's bump sources, which are made first. The
-# two lines run side by side, the releases' output going to a log of its own.
+# Releases 1.1 to 1.3 with the derivative, and the grade, share no built file
+# but the cell models of the own checks and the tops' bump sources, which are
+# made first. The two lines run side by side, the releases' output going to a
+# log of its own.
 .PHONY: signoff
-signoff: $(CELL_MODELS) signoff/kaunas_bgs.sources.toml
+signoff: $(CELL_MODELS) signoff/kaunas_bgs.sources.toml signoff/kaunas_bgs6.sources.toml
 	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory signoff-releases > $(BUILD)/signoff_releases.log 2>&1 & releases=$$!; \
 	status=0; $(MAKE) --no-print-directory signoff-grade || status=1; \
-	wait $$releases || { status=1; echo "releases 1.1 to 1.3 failed: see $(BUILD)/signoff_releases.log"; }; \
+	wait $$releases || { status=1; echo "releases 1.1 to 1.3 or the derivative failed: see $(BUILD)/signoff_releases.log"; }; \
 	tail -n 30 $(BUILD)/signoff_releases.log; \
 	exit $$status

@@ -225,12 +225,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-set sources [read [open signoff/kaunas_bgs.sources.toml]]
+set sources [read [open $sources_file]]
 set supply  [lindex $kit_corners [expr {[lsearch -exact $kit_corners ss] + 2}]]
 set ir_report [open $build_dir/reports/place_ir.txt w]
 foreach net_name {VDD VSS} volts [list $supply 0.0] {
     if {![regexp "\n$net_name = \\\[(.*?)\n\\\]" $sources -> body]} {
-        error "signoff/kaunas_bgs.sources.toml has no $net_name sources"
+        error "$sources_file has no $net_name sources"
     }
     set vsrc [open $build_dir/reports/$net_name.vsrc w]
     foreach {point x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body] {

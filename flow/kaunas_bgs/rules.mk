@@ -23,8 +23,11 @@ $(foreach stage,$(STAGES_kaunas_bgs),$(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/$(stage)
     flow/kaunas_bgs/views.tcl flow/kaunas_bgs/settings.tcl flow/kaunas_bgs/pockets.tcl \
     $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
-# The placement's drop estimate feeds the grid at the sign-off sources
+# The placement's drop estimate feeds the grid at the sign-off sources. A
+# derivative has sources of its own.
+ifeq ($(DERIVATIVE),)
 $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/place.stamp: signoff/kaunas_bgs.sources.toml
+endif
 
 # The floorplan places the pins of release 1.0 from their table
 $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/floorplan.stamp: flow/kaunas_bgs/release_pins.tcl
@@ -50,7 +53,12 @@ gds-kaunas_bgs: $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/final.gds
 # Supply sources for sign-off
 # ----------------------------------------------------------------------------
 signoff/kaunas_bgs.sources.toml: flow/kaunas_bgs/bump_sources.tcl flow/kaunas_bgs/settings.tcl
-	tclsh flow/kaunas_bgs/bump_sources.tcl $@
+	env -u FLOW_DERIVATIVE tclsh flow/kaunas_bgs/bump_sources.tcl $@
+
+# The derivative's, from its own outline. The 8-slice top's sources are
+# included by every 8-slice configuration and are not shared.
+signoff/kaunas_bgs6.sources.toml: flow/kaunas_bgs/bump_sources.tcl flow/kaunas_bgs/settings.tcl flow/kaunas_bgs6/settings.tcl
+	FLOW_DERIVATIVE=6 tclsh flow/kaunas_bgs/bump_sources.tcl $@
 
 .PHONY: sources-kaunas_bgs
 sources-kaunas_bgs: signoff/kaunas_bgs.sources.toml

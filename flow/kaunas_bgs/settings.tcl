@@ -59,6 +59,9 @@ set upper_pitch       5.0
 set upper_vdd_centre  1.25
 set upper_vss_centre  3.75
 
+# Supply sources of the sign-off, where placement feeds its drop estimate
+set sources_file     signoff/kaunas_bgs.sources.toml
+
 # Power of one slice for the drop estimate at placement: its eight SRAMs at
 # the specification's 2.5 mW and as much again for its logic, until the
 # slice's own power run gives the figure
@@ -189,4 +192,13 @@ set route_repair_sites  8
 # make GRADE=NAME builds a speed grade, whose settings then follow these
 if {[info exists ::env(FLOW_GRADE)]} {
     source flow/kaunas_bgs/grade_$::env(FLOW_GRADE).tcl
+}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# make DERIVATIVE=NAME builds a derivative of the top, whose settings then
+# follow these
+if {[info exists ::env(FLOW_DERIVATIVE)]} {
+    source flow/kaunas_bgs$::env(FLOW_DERIVATIVE)/settings.tcl
 }
