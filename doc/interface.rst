@@ -200,7 +200,7 @@ of a frame and their ``stat_phase`` codes are given in the table below.
 Code  Phase     What happens                                         Cycles (``clk_core``)
 ====  ========  ===================================================  ===========================
 0     idle      configuration words are applied to shadow registers  --
-1     clear     every vertex word is set to zero                     256 plus overhead
+1     clear     every vertex word is set to zero                     259
 2     splat     matches are accumulated until end of matches         one match a cycle at most
 3     prepare   sums become weights, right-hand side and z, p        2,048 plus overhead
 4     iterate   N PCG iterations of three passes                     at most 6,200 an iteration
@@ -210,6 +210,10 @@ Code  Phase     What happens                                         Cycles (``c
 The match stream is not read from a frame's end of matches until the slicer
 has written the frame's last depth beat into the output FIFO. The engine
 then returns to idle.
+
+``stat_phase`` shows clear for 259 cycles in every frame, the first after
+a reset included, because the slices clear their 256 addresses as soon as
+the command arrives.
 
 4.3 Throughput
 --------------
@@ -465,3 +469,81 @@ Each slice holds eight ``fakeram_256x64`` single-port banks behind
 ``bgs_bank`` wrappers. Vertex (x, y, zl) of a slice lies in bank
 (x + 2y + 3 zl) mod 8 at address {zl, y, x[4:3]}. A vertex and its six
 neighbours within the slice lie in seven different banks.
+
+9 Six-slice derivative
+======================
+
+The derivative ``kaunas_bgs6`` is the release 1.3 top ``kaunas_bgs`` with
+``N_SLICES`` set to 6. It contains ``u_slice_0`` to ``u_slice_5``, each
+the release 1.3 ``bgs_slice`` unchanged, and has the ports, registers,
+stream behaviour and arithmetic of sections 1 to 8 with NB = 12. The
+quantities that differ from the eight-slice top are listed in the table
+below.
+
+=============================  ==============  ==============
+Quantity                       Eight slices    Six slices
+=============================  ==============  ==============
+``N_SLICES``                   8               6
+luma bins NB                   16              12
+grid                           32 x 32 x 16    32 x 32 x 12
+vertices                       16,384          12,288
+partial sums a reduction       8               6
+``scan_in``, ``scan_out``      19 bits         15 bits
+=============================  ==============  ==============
+
+Every slice still holds 2,048 vertices and all slices run in lockstep, so
+the iteration time and slicing rate of section 4.3 hold unchanged. The
+last slice of section 7.1, with ``halo_hi_present`` tied low, is
+``u_slice_5``.
+
+9.1 Luma bins
+-------------
+
+With NB = 12 the bin formulas of sections 5.2 and 5.5 become:
+
+- splat: iz = min((l * 12 + 128) >> 8, 11)
+- slicing: gz = l * 12, k0 = min(gz >> 8, 10) and fz = min(gz - 256 k0, 256)
+
+The lumas that each bin takes in a splat are given in the table below.
+Bin 0 takes fewer lumas and bin 11 more than the others, because of the
+rounding and the clamp. The luma round(256 b / 12) splats to bin b, and
+slicing gives bin b at least 252 of 256 at that luma.
+
+====  =====  ==============  ==================
+Bin   Slice  Lumas           round(256 b / 12)
+====  =====  ==============  ==================
+0     0      0 to 10         0
+1     0      11 to 31        21
+2     1      32 to 53        43
+3     1      54 to 74        64
+4     2      75 to 95        85
+5     2      96 to 117       107
+6     3      118 to 138      128
+7     3      139 to 159      149
+8     4      160 to 181      171
+9     4      182 to 202      192
+10    5      203 to 223      213
+11    5      224 to 255      235
+====  =====  ==============  ==================
+
+9.2 Scan chains
+---------------
+
+The derivative has 15 scan chains, numbered as in section 1. Their
+registers and clocks are given in the table below.
+
+=======  ======================================  ==============
+Chain    Registers                               Clock
+=======  ======================================  ==============
+0, 1     ``u_slice_0``                           ``clk_core``
+2, 3     ``u_slice_1``                           ``clk_core``
+4, 5     ``u_slice_2``                           ``clk_core``
+6, 7     ``u_slice_3``                           ``clk_core``
+8, 9     ``u_slice_4``                           ``clk_core``
+10, 11   ``u_slice_5``                           ``clk_core``
+12, 13   top                                     ``clk_core``
+14       top                                     ``clk_stream``
+=======  ======================================  ==============
+
+Chains 12 to 14 are stitched in the layout. Before that, ``scan_out[14:12]``
+are driven low.

@@ -186,3 +186,113 @@ and 18 of 20, with survivors top 0, 9, 11 and 19 and control 101 and 108,
 the same as in release 1.3. The top's draw of all modules is at its bar of
 26. No survivor is new, none has been proved equivalent, and the testbench
 was locked for this release, so none got a new test.
+
+8 Draw of the six-slice derivative
+==================================
+
+The six-slice derivative (``kaunas_bgs6``) draws its mutants on its own
+patched copy of the RTL, with six slices, and runs them against the
+derivative's testbench, which takes the slice count from the design file.
+The RTL is release 1.3's with ``N_SLICES`` set to 6, so the draw differs
+from the eight-slice top's in its numbers but holds mutants of the same
+kinds.
+
+8.1 Clear after a reset
+-----------------------
+
+The first run caught 25 of 30 in the draw of all modules, one below the
+bar, and 18 of 20 in the draw of control logic. The one new survivor was
+all 29, the reset value of ``running`` inverted in ``bgs_slice_ctrl`` of
+``u_slice_1`` (``rtl/bgs_slice_ctrl.sv`` line 127)::
+
+    note: survivor 29 (all): rtl/bgs_slice_ctrl.sv:127: bit 0 of a constant inverted in 'if (reset) begin', in the logic of u_slice_1.u_ctrl.running
+
+While the slice is in reset, ``running`` then stays high and the traversal
+counter keeps counting. After the reset the slice runs a pass with no mode
+until the counter reaches 2047, and a clear that arrives meanwhile waits as
+a pending command. The first clear after every reset therefore ends up to
+2,048 cycles late. The top takes no response while no command is
+outstanding, and the late clear still answers once, so the depth map is
+right and only the length of the clear phase changes. In the ``limits``
+run the first frame took 20,820 cycles in all against 18,826 without the
+mutant. The interface gave the clear phase as 256 cycles plus overhead,
+so the bench had no figure to hold it to.
+
+The Kaunas-BGS interface, section 4.2, now gives the clear phase as 259
+cycles of ``stat_phase`` 1. Every frame of the twelve runs cleared in 259
+cycles, at eight slices and at six. The derivative's testbench counts the
+clear cycles of each frame and fails when a clear that goes on to splat
+took any other number. The mutant now fails in the ``test_mode`` run::
+
+    ERROR 2308.500 ns: frame 0 test mode: clear took 2259 cycles, not 259
+    ERROR 14024.500 ns: frame 1 after core reset: clear took 606 cycles, not 259
+    BENCH FAIL: 3 errors in test=test_mode
+
+With the reset value changed in every slice of a copy of the RTL, each of
+the twelve runs failed on the same check.
+
+8.2 Survivors that stay
+-----------------------
+
+The six survivors after the new check are those of releases 1.2 to 2.0
+under other numbers, and section 2 or 5 gives each one in full. None has
+been proved equivalent.
+
+- All 0 (top 0), ``bgs_cfg_decoder`` loads a beat while ``engine_rst`` is
+  high. After a clear the first beat reaches the decoder no earlier than
+  the first cycle with ``engine_rst`` low, at the clock periods of the
+  interface.
+- All 8 (top 9), a wrong reset value of ``access_q`` in bank 3 of
+  ``u_slice_2``. ``read_data`` then takes a word in the first cycle out of
+  reset, which no consumer samples, and the first command is a clear that
+  writes every word.
+- All 10 (top 11), ``all_responded`` stuck at 1 in the logic of
+  ``slice_start`` in ``bgs_solver_ctrl``. It changes only the branch for an
+  iteration count of 0, which no run reaches because a count of 0 is taken
+  as 1.
+- All 16 (top 19), the test enable of the read clock gate of bank 1 in
+  ``u_slice_5`` stuck high. The gate stays open, every consumer samples
+  ``read_data`` at the latency of its own read, and only power changes.
+- Control 100 (top 101), the idle case of ``ends_seen`` inverted in
+  ``bgs_solver_ctrl``. The register is read only in the splat phase and is
+  low whenever a frame starts.
+- Control 101 (top 108), a wrong reset value of ``read_pending`` in bank 3
+  of ``u_slice_4``. The next read overwrites the read register before any
+  consumer samples it.
+
+8.3 Results
+-----------
+
+The mutant scores and the coverage of the derivative before and after the
+clear check are given in the table below. Both runs drew the same
+mutants.
+
+====================================  ==========  ==========  ==========
+Figure                                Before      After       Bar
+====================================  ==========  ==========  ==========
+all modules                           25 of 30    26 of 30    26 of 30
+control logic                         18 of 20    18 of 20    14 of 20
+lines covered                         99.6%       99.6%       90%
+branches covered                      99.4%       99.4%       90%
+====================================  ==========  ==========  ==========
+
+The mutant check reported::
+
+    mutants all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The points not covered are the decoder's default case, which no state
+code reaches, the reset controller's return to ``REQUEST`` when a new
+reset arrives during a release, and the solver's branch for an iteration
+count of 0, which no input reaches since a count of 0 is taken as 1. Every
+run of the bench passed on the unchanged RTL, with the workload run's
+figures as at eight slices (6,193 cycles an iteration, 4,116 slicing
+cycles for 4,096 pixels).
+
+8.4 What was run
+----------------
+
+The design, bench, coverage and mutant checks of the derivative's top were
+run with the sign-off command. The netlist of the derivative was not yet
+built, so gate-level simulation was not run. The draw of all modules is at
+its bar of 26, as it was at eight slices.
