@@ -8,6 +8,10 @@ HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
+# Both levels are handed off, also where make builds only the top, since the
+# top's views are written with the slice's
+HANDOFF_LEVELS  := bgs_slice kaunas_bgs
+
 # ----------------------------------------------------------------------------
 # Sources of each level
 # ----------------------------------------------------------------------------
@@ -39,7 +43,7 @@ $(HANDOFF)/$(1)/source.txt: FORCE
 	echo '$(HANDOFF_FROM_$(1))' > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_source_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_source_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # One run a corner
@@ -58,7 +62,7 @@ $(if $(filter ss,$(2)),$(HANDOFF)/$(1)/$(1).v $(if $(HANDOFF_LEF_$(1)),,$(HANDOF
 	test -s $(HANDOFF)/$(1)/$(1)_$(2).lib
 	test -s $(HANDOFF)/$(1)/$(1)_$(2).spef
 endef
-$(foreach level,$(LEVELS),\
+$(foreach level,$(HANDOFF_LEVELS),\
   $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_corner_rules,$(level),$(corner)))))
 
@@ -77,7 +81,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF_FROM_$(1))
 	    HANDOFF_BLOCK_LIBS='$(call handoff_blocks_$(1),ss)',$(HANDOFF)/logs/$(1)_$(2).log)
 	test -s $$@
 endef
-$(foreach level,$(LEVELS),\
+$(foreach level,$(HANDOFF_LEVELS),\
   $(foreach mode,$(HANDOFF_MODES),\
     $(eval $(call handoff_mode_rules,$(level),$(mode)))))
 
@@ -121,13 +125,13 @@ $(HANDOFF)/$(1)/README.rst: $(call handoff_files,$(1))
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/README.rst
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rules,$(level))))
 
 # make handoff takes the levels as they were built and signed off. Their
 # final databases, GDS files and the slice's abstract are marked old, so
 # that no layout step is remade, also in a fresh checkout whose scripts are
 # newer than the build.
-handoff_taken = $(foreach level,$(LEVELS),$(HANDOFF_FROM_$(level))/final.odb $(HANDOFF_FROM_$(level))/final.gds \
+handoff_taken = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FROM_$(level))/final.odb $(HANDOFF_FROM_$(level))/final.gds \
                   $(HANDOFF_FROM_$(level))/spares/final.csv $(HANDOFF_LEF_$(level)))
 
 .PHONY: handoff

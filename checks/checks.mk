@@ -30,11 +30,32 @@ IR_SLICE_LIMIT_PCT  := 2.4
 # change and top are built and signed off in folders of their own, and
 # writes the results under checks/eco_slice/. A speed grade (make GRADE=NAME)
 # is read from its own folders and sign-off runs, with its own constraints
-# and views, and writes the results under checks/grade_NAME/.
+# and views, and writes the results under checks/grade_NAME/. The six-slice
+# derivative (make DERIVATIVE=6) takes its top from its own folder and run,
+# the release 1.3 slice as that release built and signed it off, and writes
+# the results under checks/kaunas_bgs6/.
 CHECK_ECO            ?= 0
 CHECK_FROM_bgs_slice ?= $(BUILD)/bgs_slice
+CHECK_LEVELS         := bgs_slice kaunas_bgs
 
-ifneq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+ifneq ($(CHECK_ECO),0)
+$(error the derivative is a build of its own; give DERIVATIVE or CHECK_ECO, not both)
+endif
+CHECKS_DIR              := $(BUILD)/checks/kaunas_bgs$(DERIVATIVE)
+CHECK_FROM_bgs_slice     = $(BUILD)/bgs_slice_eco
+CHECK_FROM_kaunas_bgs   ?= $(DERIVATIVE_BUILD)
+CHECK_DESIGN_bgs_slice  ?= $(BUILD)/bgs_slice_eco/design.json
+SIGNOFF_OUT_bgs_slice   ?= $(BUILD)/signoff/bgs_slice_eco
+SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_kaunas_bgs)
+FAULT_INPUTS            := $(CHECKS_DIR)/fault_inputs
+IR_SOURCES              ?= signoff/$(SIGNOFF_NAME_kaunas_bgs).sources.toml
+
+# The slice keeps no placed or clock tree stage of its own, as in release
+# 1.3, and its floorplan is release 1.1's.
+FLOORPLAN_FROM_bgs_slice := $(BUILD)/bgs_slice
+CLOCKED_STAGE_bgs_slice  := final
+else ifneq ($(GRADE),)
 ifneq ($(CHECK_ECO),0)
 $(error a speed grade is a base-layer build of its own; give GRADE or CHECK_ECO, not both)
 endif
@@ -113,9 +134,9 @@ check_netlists = $(call check_netlist,$(1),$(2)) $(if $(filter-out $(CHECK_BLOCK
 $(CELL_MODELS): checks/cell_models.tcl
 	tclsh checks/cell_models.tcl $@
 
-# The reset check's clocks follow the level's constraints, which a grade
-# names. Without them the check reads constraints/LEVEL.sdc.
-xcheck_sdc = $(if $(GRADE),$(check_space)--sdc $(SDC_$(1)))
+# The reset check's clocks follow the level's constraints, which a grade or
+# the derivative names. Without them the check reads constraints/LEVEL.sdc.
+xcheck_sdc = $(if $(GRADE)$(DERIVATIVE),$(check_space)--sdc $(SDC_$(1)))
 
 # ----------------------------------------------------------------------------
 # Checks of each level
@@ -161,7 +182,7 @@ check-faults-scan-$(1): $$(CELL_MODELS)
 	        --out $$(CHECKS_DIR)/scan_shift/fault_$(1) || exit 1; \
 	done
 endef
-$(foreach level,$(LEVELS),$(eval $(call own_check_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call own_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -190,7 +211,7 @@ check-spares-$(1):
 	         exit 1; }
 	grep -h '^spares:' $$(CHECKS_DIR)/spares/$(1)/run.log
 endef
-$(foreach level,$(LEVELS),$(eval $(call spare_check_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_check_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Checks across the levels
@@ -226,9 +247,10 @@ check-ir-slices:
 	    --out $(CHECKS_DIR)/ir_slices
 
 # The functional core period cut to 70% in a copy of the top's constraints
-# (1,000 to 700 ps, 909 to 636 ps in the 1.1 GHz grade), the west half of the
-# bumps taken out of a copy of the sources, and a missing input for each.
-# Each must give FAIL or ERROR as due.
+# (1,000 to 700 ps, 909 to 636 ps in the 1.1 GHz grade), the bumps west of
+# the die's centre line (292.5 um, 252.5 um in the derivative) taken out of a
+# copy of the sources, and a missing input for each. Each must give FAIL or
+# ERROR as due.
 FAULTS_FLAT       := $(CHECKS_DIR)/flat_timing/fault
 FAULTS_IR         := $(CHECKS_DIR)/ir_slices/fault
 FAULT_PERIOD_PCT  := 70
@@ -246,7 +268,8 @@ check-faults-flat-timing:
 
 check-faults-ir-slices:
 	mkdir -p $(FAULTS_IR)
-	awk -F', *' '/\["M9"/ && $$2 + 0 < 292.5 { next } { print }' $(IR_SOURCES) > $(FAULTS_IR)/sources.toml
+	centre=$$(echo 'source flow/kaunas_bgs/settings.tcl; puts [expr {$$die_width / 2.0}]' | tclsh); \
+	awk -F', *' -v centre=$$centre '/\["M9"/ && $$2 + 0 < centre + 0 { next } { print }' $(IR_SOURCES) > $(FAULTS_IR)/sources.toml
 	status=0; $(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(FAULTS_IR)/sources.toml \
 	    --out $(FAULTS_IR)/west || status=$$?; test $$status -eq 1
 	status=0; $(LAYOUT_ENV) tclsh checks/ir_slices.tcl $(ir_slices_args) --sources $(FAULTS_IR)/missing.toml \
@@ -276,7 +299,7 @@ check-self-test: $(CELL_MODELS)
 # The same faults on the real design: a reset term taken out of the top's
 # RTL, and a scan input and a scan enable rewired in each level's netlist
 .PHONY: check-faults check-faults-reset
-check-faults: check-faults-reset $(foreach level,$(LEVELS),check-faults-scan-$(level)) \
+check-faults: check-faults-reset $(foreach level,$(CHECK_LEVELS),check-faults-scan-$(level)) \
               check-faults-flat-timing check-faults-ir-slices
 
 check-faults-reset:
@@ -303,7 +326,7 @@ check-floorplan-built-$(1):
 	         || echo "floorplan: ERROR, $(1): no result in $$(call floorplan_report,$(1))"; exit 1; }
 	grep -h -E '^(FAIL|ERROR)|passed|^floorplan:' $$(call floorplan_report,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call floorplan_built_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call floorplan_built_rules,$(level))))
 
 # The sign-off's copy of the build keeps only report.json of a sign-off run,
 # so the slice's netlist and parasitics that flat timing reads are copied out
@@ -348,10 +371,10 @@ check-views-$(1):
 	    --def $$(CHECK_FROM_$(1))/final.def --targets checks/targets/$(1).tcl --tolerance $$(VIEW_SLACK_LIMIT_PS) \
 	    --out $$(CHECKS_DIR)/view_check/$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_check_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call view_check_rules,$(level))))
 
 .PHONY: check-views
-check-views: $(foreach level,$(LEVELS),check-views-$(level))
+check-views: $(foreach level,$(CHECK_LEVELS),check-views-$(level))
 
 # ----------------------------------------------------------------------------
 # Slice abstract
@@ -470,6 +493,9 @@ own_check_list = \
     $(call check_entry,check-spares-kaunas_bgs,$(CHECK_FROM_kaunas_bgs)/$(SPARE_STAGE).odb) \
     $(call check_entry,check-abstract-bgs_slice,$(CHECK_FROM_bgs_slice)/final.gds $(SLICE_LEF))
 
+ifneq ($(DERIVATIVE),)
+own_check_list += $(call check_entry,derivative-slice-compare,$(SLICE_READ))
+endif
 ifneq ($(GRADE),)
 own_check_list += $(call check_entry,check-dropin,$(DROPIN_TOP_LEF) $(DROPIN_SLICE_DRAWN) $(SLICE_LEF) \
                                                   $(call check_last,kaunas_bgs).def)

@@ -276,6 +276,16 @@ if {[catch {
     set core  [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+    # A keep-out square at the middle of the south edge, with its margin
+    # on the three inner sides, is placed on this die
+    if {[info exists target_south_keepout]} {
+        lassign $target_south_keepout size margin
+        set x1 [expr {[um [$die xMin]] + ($die_w - $size) / 2.0 - $margin}]
+        set y1 [um [$die yMin]]
+        set target_keepouts [list [list $x1 $y1 [expr {$x1 + $size + 2 * $margin}] [expr {$y1 + $size + $margin}]]]
+        set target_routing_keepouts $target_keepouts
+    }
+
     set macros {}
     set cells {}
     foreach inst [$block getInsts] {
@@ -516,7 +526,16 @@ if {[catch {
             }
         }
     }
-    expect {$intruders == 0} "$intruders cells inside keep-outs or within $target_macro_halo um of a macro"
+    set macro_intruders {}
+    foreach macro $macros {
+        foreach rect $target_keepouts {
+            if {[overlaps [$macro getBBox] $rect]} {
+                lappend macro_intruders "[$macro getName] inside a keep-out"
+            }
+        }
+    }
+    expect {$intruders == 0 && [llength $macro_intruders] == 0} \
+        "$intruders cells inside keep-outs or within $target_macro_halo um of a macro[join [lmap text $macro_intruders {string cat ", " $text}] {}]"
 
     # Keep-outs for routing: every layer below the top one is obstructed over
     # the whole rectangle, and no wire or via of any net lies in it.

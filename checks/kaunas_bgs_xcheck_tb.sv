@@ -68,7 +68,7 @@ module kaunas_bgs_xcheck_tb;
     .stat_phase     (stat_phase),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (19'd0),
+    .scan_in        ('0),
     .scan_out       ()
   );
 

@@ -106,7 +106,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: derivative-signoff derivative-picture
 derivative-signoff: $(DERIVATIVE_BUILD)/final.gds signoff/kaunas_bgs6.sources.toml
-	$(MAKE) --no-print-directory derivative-slice-compare
+	$(MAKE) --no-print-directory derivative-slice-compare check-derivative-slice-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
 	signoff run signoff/kaunas_bgs6.toml $(SIGNOFF_ARGS)
@@ -124,3 +124,7 @@ derivative-stream-report: $(DERIVATIVE_BUILD)/$(REPORT_STAGE).odb flow/kaunas_bg
 	$(LAYOUT_TOOL) -threads 4 -no_splash -exit flow/kaunas_bgs6/stream_report.tcl \
 	    > $(DERIVATIVE_BUILD)/logs/stream_$(REPORT_STAGE).log 2>&1 || { tail -n 20 $(DERIVATIVE_BUILD)/logs/stream_$(REPORT_STAGE).log; exit 1; }
 	cat $(DERIVATIVE_BUILD)/reports/stream_$(REPORT_STAGE).txt
+
+# The derivative's abstract is new, so the hand-off copy does not compare it
+# with a committed one
+HANDOFF_SAME_LEF := 0
