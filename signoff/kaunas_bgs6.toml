@@ -1,7 +1,8 @@
 # ============================================================================
 # kaunas_bgs6.toml : sign-off of the six-slice derivative's top level
 # ============================================================================
-include = ["signoff/kaunas_bgs6.limits.toml", "signoff/kaunas_bgs6.sources.toml"]
+include = ["signoff/kaunas_bgs6.limits.toml", "signoff/kaunas_bgs6.sources.toml",
+           "signoff/kaunas_bgs6.faults.toml", "signoff/kaunas_bgs6.check_faults.toml"]
 
 # Release 1.3's RTL and bench with six slices, written by
 # make DERIVATIVE=6 derivative-sources
