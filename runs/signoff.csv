@@ -69,6 +69,25 @@ kaunas_bgs,slice_cycles_per_pixel,1.00488
 kaunas_bgs,synth_cells,23102
 kaunas_bgs,timed_endpoints,36351
 kaunas_bgs,wire_length_um,437073
+kaunas_bgs6,bench_iteration_cycles,6193
+kaunas_bgs6,bench_slice_cycles,4116
+kaunas_bgs6,bench_slice_pixels,4096
+kaunas_bgs6,bench_solve_end_ns,27738.5
+kaunas_bgs6,bench_solve_start_ns,2966.5
+kaunas_bgs6,cell_area_um2,4912.96
+kaunas_bgs6,core_area_um2,139691
+kaunas_bgs6,die_area_um2,141400
+kaunas_bgs6,excepted_endpoints,1690
+kaunas_bgs6,exceptions,10
+kaunas_bgs6,hold_slack_ns,0.009998
+kaunas_bgs6,max_delays_ns,1
+kaunas_bgs6,period_ns,1
+kaunas_bgs6,power_mw,163.659
+kaunas_bgs6,setup_slack_ns,0.069506
+kaunas_bgs6,slice_cycles_per_pixel,1.00488
+kaunas_bgs6,synth_cells,20575
+kaunas_bgs6,timed_endpoints,31665
+kaunas_bgs6,wire_length_um,348164
 kaunas_bgs_1100,bench_iteration_cycles,6193
 kaunas_bgs_1100,bench_slice_cycles,4116
 kaunas_bgs_1100,bench_slice_pixels,4096
