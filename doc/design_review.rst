@@ -679,3 +679,88 @@ slice view and the slice GDS in make variables of its own, since the
 defaults are release 1.1's and have the same pins. A missed period would
 leave the grade unsigned, and no view or document could then call it a
 1.1 GHz part.
+
+6 The six-slice derivative
+==========================
+
+The six-slice derivative ``kaunas_bgs6`` is a new top around the release 1.3
+slice, with 12 luma bins and the function of release 1.3 (Kaunas-BGS plan,
+section 12). Its plan and locked limits were reviewed against the released
+RTL, bench, constraints, flow, checks, make and CI files before any layout.
+The function at six slices was found sound in the RTL: the bin clamp at 11,
+the slicer's lower bin at 10, slice ownership, the halo ties at the chain
+ends, the reductions and the scan slicing all follow ``N_SLICES``, an
+iteration stays at 6,193 cycles, and no configuration field depends on the
+bin count. The budgets held, with both row sums at 505.00 um, 141,400 um2
+under the goal of 142,000 um2, 46 bumps of 23 a net, and about 400 signals
+at the row channel's busiest point. The three serious findings below were
+fixed in the plan. Each row names the check, run or planted fault that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The bench's stimuli were written for 16 bins. At 12 bins the
+       saturating frames' lumas ``16 x iz`` fall on bins 0, 1, 2, 2, 3, 4,
+       5, 5, 6, 7, 8, 8, so bins 9 to 11 (3,072 vertices, all of
+       ``u_slice_5``, the chain end with its high halo tied) get no match
+       and three bins get two. The pile-up run's ``32 x slice`` reaches
+       slices 0 to 4 only. Both runs still pass, since the model computes
+       the same bins as the RTL.
+     - serious
+     - Every luma of the derivative's bench is computed from the bin count
+       (bin b at round(256 b / NB), slice k's first bin at
+       round(512 k / NB), one guide band a slice). The bench asserts
+       against the model that the saturating frames give every vertex
+       exactly one match and that each slice takes the pile-up matches sent
+       for it.
+     - the two assertions of ``kaunas_bgs6/tb.patch``, in ``test=limits``
+       and ``test=pileup``; planted fault ``kaunas_bgs6_lumas_16`` of
+       ``kaunas_bgs6`` (``tests/faults/kaunas_bgs6_lumas_16.patch``), which
+       puts the 16-bin lumas back, and with which the pileup and limits runs
+       fail
+   * - D2
+     - ``make signoff`` runs its lines as separate make processes that
+       share no built file. The derivative reads what the release 1.3 line
+       builds partway: the slice GDS in ``build/bgs_slice_eco/``, its views,
+       the release 1.1 slice LEF and the report of the slice's sign-off
+       run. Side by side it reads files not yet built, or a second run of
+       the slice's configuration empties the report that it reads.
+     - serious
+     - The derivative is a target of the release line after the release
+       1.3 slice's sign-off, and that slice's configuration is not run
+       again while the derivative reads it.
+     - the release's ``make signoff`` from an empty build folder, whose
+       target ``signoff-slice-eco-tops`` signs off the release 1.3 slice
+       once, and then the release 1.2 top with it
+       (``kaunas_bgs_eco_slice``) and the derivative side by side
+   * - D3
+     - CI aims at 20 minutes and took 20 at release 2.0, one step after
+       another. The derivative adds design, bench, mutant and coverage
+       checks, a top synthesis and an early run, with nothing to make room.
+     - serious
+     - Independent CI steps run side by side within the cores, each with
+       its own output folder.
+     - CI's times are given in the release 3.0 record
+
+Five minor points were fixed with them. The 8-slice constraints, flow
+settings and check targets name scan chains 16 to 18, so the derivative has
+its own, with chains 0 to 13 on ``clk_core`` and 14 on ``clk_stream``. The
+bench cannot take the slice count from the design by reaching into it, so
+the count comes from the define ``BGS_SLICES`` of the derivative's design
+file, and the scan ports of the bench and of the reset X bench, written 19
+bits wide, follow it. The derivative's record rows are written by
+development runs with ``--record`` and committed before the release, as for
+H1. ``u_slice_0`` would end exactly where the keep-out margin begins, so the
+south slices are snapped toward their pockets, the floorplan stops if a
+slice enters the keep-out or its margin, and the checks compute the
+keep-out box for the new die. The bump sources of the 8-slice die are
+included by every 8-slice top configuration, so the derivative generates
+its own, with 46 bumps.

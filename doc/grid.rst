@@ -98,3 +98,55 @@ power), at the same landing as in release 1.1. The top's own cells drop
 0.84% on VDD and 0.69% on VSS. These figures come from the drop check of the
 project on the grade's routed top (commit given in the README), with the
 power of ``top-1100-record-3``.
+
+4 The six-slice derivative
+==========================
+
+The derivative ``kaunas_bgs6`` keeps the bump array's origin and pitch on a
+die of 505 x 280 um (Kaunas-BGS plan, section 12.5). The die holds
+10 x 5 = 50 sites. The four whose pads touch the keep-out, (225, 25) and
+(275, 75) of VDD and (225, 75) and (275, 25) of VSS, are left to the sensor,
+which leaves 46 bumps, 23 a net. Its sign-off sources,
+``signoff/kaunas_bgs6.sources.toml``, are generated from its outline and
+hold 368 points a net.
+
+The derivative's settings change no strap, so every width and pitch of
+section 1 holds, and the top's grid stage builds the same M7 pattern over
+each slice. Each of the six slices receives 494 landings in both
+orientations, and 201 M9 straps stand on the bump pattern with none over the
+keep-out (grid stage of the derivative's first layout).
+
+At the workload each slice draws 26.80 mW, the power of the release 1.3
+slice in its own sign-off run (slice-eco-signoff-2 of the release 2.0 build,
+which the derivative's levels check read), and the slice's own worst drop in that
+run is 3.30 mV (0.47%) on VDD and 3.51 mV (0.50%) on VSS. The drop of each
+instance, counted as in section 2 with every slice at 26.80 mW and the top's
+cells at the power of the development sign-off run of 2026-12-24
+(``top6-signoff-dev-1``), is given in the table below.
+
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+Instance   VDD top  VDD sum  VDD %  Margin  VSS top  VSS sum  VSS %  Margin
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+u_slice_0  3.16     6.46     0.92   1.48    2.62     6.14     0.88   1.52
+u_slice_1  4.18     7.48     1.07   1.33    4.80     8.31     1.19   1.21
+u_slice_2  4.34     7.64     1.09   1.31    3.85     7.36     1.05   1.35
+u_slice_3  4.21     7.50     1.07   1.33    3.98     7.49     1.07   1.33
+u_slice_4  5.47     8.77     1.25   1.15    3.83     7.34     1.05   1.35
+u_slice_5  2.34     5.64     0.81   1.59    2.94     6.45     0.92   1.48
+=========  =======  =======  =====  ======  =======  =======  =====  ======
+
+The worst is ``u_slice_4`` on VDD, 1.25% (1.57% at 1.25 times the power), at
+(482.9, 271.9 um) in the north-east corner, and the worst VSS drop is that
+of ``u_slice_1``, 1.19%, at (16.6, 269.2 um) in the north-west corner. The
+505 um die ends 30 um east of its last bump column at x = 475 um, where the
+585 um die ended 10 um beyond its own, and the north corners lie beyond the
+last bump row at y = 225 um as before. ``u_slice_0`` and ``u_slice_5``,
+beside the keep-out, drop least (0.81% to 0.92%). Each stands under six
+bumps, where a slice of the north row stands under four, and loses only the
+neighbouring sites over the keep-out. The top's own cells drop 0.77% on VDD
+and 0.66% on VSS, and the sign-off of ``top6-signoff-dev-1`` found 0.52% and
+0.88% from bump to cell, against the top's 1.8%. The drop check of the
+project (``make DERIVATIVE=6 check-ir-slices``) ran on the derivative's
+first routed layout, the one that ``top6-signoff-dev-1`` judged. The SRAM
+power rests on the kit's typical-only view, so all these figures are
+estimates.

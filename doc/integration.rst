@@ -855,3 +855,159 @@ SLVT share                                     slice 25.5%, top 11.9%           
 cells of a slice and of the top, without tap,  20,176 and 30,791, of which 300     both runs
 fill and decap                                 and 528 spare cells
 =============================================  ==================================  ======================
+
+12 The six-slice derivative
+===========================
+
+The derivative ``kaunas_bgs6`` is the engine with six slices and 12 luma
+bins, in an outline 14% smaller than the 8-slice block. It keeps the stream
+ports, their timing, the clocks and the modes of release 1.3, and its slices
+are the release 1.3 slice as released, byte for byte. Only the top is laid
+out anew (Kaunas-BGS plan, section 12). Its views are written by
+``make DERIVATIVE=6 handoff`` into ``build/kaunas_bgs6/handoff/``, and its
+LEF, Liberty views and spare inventory are committed in
+``views/kaunas_bgs6/``.
+
+12.1 What the SoC gets
+----------------------
+
+The items that differ from the 8-slice block are given in the table below.
+
+=====================  ==========================================================
+Item                   Six-slice derivative
+=====================  ==========================================================
+outline                505 x 280 um = 141,400 um2, with the keep-out at the
+                       middle of the south edge
+hierarchy              ``kaunas_bgs`` with six ``bgs_slice`` instances,
+                       ``u_slice_0`` to ``u_slice_5``, and 48
+                       ``fakeram_256x64`` SRAM macros in all
+grid                   32 x 32 x 12, 12,288 vertices in 12 luma bins
+scan                   15 chains, ``scan_in[14:0]`` and ``scan_out[14:0]``
+pins                   209 signal pins
+supply                 46 bumps, 23 of each net, no other supply entry
+power at the workload  163.7 mW at TT, against 217.7 mW for release 1.3
+                       (section 12.3)
+=====================  ==========================================================
+
+The pins are 0.024 x 0.084 um shapes at the die edge, placed as in the table
+below, in block coordinates.
+
+==========  =====  ==============================================================================
+Edge        Layer  Pins
+==========  =====  ==============================================================================
+north       M5     stream ports, ``clk_stream`` and ``rst_stream_n`` from x = 2.0 to 119.9 um,
+                   at the west end, and ``clk_core``, ``rst_core_n`` and ``stat_phase`` from
+                   x = 247.0 to 247.4 um
+west        M4     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from y = 135.1 to
+                   145.9 um
+==========  =====  ==============================================================================
+
+The keep-out is 80 x 80 um from x = 212.5 to 292.5 um and y = 0 to 80 um,
+with a further 6 um kept free on its three inner sides. The layers are used
+as in section 5.4, and the M8 straps cross the keep-out while the M9 straps
+stop at its edge.
+
+The bump array has sites at (25 + 50i, 25 + 50j) um for i = 0 to 9 and
+j = 0 to 4, each taken as a 20 um square pad, VDD where i + j is even. The
+four sites whose pads touch the keep-out, (225, 25), (225, 75), (275, 25) and
+(275, 75), belong to the sensor and its analog supply. The other 46 sites,
+23 VDD and 23 VSS, are the only supply entry of the block, and each pad
+covers four M9 and four M8 straps of its net.
+
+The chains are listed in the table below, with the lengths that the
+project's scan shift check counted in the final netlist of the layout that
+the development sign-off run of 2026-12-24 (``top6-signoff-dev-1``) judged.
+Chain 2k and 2k + 1 belong to ``u_slice_k`` (Kaunas-BGS interface,
+section 9.2), and the slices' chains are those of release 1.3.
+
+==========  =================  ==============  =====================  ======  ==========
+Chains      Level              Clock           Ports                  Cells   Out
+==========  =================  ==============  =====================  ======  ==========
+2k          ``u_slice_k``      ``clk_core``    ``scan_in[2k]``,       1,538   true
+                                               ``scan_out[2k]``
+2k + 1      ``u_slice_k``      ``clk_core``    ``scan_in[2k+1]``,     1,537   inverted
+                                               ``scan_out[2k+1]``
+12          top                ``clk_core``    ``scan_in[12]``,       2,979   inverted
+                                               ``scan_out[12]``
+13          top                ``clk_core``    ``scan_in[13]``,       2,979   inverted
+                                               ``scan_out[13]``
+14          top                ``clk_stream``  ``scan_in[14]``,       1,490   true
+                                               ``scan_out[14]``
+==========  =================  ==============  =====================  ======  ==========
+
+The longest chain sets a load of 2,979 shift cycles, 29.79 us at 100 MHz.
+The scan ports are timed in the shift mode at 0 ps to 40% of the 10 ns
+period, ``scan_in[13:0]`` and ``scan_out[13:0]`` on ``clk_core`` and
+``scan_in[14]`` and ``scan_out[14]`` on ``clk_stream``.
+
+The engine splats a match of luma l into bin min((l x 12 + 128) >> 8, 11),
+and slicing takes gz = l x 12, k0 = min(gz >> 8, 10) and
+fz = min(gz - 256 k0, 256). Bins 2k and 2k + 1 belong to ``u_slice_k``, and
+the luma round(256 b / 12) splats to bin b. A bin spans 21 or 22 lumas
+instead of 16, except bin 0 (lumas 0 to 10) and bin 11 (224 to 255), as the
+Kaunas-BGS interface, section 9.1, lists them.
+
+12.2 What the SoC keeps
+-----------------------
+
+The stream ports, their formats and behaviour, and their budgets of section
+1.2 (input 0 to 750 ps and output 0 to 830 ps on ``clk_stream``,
+``stat_phase`` 0 to 500 ps on ``clk_core``) are those of release 1.3. So are
+the clocks and their uncertainties (section 2), the resets (section 3), the
+modes and their pin values (section 4.1), the configuration words (section
+1.3) and the supply and corners (section 6). The slice is ``bgs_slice`` as
+released in 1.3. Its LEF, Liberty views and GDS are release 1.3's, byte for
+byte, and the derivative's own comparison holds them to that on every build.
+Each slice still holds 2,048 vertices, so an iteration takes 6,193 cycles
+and slicing returns a pixel a cycle, as in release 1.3.
+
+The Liberty views include the derivative's own clock insertion delay. The
+SoC's core clock must be balanced to it, 364.8 ps at SS to the mean of the
+port registers (section 12.3), against 408.6 ps for the 8-slice block
+(section 9).
+
+12.3 Measured figures
+---------------------
+
+The derivative's figures are given in the table below, from the development
+sign-off run of 2026-12-24 (``top6-signoff-dev-1``) on its first routed
+layout, and from the own checks of ``make DERIVATIVE=6 check-own`` on the
+same layout. The slice figures are those of the release 1.3 slice's own
+sign-off run, which the derivative's levels check read.
+
+=============================================  ==================================  ======================
+Figure                                         Value                               Run
+=============================================  ==================================  ======================
+setup slack at SS, top                         +69.5 ps, ``rst_stream_n`` to       top6-signoff-dev-1
+                                               ``s_guide_tready``
+setup slack at SS between the top's registers  +108.6 ps, in the slicer            top6-signoff-dev-1
+hold slack at FF, top                          +10.0 ps, a scan path in the        top6-signoff-dev-1
+                                               slicer
+flat timing of the engine, setup and hold      +38.7 ps, +7.5 ps                   own check
+mean ``clk_core`` arrival, SS, TT, FF          364.8, 273.4, 222.0 ps              top6-signoff-dev-1
+mean ``clk_stream`` arrival, SS, TT, FF        228.8, 168.3, 135.9 ps              top6-signoff-dev-1
+``clk_stream`` port registers from the mean    21.6 ps at SS, 1,444 registers      top6-signoff-dev-1
+clock slew at the registers, TT                46.7 ps top (60)                    top6-signoff-dev-1
+peak power, iterate phase at TT                163.7 mW                            top6-signoff-dev-1
+of which the six slices                        160.8 mW, 26.80 mW a slice          top6-signoff-dev-1
+of which the 48 SRAMs (estimate)               136.1 mW (83%), 2.84 mW each        slice-eco-signoff-2,
+                                                                                   6 x 22.69 mW
+of which the top's own cells                   2.9 mW                              top6-signoff-dev-1
+supply current at peak, 0.70 V                 234 mA, 10.2 mA a VDD bump          from the peak power
+IR drop of the top, bump to cell               0.52% VDD, 0.88% VSS (1.8%)         top6-signoff-dev-1
+IR drop of the slice, landing to cell          0.47% VDD, 0.50% VSS (0.6%)         slice-eco-signoff-2
+IR drop, worst slice instance                  1.25% (2.4%), ``u_slice_4`` VDD     own check
+logic cells of the top, buffers and ties       20,570 (32,000 planned)             top6-signoff-dev-1
+aside
+logic cells of the engine (top and six         113,084                             top6-signoff-dev-1
+slices)
+placed cells of the top                        26,175, of which 456 spare cells    top6-signoff-dev-1,
+                                                                                   own spare check
+spare groups, worst reach of a logic cell      38, 23.7 um (25 um)                 own spare check
+SLVT share                                     top 11.8%, slice 17.8%              own check
+cycles an iteration, sustained run             6,193 (6,200)                       top6-signoff-dev-1
+slicing, sustained run                         4,116 cycles for 4,096 pixels,      top6-signoff-dev-1
+                                               1.0049 a pixel (1.02)
+die area                                       141,400 um2 (142,000)               top6-signoff-dev-1
+DRC windows checked, top                       286 of 1,428                        top6-signoff-dev-1
+=============================================  ==================================  ======================

@@ -1250,3 +1250,255 @@ workload rises about 10%. The slice's own drop is measured at its first
 placed attempt and its grid is strengthened if the drop passes 0.57% of
 VDD. Each slice instance's drop at 1.25 times peak power is computed on the
 grade's layouts, as for release 1.1.
+
+12 The six-slice derivative
+===========================
+
+The derivative ``kaunas_bgs6`` is the engine with six slices, 12 luma bins
+and 48 SRAM macros, for an SoC that accepts 12 bins in a smaller outline. It
+runs at 1.0 GHz with the iteration time and slicing rate of release 1.3, and
+has release 1.3's function in every other respect. Its slice is the release
+1.3 slice as it was signed off, read with the same LEF, Liberty views, GDS
+and power, byte for byte, so only the top is laid out anew. The derivative
+is built by ``make DERIVATIVE=6`` into ``build/kaunas_bgs6/`` and signed off
+as ``kaunas_bgs6``. Releases 1.0 to 2.0 stay as they are, and releases 1.1
+to 2.0 are still rebuilt to their checksums.
+
+12.1 Names and what stays fixed
+-------------------------------
+
+The items of the derivative are given in the table below.
+
+==========================  ==================================================================
+Item                        Six-slice derivative
+==========================  ==================================================================
+sign-off name               ``kaunas_bgs6``, module ``kaunas_bgs`` with ``N_SLICES`` 6,
+                            instances ``u_slice_0`` to ``u_slice_5``
+slice                       ``bgs_slice`` as released in 1.3, read from
+                            ``build/bgs_slice_eco/`` and judged by its release 1.3 sign-off
+                            run
+function                    release 1.3's RTL (``rtl/`` with ``eco/rtl.patch`` and
+                            ``eco/slice_rtl.patch``) and ``kaunas_bgs6/rtl.patch``, which
+                            sets ``N_SLICES`` to 6 and drops ``u_slice_6`` and
+                            ``u_slice_7``
+testbench                   release 1.3's bench with ``kaunas_bgs6/tb.patch``, which takes
+                            the slice count, and from it the bins, from the define
+                            ``BGS_SLICES`` of the derivative's design file
+ports                       as release 1.3, except ``scan_in`` and ``scan_out``, which are
+                            2 x 6 + 3 = 15 bits wide
+limits                      ``signoff/kaunas_bgs6.limits.toml``, those of ``kaunas_bgs`` at
+                            1.0 GHz with an outline goal of at most 142,000 um2
+constraints and settings    ``constraints/kaunas_bgs6.sdc`` and ``flow/kaunas_bgs6/``, with
+                            chains 0 to 11 in the slices, 12 and 13 at the top on
+                            ``clk_core`` and 14 on ``clk_stream``
+folders                     ``build/kaunas_bgs6/``, views in ``views/kaunas_bgs6/``
+==========================  ==================================================================
+
+The 8-slice constraints, settings and check targets name chains 16 to 18 and
+a die 585 um wide, so the derivative has its own and the 8-slice files are
+not edited. A flow script that both share keeps its 8-slice results byte for
+byte. The distributor takes the bin as (luma x 12 + 128) >> 8, clamped to
+11, and the slicer takes luma x 12 / 256 with the weight of its low 8 bits
+(Kaunas-BGS interface, section 9). Every slice still holds 2,048 vertices,
+so an iteration still takes 6,193 cycles, and the reductions add six partial
+sums instead of eight.
+
+Each luma that the 8-slice bench writes for 16 bins is computed from the bin
+count in the derivative's bench, bin b at round(256 b / 12), and each slice
+gets one guide band. The bench asserts against the model that the saturating
+frames give every vertex exactly one match and that each slice, ``u_slice_5``
+included, takes the pile-up matches sent for it (Kaunas-BGS design review,
+section 6).
+
+12.2 Floorplan
+--------------
+
+The die keeps two rows and the keep-out at the middle of its south edge. The
+north row holds four slices and the south row two, one each side of the
+keep-out. The chain runs from ``u_slice_0``, west of the keep-out, up to
+``u_slice_1`` at the west end of the north row, east along that row to
+``u_slice_4`` and down to ``u_slice_5``, east of the keep-out. Its ends stand
+beside the keep-out, as in the 8-slice arch. The north row is R0 and the
+south row R180, so the datapath band and the top-facing ports of every slice
+face the channel between the rows (section 7.2).
+
+``flow/kaunas_bgs6/floorplan.tcl`` computes every position from the slice
+LEF (113.13 x 125.82 um), the die, the channel width of 12 um, the keep-out
+with its 6 um margin and a table in ``flow/kaunas_bgs6/settings.tcl`` that
+gives each slice its row and column. The north row spans
+4 x 113.13 + 3 x 12 = 488.52 um, which leaves edges of 8.24 um in a die
+505 um wide. The keep-out is centred at x = 212.5 to 292.5 um, so its margin
+runs from 206.5 to 298.5 um, and each south slice stands between the margin
+and a pocket of 206.5 - 113.13 - 8.24 = 85.13 um. The sums are given in the
+table below.
+
+================  ============================================================================  =========
+Direction         Sum, um                                                                       Total
+================  ============================================================================  =========
+width, north row  8.24 + 113.13 + 12 + 113.13 + 12 + 113.13 + 12 + 113.13 + 8.24                505.00 um
+width, south row  8.24 + 85.13 (south-west pocket) + 113.13 + (6 + 80 + 6) + 113.13 + 85.13     505.00 um
+                  (south-east pocket) + 8.24
+height            8.18 + 125.82 + 12 + 125.82 + 8.18                                            280.00 um
+================  ============================================================================  =========
+
+The die is 505 x 280 um = 141,400 um2, 1.8 times as wide as tall and 14%
+smaller than the 8-slice die. The development sign-off run of 2026-12-24
+(``top6-signoff-dev-1``) measured a die area of 141,400 um2 against the
+outline goal of 142,000 um2. The script stops with an error if a channel
+is wider than 12 um, an edge is narrower than the core margin and the slice
+halo together (2.16 um), or a south slice enters the keep-out or its
+margin, and no position is typed in. ``u_slice_0`` would end exactly where
+the margin begins (93.37 + 113.13 = 206.50 um), so the two south slices are
+snapped away from the keep-out, toward their pockets, and the north row is
+snapped from the west, each slice toward its neighbour. The slices then
+stand as in the table below, from the floorplan stage of the derivative's
+first layout, the one that ``top6-signoff-dev-1`` judged.
+
+==============  =====  ======  ======================  ======================
+Instance        Row    Orient  x, um                   y, um
+==============  =====  ======  ======================  ======================
+``u_slice_1``   north  R0      8.640 to 121.770        146.880 to 272.700
+``u_slice_2``   north  R0      133.488 to 246.618      146.880 to 272.700
+``u_slice_3``   north  R0      258.336 to 371.466      146.880 to 272.700
+``u_slice_4``   north  R0      383.184 to 496.314      146.880 to 272.700
+``u_slice_0``   south  R180    93.150 to 206.280       9.180 to 135.000
+``u_slice_5``   south  R180    298.782 to 411.912      9.180 to 135.000
+==============  =====  ======  ======================  ======================
+
+The channels are 11.718 um between the slices of the north row and
+11.880 um between the rows. ``u_slice_0`` ends 0.22 um short of the keep-out
+margin and ``u_slice_5`` starts 0.28 um beyond it. Every slice pin lies on a
+routing track of the top.
+
+The keep-out is 80 x 80 um from x = 212.5 to 292.5 um and y = 0 to 80 um.
+Together with its margin, the box from (206.5, 0) to (298.5, 86) um takes no
+cells and no routing below M8. V8 and M9 are kept out of it as well, so the
+M9 straps stop at its edge while the M8 straps cross it. The rows are split
+around the box, so that no tap or end cap falls inside it.
+
+12.3 Pockets
+------------
+
+The top's logic is placed in pockets that follow its data flow. Four slices
+fill the north row, so the die has no pocket under the stream pins like the
+north-west pocket of the 8-slice top. The stream side moves to the
+south-west pocket instead, and its nets come down to it on M7 over
+``u_slice_1``. The pockets as built by the floorplan stage of the first
+layout are given in the table below.
+
+===========  ================  ==========================================  ======  ======  =====
+Pocket       Size, um          Units                                       Cells   um2     Full
+===========  ================  ==========================================  ======  ======  =====
+south-west   91.0 x 135.0      stream port, match, guide and depth FIFOs,  4,738   1,229   10%
+                               reset controller, FIFO read registers of
+                               the decoder and slicer
+centre       90.3 x 55.0       decoder, solver control, reductions,        15,403  2,988   60%
+                               divider, splat distributor, slicer
+south-east   about 91 x 135    none                                        0       0       0%
+===========  ================  ==========================================  ======  ======  =====
+
+The stream port registers and the three FIFOs stand in the south-west
+pocket, where the stream nets arrive over ``u_slice_1``, so the port
+registers stay near their pins and on one clock branch. The reset controller
+joins them, because the stream port's synchronizers and clear handshake feed
+it. The FIFO read data is taken into the decoder's and slicer's beat
+registers in the same pocket, so one registered word crosses the row channel
+toward the centre.
+
+The centre pocket lies above the keep-out, between ``u_slice_0`` and
+``u_slice_5`` and under ``u_slice_2`` and ``u_slice_3``, at the middle of the
+``res_*``, splat and command buses that run along the row channel to all six
+slices. It holds the solver units, which read and drive those buses, and the
+decoder, whose configuration registers feed the distributor's arithmetic
+directly (section 7.2). Corners of 6 x 20 um at its top are left to the
+wires that turn into it from the row channel.
+
+No unit's data ends at the east end of the die, so the south-east pocket is
+left to the cells that placement and repair put there and to spare groups.
+In the first layout it holds 56 cells: two spare groups (24 cells), 30
+buffers of timing repair, a clock buffer and a tie cell.
+
+The row channel carries the top's east-west signals, and its busiest point
+lies between the south-west and the centre pocket. The first placement
+(``make DERIVATIVE=6 derivative-stream-report``) gave a global route with no
+overflow, none in the row channel, and its tightest spot at (200.6, 141.4)
+um, at 117% of what detailed routing can fill, with 0.6% of the die above
+100%. The stream inputs had +450.2 ps of setup slack and the outputs
++62.0 ps, all estimates of the placed wires. The worst output,
+``m_depth_tvalid``, is limited by the stream reset's bound of one core period less the output budget (170 ps), on a path
+that does not cross the slice, and the stream data paths over ``u_slice_1``
+had more margin.
+
+12.4 Pins
+---------
+
+The pins of the derivative's top are placed by region, as given in the table
+below. The pin placer chooses each pin's place within its region, and the
+positions are those of the first layout.
+
+==========  =====  ==============================================================  =====
+Edge        Layer  Ports                                                           Pins
+==========  =====  ==============================================================  =====
+north       M5     ``s_match_*``, ``s_guide_*``, ``m_depth_*``, ``clk_stream``     172
+                   and ``rst_stream_n`` from x = 2.0 to 119.9 um, over
+                   ``u_slice_1``
+north       M5     ``clk_core``, ``rst_core_n`` and ``stat_phase`` from x = 247.0  5
+                   to 247.4 um, over the channel between ``u_slice_2`` and
+                   ``u_slice_3``
+west        M4     ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from   32
+                   y = 135.1 to 145.9 um, at the channel between the rows
+==========  =====  ==============================================================  =====
+
+The stream nets cross ``u_slice_1`` on M7 and the row channel, about 140 um
+from the pins to the pocket, and cannot be buffered over the slice. The core
+clock and reset enter over the channel that leads straight down to the
+centre pocket, and the two slice clock trunks run down the same channel. The
+scan ports sit where the chains run.
+
+12.5 Power grid and bumps
+-------------------------
+
+The grid is that of section 8.2, built from the top's settings unchanged,
+with M7 straps symmetric over each slice that land on its M6 straps in both
+orientations. The bump array keeps its origin and pitch. The die holds
+10 x 5 = 50 sites, and the four whose pads touch the keep-out, (225, 25),
+(225, 75), (275, 25) and (275, 75), belong to the thermal sensor, which
+leaves 46 bumps, 23 of each net. The sign-off sources are generated from the
+derivative's outline into ``signoff/kaunas_bgs6.sources.toml``, 368 points
+a net, since the 8-slice sources are included by every 8-slice top
+configuration.
+
+Peak load is the 48 macros at 2.5 mW each and the logic of the workload. The
+IR budget of section 8.3 holds unchanged, 1.8% for the top and 0.6% for the
+slice. ``u_slice_0`` and ``u_slice_5`` stand beside the keep-out and lose
+the sites over it, so the drop of each slice instance is computed on the
+derivative's layout. On the first layout the two drop least, because each
+stands under six bumps, and the worst instance is ``u_slice_4``, whose
+north-east corner lies beyond the last bump column and row, at an estimated
+1.25% of the 2.4% (Kaunas-BGS grid note, section 4).
+
+12.6 Checks
+-----------
+
+``signoff/kaunas_bgs6.toml`` includes the locked limits and the derivative's
+bump sources, keeps the top's modes and port budgets with the derivative's
+constraints, and names the release 1.3 slice in ``[[macro]]`` with its views,
+GDS and sign-off run. Its record rows were written by
+``top6-signoff-dev-1`` with ``--record`` and committed before the release.
+Every own check runs on the derivative with ``make DERIVATIVE=6 check-own``,
+and no check holds the slice count, the chains, the die or the keep-out as a
+constant. The floorplan check reads its
+targets from the derivative's settings: a die of 505 x 280 um, utilization
+63.3 +- 2.0% with the slices at the abstract's size, ``u_slice_0`` and
+``u_slice_5`` in R180, the keep-out box from (206.5, 0) to (298.5, 86) um
+computed from the die, and top chains 12 to 14. On the first layout it
+found 63.8% synthesized and 64.7% placed, and no channel wider than
+11.880 um. One more planted fault moves ``u_slice_0`` 2 um east into the
+keep-out margin, which the check must reject.
+
+A comparison holds the slice abstract, its SS, TT and FF views and its GDS,
+as the derivative reads them, to their release 1.3 checksums in
+``kaunas_bgs6/slice.sha256``, and it is seen to fail on a copy of each with
+one byte changed. In ``make signoff`` the derivative is a target of the
+release line, made after the release 1.3 slice's sign-off, and nothing runs
+that slice's configuration again while the derivative reads its files.
