@@ -973,7 +973,10 @@ The derivative's figures are given in the table below, from the development
 sign-off run of 2026-12-24 (``top6-signoff-dev-1``) on its first routed
 layout, and from the own checks of ``make DERIVATIVE=6 check-own`` on the
 same layout. The slice figures are those of the release 1.3 slice's own
-sign-off run, which the derivative's levels check read.
+sign-off run, which the derivative's levels check read. This layout is the
+one of release 3.0, commit ed7c241, whose sign-off run ``top6-signoff-1``
+and release run ``top6-release-1`` gave the same setup, hold, power and IR
+figures (Kaunas-BGS release 3.0 record).
 
 =============================================  ==================================  ======================
 Figure                                         Value                               Run

@@ -119,5 +119,6 @@ committed views yet) and in the record (no rows yet).
 3 Not judged here
 =================
 
-The planted faults were run separately (section 13.4 of the plan), and the
-release run judges the layout against the record rows above.
+The planted faults were run separately (Kaunas-BGS architecture plan,
+section 13.4), and the release run judges the layout against the record
+rows above.

@@ -77,3 +77,14 @@ top-1100-signoff-1,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,10216ab
 slice-1100-release-1,bgs_slice_1100,release,29.7,0.0,15.5,0,0,8449.0,10216ab
 top-1100-release-1,kaunas_bgs_1100,release,16.2,0.0,11.4,0,0,119521.1,10216ab
 grade-1100-second-build,kaunas_bgs_1100,final,15.5,0.0,11.4,,,119521.1,10216ab
+kaunas_bgs6-a1,kaunas_bgs6,final,69.2,0.0,10.3,,,90317.1,1e1eed5
+top6-signoff-dev-1,kaunas_bgs6,signoff,69.5,0.0,10.0,0,0,90317.1,1e1eed5
+slice-signoff-19,bgs_slice,signoff,39.3,0.0,16.5,0,0,8401.6,ed7c241
+eco-signoff-5,kaunas_bgs_eco,signoff,80.9,0.0,7.6,0,0,119471.5,ed7c241
+slice-eco-signoff-3,bgs_slice_eco,signoff,39.3,0.0,16.5,0,0,8404.2,ed7c241
+top-eco-slice-signoff-3,kaunas_bgs_eco_slice,signoff,80.9,0.0,7.6,0,0,119471.5,ed7c241
+top6-signoff-1,kaunas_bgs6,signoff,69.5,0.0,10.0,0,0,90317.1,ed7c241
+slice-1100-signoff-2,bgs_slice_1100,signoff,29.7,0.0,15.5,0,0,8449.0,ed7c241
+top-1100-signoff-2,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,ed7c241
+top6-release-1,kaunas_bgs6,release,69.5,0.0,10.0,0,0,90317.1,ed7c241
+kaunas_bgs6-second-build,kaunas_bgs6,final,69.2,0.0,10.3,,,90317.1,ed7c241

@@ -8,7 +8,9 @@ to 512 x 512 pixels. It is built in ASAP7 for 1.0 GHz from eight hardened
 solver slices (`bgs_slice`, 64 SRAM macros in all) and one top level
 (`kaunas_bgs`), with stream ports on a 600 MHz asynchronous clock. Release
 2.0 adds a 1.1 GHz grade of the engine, a drop-in for release 1.3 built by
-`make GRADE=1100` (section "Release 2.0").
+`make GRADE=1100` (section "Release 2.0"), and release 3.0 a six-slice
+derivative with 12 luma bins in a smaller die, `kaunas_bgs6`, built by
+`make DERIVATIVE=6` (section "Release 3.0").
 
 ![Routed top level](doc/figures/kaunas_bgs.png)
 
@@ -21,6 +23,23 @@ changes the slice inside it, in its base layers, with the top's layout that
 of release 1.2 byte for byte.
 
 ## Status
+
+Release 3.0, the six-slice derivative `kaunas_bgs6`, is commit ed7c241,
+and it is signed off from one clean run at it. `make signoff`, started from
+an empty build folder at that commit, rebuilt releases 1.1, 1.2 and 1.3 to
+the checksums of their records and signed them off again as before, and,
+side by side, rebuilt and signed off the 1.1 GHz grade of release 2.0 to
+its checksums. Once the release 1.3 slice was signed off (slice-eco-signoff-3),
+the derivative was built around it and gave SIGNOFF PASS (top6-signoff-1, with the
+planted faults and the record judged, and with its levels check reading
+slice-eco-signoff-3), after which all 22 own checks passed on it, among them the
+comparison that shows the slice files it reads to be release 1.3's byte
+for byte. The release run of the sign-off command on the same build gave
+SIGNOFF PASS for it (top6-release-1), and a second build gave its final DEF and
+GDS files byte for byte. The derivative's targets and figures are in the
+section "Release 3.0" below, and its record in
+[runs/release_3_0.rst](runs/release_3_0.rst); the status of releases 2.0
+and 1.3 follows as it stood at their own releases.
 
 Release 2.0, the 1.1 GHz grade of the engine, is commit 10216ab, and it is
 signed off from one clean run at it. `make signoff`, started from an empty
@@ -152,6 +171,110 @@ releases 1.1 to 1.3; the changes of releases 1.2 and 1.3 are the patches
 `eco/rtl.patch` and `eco/slice_rtl.patch`, which `make` applies to a copy.
 The testbench and its reference model changed after the freeze, as the
 records of mutant survivors and of releases 1.1 to 1.3 describe.
+
+## Release 3.0: the six-slice derivative
+
+Release 3.0 is commit ed7c241. It is a six-slice derivative of the engine,
+`kaunas_bgs6`, for a mid-range part: six slices, 48 SRAM macros and 12
+luma bins (grid 32 x 32 x 12), at 1.0 GHz, in a die of 505 x 280 um, with
+the function of release 1.3 in every other respect. Its slice is the
+release 1.3 slice as it was signed off, whose abstract, Liberty views and
+GDS the derivative reads byte for byte; only the top is new. The
+derivative's RTL and bench are release 1.3's with one more patch each in
+[kaunas_bgs6/](kaunas_bgs6/): the RTL patch sets `N_SLICES` to 6 and drops
+`u_slice_6` and `u_slice_7`, and the bench patch computes every luma from
+the bin count and asserts that the saturating frames give every vertex one
+match and that every slice receives its pile-up matches (Kaunas-BGS design
+review, section 6, row D1). `make DERIVATIVE=6` builds it into
+`build/kaunas_bgs6/`, and it is signed off as `kaunas_bgs6`. Releases 1.0
+to 2.0 are unchanged and still rebuild to their checksums.
+
+![Routed top level of the six-slice derivative](doc/figures/kaunas_bgs6.png)
+
+The routed top of the derivative (`make DERIVATIVE=6 derivative-picture`,
+commit 0420b65, the layout released at ed7c241): `u_slice_1` to
+`u_slice_4` in the north row, `u_slice_0` and `u_slice_5` in the south row
+on either side of the 80 x 80 um keep-out at the middle of the south edge,
+the stream logic in the south-west pocket, the solver control in the
+centre pocket above the keep-out and spare groups in the south-east
+pocket. The stream ports stand on the north edge over `u_slice_1`, whose
+M7 their nets cross unbuffered. The floorplan, pockets, pins and grid are
+described in the Kaunas-BGS plan, section 12, and the attempts in
+[runs/kaunas_bgs6_trials.rst](runs/kaunas_bgs6_trials.rst).
+
+The table below gives the derivative's targets against its figures, from
+the run of `make signoff` at ed7c241 (top6-signoff-1) and the own checks that
+followed it on the same build (`make DERIVATIVE=6 check-own`). The release
+runs are listed in [runs/release_3_0.rst](runs/release_3_0.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Slices, SRAM macros, luma bins | 6, 48, 12 | 6, 48, 12 | top6-signoff-1 |
+| Iteration time | at most 6,200 cycles | 6,193 cycles, 6.19 us | bench `test=workload` at six slices |
+| Slicing rate | 1 pixel a cycle (1.02) | 1.005 cycles a pixel | bench `test=workload` at six slices |
+| Every test of the 8-slice bench, at six slices | passes, RTL and gate level | passes, with the two assertions of review row D1 | top6-signoff-1 |
+| Slice | release 1.3's, byte for byte | abstract, SS, TT and FF views and GDS equal; each with one byte changed fails | own slice comparison |
+| Top setup, SS / TT / FF | met | +69.5 / +97.5 / +111.4 ps | top6-signoff-1 |
+| Top hold, FF / TT / SS | met | +10.0 / +16.5 / +28.0 ps | top6-signoff-1 |
+| Flat timing, six slice instances, both modes | met | setup +38.7 ps (`func` at SS), hold +7.5 ps (`shift` at FF) | own check |
+| Clock slew at the registers, TT | at most 60 ps | 46.7 ps (top), 31.9 ps (slice as released) | top6-signoff-1 |
+| IR drop of each slice instance | 2.4% at peak (3% at 1.25 x) | worst 1.25% (`u_slice_4`, VDD), 1.57% at 1.25 x | own check |
+| Top IR drop, slices at 26.80 mW each | 1.8% | 0.88% VSS | top6-signoff-1 |
+| Power, workload at TT | none | 163.7 mW (217.7 mW for eight slices) | top6-signoff-1 |
+| SLVT share | at most 35% | top 11.8%, slice 17.8% as released | own check |
+| Logic cells, top | at most 32,000 | 20,570 | top6-signoff-1 |
+| Placed cells, top | none | 25,719 and 456 spare cells | top6-signoff-1 |
+| Placed cells, engine | none | 142,443 and 2,256 spare cells | top6-signoff-1, slice as released |
+| Spare cells, top | 1% to 2%, every logic cell within 25 um of a group | 38 groups, 1.77%, 23.7 um | own spare check |
+| Top outline | goal of at most 142,000 um2 | 505 x 280 um, 141,400 um2 | top6-signoff-1 |
+| Keep-out | 80 x 80 um at the middle of the south edge, 6 um margin | x 212.5 to 292.5 um, y 0 to 80 um; `u_slice_0` ends 0.22 um short of the margin | floorplan check |
+| Channels between slices | at most 12 um | 11.72 um, rows 11.88 um | floorplan check |
+| Bumps | 50 um staggered array, less the keep-out's | 46, 23 a net | top6-signoff-1 |
+| Scan chains | 15: 0 to 11 in the slices, 12 and 13 at the top on `clk_core`, 14 on `clk_stream` | 15 chains shifted through, the longest 2,979 cells | own scan check |
+| Clock arrival at SRAM and slice pins | own bound of 5% | 2.9% (slice pins at the top), 2.0% (SRAMs in the slice) | own check |
+| Hand-off views, every corner | within 10 ps of the layout | top 5.7 ps, slice 4.0 ps | own view checks |
+| Mutants, top draw (patched RTL) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top6-signoff-1 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | top6-signoff-1 |
+| Planted faults | each caught | 26 of 26 (two planted only at a release), 28 of 28 at the release | top6-signoff-1, top6-release-1 |
+| Sign-off | SIGNOFF PASS | PASS for `kaunas_bgs6` | top6-signoff-1, top6-release-1 |
+
+The cell counts exclude tap, fill and decap cells and count the spare
+cells apart, as for release 1.3; the engine's are the top's and six times
+the release 1.3 slice's. The drop of every slice instance is given in the
+release record and in the Kaunas-BGS grid note, section 4. The record rows
+of the derivative were written by the development run top6-signoff-dev-1
+on the released layout, and top6-signoff-1 gave the same figures.
+
+What stays open or unchecked in the derivative at commit ed7c241, beyond
+the items of release 1.3 below, which hold for its slice:
+
+- `u_slice_0` ends 0.22 um west of the keep-out margin (206.28 um, not
+  206.50 um), and `u_slice_5` starts 0.28 um east of it, because each
+  slice is stepped along the site grid until its pins lie on the top's
+  routing tracks, and the south slices are snapped toward their pockets.
+- The slice instance that drops most is `u_slice_4`, in the north-east
+  corner beyond the last bump column, not one of the two slices beside the
+  keep-out that the plan expected to draw from the farthest bumps.
+- The top's mutant draw of all modules is at its bar, 26 of 30. Its
+  survivors are of the kinds that survive in the 8-slice top, and none is
+  proved equivalent (record of mutant survivors).
+- The record rows come from top6-signoff-dev-1, run before the planted
+  faults were listed in the derivative's configuration; the later runs
+  judged them 21 of 21.
+- The CI step that judges the derivative's synthesis by an early run reads
+  the committed release 1.3 slice views, since CI builds no slice, and
+  takes the slice's ports from the RTL.
+- The sign-off DRC deck ran on 286 of the derivative's 1,428 windows, as
+  the command draws them; the rest of the die was not checked by the deck.
+- The sign-off's comparison of RTL and netlist rests on random cycles for
+  218 of the derivative's 23,244 compare points.
+- The review finding R14 in its asynchronous form has no planted fault, as
+  in release 1.3.
+
+The derivative's views are in [views/kaunas_bgs6/](views/kaunas_bgs6/), and
+the Kaunas-BGS integration notes, section 12, say what an SoC gets with the
+derivative (outline, pins, 15-bit scan ports, bumps, power and the 12 luma
+bins with their formulas) and what it keeps.
 
 ## Release 2.0: the 1.1 GHz grade
 
@@ -380,7 +503,12 @@ folder `build/` is created on first use.
 | `make measure-1100` | the release 1.3 layouts timed at 0.909 ns, in `build/measure_1100/` |
 | `make GRADE=1100 TARGET` | a target above for the 1.1 GHz grade, such as `gds-kaunas_bgs`, `handoff`, `check-own` or `check-dropin`, in `build/bgs_slice_1100/` and `build/kaunas_bgs_1100/` |
 | `make GRADE=1100 grade-views-release` | the grade's views copied from its hand-off folder to `views/bgs_slice_1100/` and `views/kaunas_bgs_1100/` |
-| `make signoff-releases` | releases 1.1 and 1.2 rebuilt to their checksums and signed off, the slice change made, `bgs_slice_eco` and `kaunas_bgs_eco_slice` signed off, then the own checks and benches of both changes |
+| `make DERIVATIVE=6 TARGET` | a target of the top for the six-slice derivative, such as `build/kaunas_bgs6/final.gds`, `handoff`, `check-own` or `derivative-stream-report`, in `build/kaunas_bgs6/`, around the release 1.3 slice built by `make eco-slice-views eco-slice-gds` |
+| `make DERIVATIVE=6 derivative-slice-compare`, `make DERIVATIVE=6 check-derivative-slice-compare` | the slice files that the derivative reads compared with release 1.3's checksums, and the same comparison on copies with one byte changed, which must fail |
+| `make DERIVATIVE=6 handoff-release` | the derivative's LEF and Liberty views and spare inventory copied from its hand-off folder to `views/kaunas_bgs6/` |
+| `make DERIVATIVE=6 derivative-picture` | the pictures of the placed and the routed derivative in `doc/figures/` |
+| `make DERIVATIVE=6 derivative-signoff` | the derivative built, its slice files compared, its hand-off views written, signed off as `kaunas_bgs6` and every own check run on it; `make signoff-kaunas_bgs6` makes the release 1.3 slice and its sign-off first |
+| `make signoff-releases` | releases 1.1 and 1.2 rebuilt to their checksums and signed off, with release 1.2's own checks and bench; the slice change made and `bgs_slice_eco` signed off, then `kaunas_bgs_eco_slice` and the derivative signed off side by side (the derivative logging to `build/signoff_kaunas_bgs6.log`); then release 1.3's own checks and bench |
 | `make signoff-grade` | the 1.1 GHz grade built, signed off as `bgs_slice_1100` and `kaunas_bgs_1100`, and every own check run on it |
 | `make signoff` | `signoff-releases` and `signoff-grade` side by side, the first logging to `build/signoff_releases.log` |
 | `make ci` | the continuous-integration checks (the test command) |
@@ -400,4 +528,6 @@ The test command is `make ci`, which `.ci/run` calls.
 | [views/kaunas_bgs/](views/kaunas_bgs/) | released LEF and Liberty views of the top and the spare inventories of both levels, written by `make handoff` |
 | [views/bgs_slice_eco/](views/bgs_slice_eco/), [views/kaunas_bgs_eco_slice/](views/kaunas_bgs_eco_slice/) | Liberty views of the changed slice and of the top around it, and the slice's inventory, written by `make eco-slice-handoff` |
 | [views/bgs_slice_1100/](views/bgs_slice_1100/), [views/kaunas_bgs_1100/](views/kaunas_bgs_1100/) | LEF, Liberty views and spare inventories of both levels of the 1.1 GHz grade, written by `make GRADE=1100 grade-views-release` |
+| [views/kaunas_bgs6/](views/kaunas_bgs6/) | LEF, Liberty views and spare inventory of the six-slice derivative's top, written by `make DERIVATIVE=6 handoff-release` |
+| [kaunas_bgs6/](kaunas_bgs6/) | the derivative's RTL and bench patches, design file, make rules and the checksums of the release 1.3 slice files |
 | [runs/](runs/) | run table and run records |
