@@ -176,9 +176,9 @@ must be held low while both clocks run.
 
 Either reset empties the FIFOs through a handshake between the two clock
 domains, so both clocks must run while a reset is low and until the ports
-open again. A reset reaches the registers of its domain through a
-synchronizer of two flip-flops, whose release waits for two edges of its
-clock. A reset must therefore stay low for at least two ``clk_stream``
+open again. Outside a reset and its FIFO clear, either clock may stop. A
+reset reaches the registers of its domain through a synchronizer of two
+flip-flops, whose release waits for two edges of its clock. A reset must therefore stay low for at least two ``clk_stream``
 cycles (3.4 ns), so that each synchronizer samples it, and the testbench
 holds it low for 6 to 13 ns. After a release, the first beat can be taken
 in the first ``clk_stream`` cycle in which ``tready`` is high. The Kaunas-BGS

@@ -63,7 +63,9 @@ and chain 18 through its ``clk_stream`` registers. ``scan_en`` and
 ``clk_core`` clocks the slices and all top logic except the stream side of
 the three FIFOs and the stream port registers, which ``clk_stream`` clocks.
 The two clocks are asynchronous. In the ``shift`` mode both clocks run at
-10 ns and ``scan_en`` is high.
+10 ns and ``scan_en`` is high. Either clock may run slower than its nominal
+period without a change of function. The edge counts of section 2.2 and the
+rates of section 4.3 hold at the nominal periods.
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -82,16 +84,24 @@ Event                  Effect
                        the same edge. The engine abandons its frame and returns to idle.
                        The configuration (working and shadow registers) is kept. A
                        configuration word that the decoder read before the reset reached
-                       the core is applied, and one still in the FIFO is lost. After the
-                       reset the next beat on each input starts a new packet.
+                       the core is applied, and one still in the FIFO is lost. A discard
+                       or closing beat still owed after an earlier core reset is
+                       cancelled. After the reset the next beat on each input starts a
+                       new packet.
 ``rst_core_n`` low     Core reset. The engine, the configuration and the FIFOs are reset.
                        ``s_match_tready`` and ``s_guide_tready`` fall at a ``clk_stream``
                        edge, from registers, before any FIFO pointer is cleared, and stay
                        low until both sides of every FIFO are cleared and the core is out
                        of reset. A depth beat already presented stays valid until it is
-                       taken. If a depth packet was cut, one beat with ``m_depth_tlast``
-                       and ``m_depth_tuser`` high and zero data is then sent. Inputs are
-                       resynchronized to frame boundaries as section 6.3 gives.
+                       taken. Further depth beats of the cut packet can still be
+                       presented at the first three ``clk_stream`` edges after
+                       ``rst_core_n`` falls, as on the inputs. If a depth packet was cut,
+                       one beat with ``m_depth_tlast`` and ``m_depth_tuser`` high and zero
+                       data is then sent. It is presented at the latest at the sixth
+                       ``clk_stream`` edge after ``rst_core_n`` falls or at the edge at
+                       which the pending beat is taken, whichever is later, so it can
+                       appear before the inputs open again. Inputs are resynchronized to
+                       frame boundaries as section 6.3 gives.
 =====================  ======================================================================
 
 No handshake completes on an input while the logic behind it is in reset
@@ -101,9 +111,9 @@ the request is synchronized into ``clk_stream``. Beats taken at those edges
 count as taken for section 6.3. The first beat after a reset ends can
 be taken in the first ``clk_stream`` cycle in which ``tready`` is high.
 
-With ``test_mode`` low, both inputs are shut at the first seven
-``clk_stream`` edges after ``rst_stream_n`` rises, so no beat is taken
-before the eighth edge. After a stream reset that is low at eight or
+At the nominal clock periods, with ``test_mode`` low, both inputs are shut
+at the first seven ``clk_stream`` edges after ``rst_stream_n`` rises, so no
+beat is taken before the eighth edge. After a stream reset that is low at eight or
 more ``clk_stream`` edges, with ``rst_core_n`` high throughout,
 ``s_match_tready`` and ``s_guide_tready`` are high at the eighth edge and
 a waiting beat is taken there. The clear handshake that the reset starts
@@ -112,7 +122,10 @@ follows: two in the stream reset synchronizer, one in which the stream
 side withdraws its clear request, one that covers the two ``clk_core``
 synchronizer stages and the release register at the nominal clock
 periods, two in the synchronizer that returns the release to
-``clk_stream``, and one in the ready register.
+``clk_stream``, and one in the ready register. After a core reset ends, or
+after a stream reset that is low at fewer than eight ``clk_stream`` edges,
+both inputs are open by the ninth ``clk_stream`` edge after the last reset
+rises.
 
 2.3 Test mode
 -------------
@@ -202,7 +215,9 @@ Code  Phase     What happens                                         Cycles (``c
 0     idle      configuration words are applied to shadow registers  --
 1     clear     every vertex word is set to zero                     259
 2     splat     matches are accumulated until end of matches         one match a cycle at most
-3     prepare   sums become weights, right-hand side and z, p        2,048 plus overhead
+3     prepare   sums become weights, right-hand side and z, p        at most 2,090, with the
+                                                                     drain of the splats still
+                                                                     in the slices
 4     iterate   N PCG iterations of three passes                     at most 6,200 an iteration
 5     slice     guide pixels are interpolated into depth pixels      one a pixel (section 4.3)
 ====  ========  ===================================================  ===========================
@@ -213,7 +228,7 @@ then returns to idle.
 
 ``stat_phase`` shows clear for 259 cycles in every frame, the first after
 a reset included, because the slices clear their 256 addresses as soon as
-the command arrives.
+the command arrives. ``stat_phase`` is 0 while the engine is in reset.
 
 4.3 Throughput
 --------------
@@ -221,10 +236,11 @@ the command arrives.
 Each pass of an iteration visits 2,048 vertices in every slice, one a
 cycle, with all slices in lockstep. One iteration, from the start of its
 first pass to the start of the next iteration's first pass, takes at most
-6,200 cycles. Slicing takes at most 1.02 cycles a pixel on a 64 x 64 map
+6,200 cycles. Slicing takes at most 1.02 cycles a pixel on every map size
 when the guide stream is not starved, the depth stream is not stalled and
-the steps are those of section 4.1. A larger step makes the slicer fetch
-columns faster than one a pixel pair, and it then stalls for them.
+the steps are those of section 4.1. A 64-pixel row has the largest step. A
+larger step makes the slicer fetch columns faster than one a pixel pair,
+and it then stalls for them.
 
 5 Arithmetic
 ============
@@ -340,8 +356,8 @@ For a guide pixel (px, py) with luma l:
 6.1 Back-pressure
 -----------------
 
-Each input has a 16-entry FIFO behind a port register, so an input can take
-17 beats that the engine has not read. ``s_match_tready`` is low while the match
+Each input has a 16-entry FIFO, so an input can take 16 beats that the
+engine has not read. ``s_match_tready`` is low while the match
 FIFO is full, or while the engine does not read matches (section 4.2) and
 the FIFO has filled. ``s_guide_tready`` is low while the guide FIFO is
 full. ``m_depth_tvalid`` stays high until the beat is taken. A stalled

@@ -109,8 +109,10 @@ Phase      Data flow                                                            
 =========  ===================================================================  ===========================
 clear      each slice writes zero to all 256 addresses of its eight banks       258, command to response
            at once
-splat      the decoder passes match beats to the splat distributor, which       M to 1.67 M
-           finds the vertex and its slice and broadcasts the splat
+splat      the decoder passes match beats to the splat distributor, which       M to 1.67 M, up to 2 M
+           finds the vertex and its slice and broadcasts the splat              while successive matches
+                                                                                fall on one bank at other
+                                                                                vertices
 prepare    each slice converts its sums into w, r, z, p and the reciprocal       2,060, command to response
            code, and returns its partial rho
 iterate    N iterations of passes A, B and C (section 2.3)                      6,193 N
@@ -602,7 +604,7 @@ inputs.
 The engine reads no match of the next frame before the guide of the current
 frame has ended, and a match packet has at least one beat. The match input
 can therefore lead by no more packets than the beats that it holds unread,
-at most 18 in the FIFO and the decoder, and the guide input by one, because a
+at most 17 in the FIFO and the decoder, and the guide input by one, because a
 guide packet is longer than its FIFO. The tracker takes the match input as
 ahead when its count leads by less than 32, so packet numbers compared modulo
 64 are unambiguous.
