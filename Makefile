@@ -10,27 +10,26 @@ SHELL       := bash
 BUILD  := build
 LEVELS := bgs_slice kaunas_bgs
 
-# make GRADE=NAME builds a speed grade by the same rules, each level into a
-# folder of its own (build/LEVEL_NAME), with the sources, constraints and
-# views that grade/grade.mk names
-GRADE        ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-
-# make DERIVATIVE=6 builds the six-slice derivative's top into build/kaunas_bgs6
-# around the release 1.3 slice, as kaunas_bgs6/derivative.mk sets it up
+# make builds the 1.0 GHz grade of the engine, and make GRADE=1100 its 1.1 GHz
+# grade, each level into a folder of its own (build/LEVEL_repair and
+# build/LEVEL_1100_repair), from the sources that grade/grade.mk names.
+# make DERIVATIVE=6 builds the six-slice derivative's top into
+# build/kaunas_bgs6_repair around the 1.0 GHz grade's slice, as
+# kaunas_bgs6/derivative.mk sets it up.
 DERIVATIVE   ?=
 ifneq ($(DERIVATIVE),)
 ifneq ($(GRADE),)
 $(error give GRADE or DERIVATIVE, not both)
 endif
-GRADE_SUFFIX := $(DERIVATIVE)
+GRADE_SUFFIX := $(DERIVATIVE)_repair
+else
+GRADE        ?= 1000
 endif
 
 include tools/tools.mk
-ifneq ($(GRADE),)
+ifeq ($(DERIVATIVE),)
 include grade/grade.mk
-endif
-ifneq ($(DERIVATIVE),)
+else
 include kaunas_bgs6/derivative.mk
 endif
 -include flow/kaunas_bgs/rules.mk
@@ -245,6 +244,22 @@ check-generated: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/power_sources.toml
 	diff -q $< flow/bgs_slice/power_sources.toml
 
 # ----------------------------------------------------------------------------
+# Netlist DEF of a planted fault
+# ----------------------------------------------------------------------------
+# A planted fault in the crossings or the structure needs no layout. In the
+# fault's copy of the build, the level is synthesized again from its sources
+# and the netlist, unplaced, is written over the final DEF that sign-off reads.
+.PHONY: fault-netlist-def-kaunas_bgs
+fault-netlist-def-kaunas_bgs:
+	$(call synthesize,kaunas_bgs,kaunas_bgs,$(SDC_kaunas_bgs),$(RTL_kaunas_bgs),$(RESETS_kaunas_bgs),$(BLACKBOX_kaunas_bgs),$(LIBS_kaunas_bgs))
+	$(SYNTH_AFTER_kaunas_bgs)
+	NETLIST_IN=$(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/synth.v NETLIST_TOP=kaunas_bgs NETLIST_LEFS='$(SLICE_LEF)' \
+	NETLIST_DEF=$(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/final.def \
+	$(LAYOUT_TOOL) -threads 4 -no_splash -exit flow/common/netlist_def.tcl \
+	    > $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/logs/netlist_def.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/logs/netlist_def.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # equiv-bgs_slice proves the synthesized and the placed slice equal to the RTL.
@@ -259,14 +274,7 @@ include ci.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The derivative reads the release 1.3 slice as built by the release line,
-# so with DERIVATIVE set no rule of the releases' changes can remake it.
-ifeq ($(DERIVATIVE),)
-include eco/eco.mk
-include eco/slice.mk
-include eco/slice_bench.mk
-include grade/measure.mk
-endif
+include repair/bench.mk
 include signoff.mk
 include handoff.mk
 

@@ -16,30 +16,20 @@ ci_lock = mkdir -p $(CI_OUT) && flock $(CI_OUT)/$(1).lock
 # ----------------------------------------------------------------------------
 # Sign-off groups that need only the sources
 # ----------------------------------------------------------------------------
+# Each grade's design and bench, from its patched copy of the RTL and bench.
+# The 1.0 GHz grade's top also runs the mutants and coverage.
+CI_FUNCTION_GROUPS ?= lock,design,bench,mutants,coverage
+
 .PHONY: ci-function-kaunas_bgs ci-function-bgs_slice
 ci-function-kaunas_bgs:
-	signoff run signoff/kaunas_bgs.toml --only lock,design,bench,mutants,coverage $(ci_signoff_cores) \
-	    --out $(CI_OUT)/function_kaunas_bgs
+	$(call ci_lock,bgs_slice$(GRADE_SUFFIX)) $(MAKE) --no-print-directory grade-sources
+	signoff run signoff/kaunas_bgs$(GRADE_SUFFIX).toml --only $(CI_FUNCTION_GROUPS) $(ci_signoff_cores) \
+	    --out $(CI_OUT)/function_kaunas_bgs$(GRADE_SUFFIX)
 
 ci-function-bgs_slice:
-	signoff run signoff/bgs_slice.toml --only lock,design,bench $(ci_signoff_cores) --out $(CI_OUT)/function_bgs_slice
-
-# The top after its metal-only change: the patched RTL and testbench
-.PHONY: ci-function-kaunas_bgs_eco
-ci-function-kaunas_bgs_eco:
-	$(call ci_lock,kaunas_bgs_eco) $(MAKE) --no-print-directory eco-sources
-	signoff run signoff/kaunas_bgs_eco.toml --only lock,design,bench $(ci_signoff_cores) --out $(CI_OUT)/function_kaunas_bgs_eco
-
-# Release 1.3: the slice and the top with both releases' patches
-.PHONY: ci-function-bgs_slice_eco ci-function-kaunas_bgs_eco_slice
-ci-function-bgs_slice_eco:
-	$(call ci_lock,bgs_slice_eco) $(MAKE) --no-print-directory eco-slice-sources
-	signoff run signoff/bgs_slice_eco.toml --only lock,design,bench $(ci_signoff_cores) --out $(CI_OUT)/function_bgs_slice_eco
-
-ci-function-kaunas_bgs_eco_slice:
-	$(call ci_lock,bgs_slice_eco) $(MAKE) --no-print-directory eco-slice-sources
-	signoff run signoff/kaunas_bgs_eco_slice.toml --only lock,design,bench $(ci_signoff_cores) \
-	    --out $(CI_OUT)/function_kaunas_bgs_eco_slice
+	$(call ci_lock,bgs_slice$(GRADE_SUFFIX)) $(MAKE) --no-print-directory grade-sources
+	signoff run signoff/bgs_slice$(GRADE_SUFFIX).toml --only lock,design,bench $(ci_signoff_cores) \
+	    --out $(CI_OUT)/function_bgs_slice$(GRADE_SUFFIX)
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -70,12 +60,10 @@ ci-early-kaunas_bgs: ci-synth-kaunas_bgs
 .PHONY: ci-function-bgs_slice_1100 ci-function-kaunas_bgs_1100 ci-place-bgs_slice_1100 \
         ci-synth-kaunas_bgs_1100 ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100
 ci-function-bgs_slice_1100:
-	$(call ci_lock,bgs_slice_1100) $(MAKE) --no-print-directory GRADE=1100 grade-sources
-	signoff run signoff/bgs_slice_1100.toml --only lock,design,bench $(ci_signoff_cores) --out $(CI_OUT)/function_bgs_slice_1100
+	$(MAKE) --no-print-directory GRADE=1100 ci-function-bgs_slice
 
 ci-function-kaunas_bgs_1100:
-	$(call ci_lock,bgs_slice_1100) $(MAKE) --no-print-directory GRADE=1100 grade-sources
-	signoff run signoff/kaunas_bgs_1100.toml --only lock,design,bench $(ci_signoff_cores) --out $(CI_OUT)/function_kaunas_bgs_1100
+	$(MAKE) --no-print-directory GRADE=1100 ci-function-kaunas_bgs CI_FUNCTION_GROUPS=lock,design,bench
 
 ci-place-bgs_slice_1100:
 	$(MAKE) --no-print-directory GRADE=1100 place-bgs_slice equiv-bgs_slice
@@ -90,19 +78,33 @@ ci-synth-kaunas_bgs_1100 ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100: ci-%_
 .PHONY: ci-function-kaunas_bgs6 ci-early-kaunas_bgs6
 ci-function-kaunas_bgs6:
 	$(call ci_lock,kaunas_bgs6) $(MAKE) --no-print-directory DERIVATIVE=6 derivative-sources
-	signoff run signoff/kaunas_bgs6.toml --only lock,design,bench,mutants,coverage $(ci_signoff_cores) \
-	    --out $(CI_OUT)/function_kaunas_bgs6
+	signoff run signoff/kaunas_bgs6_repair.toml --only lock,design,bench,mutants,coverage $(ci_signoff_cores) \
+	    --out $(CI_OUT)/function_kaunas_bgs6_repair
 
-# CI builds no release 1.3 slice. Where its views are not built, the top is
-# synthesized and judged against that slice's committed Liberty views, which
-# its hand-off wrote from the final database. Without a slice LEF the early
-# run takes the slice's ports from its RTL.
-CI_SLICE_VIEWS_kaunas_bgs6 := $(if $(wildcard $(BUILD)/bgs_slice_eco/views/bgs_slice_ss.lib),$(BUILD)/bgs_slice_eco/views,views/bgs_slice_eco)
+# CI routes no slice. Where the 1.0 GHz slice's views are not built, the top
+# is synthesized and judged against that slice's committed Liberty views,
+# which its hand-off wrote from the final database. Without a slice LEF the
+# early run takes the slice's ports from its RTL.
+CI_SLICE_VIEWS_kaunas_bgs6 := $(if $(wildcard $(BUILD)/bgs_slice_repair/views/bgs_slice_ss.lib),$(BUILD)/bgs_slice_repair/views,views/bgs_slice_repair)
 
 ci-early-kaunas_bgs6:
 	$(call ci_lock,kaunas_bgs6) $(MAKE) --no-print-directory DERIVATIVE=6 SLICE_VIEWS=$(CI_SLICE_VIEWS_kaunas_bgs6) synth-kaunas_bgs
-	signoff run signoff/kaunas_bgs6.toml --early $(BUILD)/kaunas_bgs6/synth.v -D slice_views=$(CI_SLICE_VIEWS_kaunas_bgs6) \
-	    $(ci_signoff_cores) --out $(CI_OUT)/early_kaunas_bgs6
+	signoff run signoff/kaunas_bgs6_repair.toml --early $(BUILD)/kaunas_bgs6_repair/synth.v \
+	    -D slice_views=$(CI_SLICE_VIEWS_kaunas_bgs6) $(ci_signoff_cores) --out $(CI_OUT)/early_kaunas_bgs6_repair
+
+# ----------------------------------------------------------------------------
+# Repair bench
+# ----------------------------------------------------------------------------
+# The repair's run fails on the design before the repair and passes on the
+# repaired one, at eight slices and at six
+.PHONY: ci-repair-bench ci-repair-bench-6
+ci-repair-bench:
+	$(call ci_lock,bgs_slice$(GRADE_SUFFIX)) $(MAKE) --no-print-directory grade-sources
+	$(MAKE) --no-print-directory repair-bench
+
+ci-repair-bench-6:
+	$(call ci_lock,kaunas_bgs6) $(MAKE) --no-print-directory DERIVATIVE=6 derivative-sources
+	$(MAKE) --no-print-directory DERIVATIVE=6 repair-bench
 
 # ----------------------------------------------------------------------------
 # Bank schedule of the plan
@@ -118,9 +120,8 @@ check-bank-schedule:
 # and other steps wait on the layouts.
 CI_STEPS = ci-function-kaunas_bgs place-bgs_slice ci-place-bgs_slice_1100 ci-synth-kaunas_bgs ci-synth-kaunas_bgs_1100 \
            ci-function-kaunas_bgs6 ci-early-bgs_slice ci-early-kaunas_bgs ci-early-bgs_slice_1100 ci-early-kaunas_bgs_1100 \
-           ci-early-kaunas_bgs6 ci-function-bgs_slice_1100 ci-function-kaunas_bgs_1100 ci-function-kaunas_bgs_eco_slice \
-           ci-function-bgs_slice_eco ci-function-kaunas_bgs_eco ci-function-bgs_slice \
-           $(CI_TARGETS) eco-bench-rtl eco-slice-bench-rtl check-bank-schedule
+           ci-early-kaunas_bgs6 ci-function-bgs_slice_1100 ci-function-kaunas_bgs_1100 ci-function-bgs_slice \
+           $(CI_TARGETS) ci-repair-bench ci-repair-bench-6 check-bank-schedule
 
 # Cores of each step, at most CI_CORES. Layout runs take 8 threads and
 # synthesis 4. A run with mutants takes 7, because it gains most from cores.
@@ -139,6 +140,8 @@ ci_cores_ci-early-kaunas_bgs6      := 4
 ci_cores_equiv-bgs_slice           := 4
 ci_cores_ci-function-kaunas_bgs    := 7
 ci_cores_ci-function-kaunas_bgs6   := 7
+ci_cores_ci-repair-bench           := 4
+ci_cores_ci-repair-bench-6         := 4
 
 # Steps that read what another step builds start after it, and fail unrun
 # where it failed
@@ -155,27 +158,26 @@ ci_after_ci-early-kaunas_bgs_1100  := ci-synth-kaunas_bgs_1100
 # A step that builds in a folder has it to itself. Steps that take the
 # folder's lock only for their make (ci_lock above) share it, and start
 # neither with nor after a step that has it to itself.
-ci_folder_place-bgs_slice           := bgs_slice
-ci_folder_check-floorplan-bgs_slice := bgs_slice
-ci_folder_check-generated           := bgs_slice
-ci_folder_equiv-bgs_slice           := bgs_slice
-ci_folder_ci-synth-kaunas_bgs       := bgs_slice
-ci_folder_ci-place-bgs_slice_1100   := bgs_slice_1100
-ci_folder_ci-synth-kaunas_bgs_1100  := bgs_slice_1100
-ci_folder_eco-bench-rtl             := kaunas_bgs_eco
-ci_folder_eco-slice-bench-rtl       := bgs_slice_eco
+ci_folder_place-bgs_slice           := bgs_slice_repair
+ci_folder_check-floorplan-bgs_slice := bgs_slice_repair
+ci_folder_check-generated           := bgs_slice_repair
+ci_folder_equiv-bgs_slice           := bgs_slice_repair
+ci_folder_ci-synth-kaunas_bgs       := bgs_slice_repair
+ci_folder_ci-place-bgs_slice_1100   := bgs_slice_1100_repair
+ci_folder_ci-synth-kaunas_bgs_1100  := bgs_slice_1100_repair
 
-ci_shares_ci-early-bgs_slice               := bgs_slice
-ci_shares_ci-early-kaunas_bgs              := bgs_slice
-ci_shares_ci-early-bgs_slice_1100          := bgs_slice_1100
-ci_shares_ci-early-kaunas_bgs_1100         := bgs_slice_1100
-ci_shares_ci-function-bgs_slice_1100       := bgs_slice_1100
-ci_shares_ci-function-kaunas_bgs_1100      := bgs_slice_1100
-ci_shares_ci-function-kaunas_bgs_eco       := kaunas_bgs_eco
-ci_shares_ci-function-bgs_slice_eco        := bgs_slice_eco
-ci_shares_ci-function-kaunas_bgs_eco_slice := bgs_slice_eco
-ci_shares_ci-function-kaunas_bgs6          := kaunas_bgs6
-ci_shares_ci-early-kaunas_bgs6             := kaunas_bgs6
+ci_shares_ci-function-kaunas_bgs      := bgs_slice_repair
+ci_shares_ci-function-bgs_slice       := bgs_slice_repair
+ci_shares_ci-early-bgs_slice          := bgs_slice_repair
+ci_shares_ci-early-kaunas_bgs         := bgs_slice_repair
+ci_shares_ci-repair-bench             := bgs_slice_repair
+ci_shares_ci-early-bgs_slice_1100     := bgs_slice_1100_repair
+ci_shares_ci-early-kaunas_bgs_1100    := bgs_slice_1100_repair
+ci_shares_ci-function-bgs_slice_1100  := bgs_slice_1100_repair
+ci_shares_ci-function-kaunas_bgs_1100 := bgs_slice_1100_repair
+ci_shares_ci-function-kaunas_bgs6     := kaunas_bgs6
+ci_shares_ci-early-kaunas_bgs6        := kaunas_bgs6
+ci_shares_ci-repair-bench-6           := kaunas_bgs6
 
 # ----------------------------------------------------------------------------
 # Schedule and summary

@@ -15,11 +15,9 @@ HANDOFF_LEVELS  := bgs_slice kaunas_bgs
 # ----------------------------------------------------------------------------
 # Sources of each level
 # ----------------------------------------------------------------------------
-# The final database and GDS of a level are read from HANDOFF_FROM_LEVEL.
-# Release 1.2 hands off the top of its metal-only change, and
-# HANDOFF_FROM_kaunas_bgs=$(BUILD)/kaunas_bgs gives the top of release 1.1.
+# The final database and GDS of a level are read from HANDOFF_FROM_LEVEL
 HANDOFF_FROM_bgs_slice  ?= $(BUILD)/bgs_slice$(GRADE_SUFFIX)
-HANDOFF_FROM_kaunas_bgs ?= $(ECO_BUILD)
+HANDOFF_FROM_kaunas_bgs ?= $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)
 
 # The slice's abstract is the one that the top reads, taken from the slice
 # views. The top's is written by the hand-off run.

@@ -21,96 +21,36 @@ PORT_SKEW_LIMIT_PCT := 5
 IR_SLICE_LIMIT_PCT  := 2.4
 
 # ----------------------------------------------------------------------------
-# Release under check
+# Build under check
 # ----------------------------------------------------------------------------
-# Each check reads a level from CHECK_FROM_LEVEL. CHECK_ECO=1 takes the top of
-# release 1.2, the metal-only change built in the ECO folder and signed off
-# into its own run, and writes the results under checks/eco/. The slice is
-# the same in both releases. CHECK_ECO=2 takes release 1.3, whose slice
-# change and top are built and signed off in folders of their own, and
-# writes the results under checks/eco_slice/. A speed grade (make GRADE=NAME)
-# is read from its own folders and sign-off runs, with its own constraints
-# and views, and writes the results under checks/grade_NAME/. The six-slice
-# derivative (make DERIVATIVE=6) takes its top from its own folder and run,
-# the release 1.3 slice as that release built and signed it off, and writes
-# the results under checks/kaunas_bgs6/.
-CHECK_ECO            ?= 0
-CHECK_FROM_bgs_slice ?= $(BUILD)/bgs_slice
-CHECK_LEVELS         := bgs_slice kaunas_bgs
+# Each check reads a level from CHECK_FROM_LEVEL. A speed grade (make
+# GRADE=NAME) is read from its own folders and sign-off runs, with its own
+# constraints and views, and writes the results under checks/grade_NAME/.
+# The six-slice derivative (make DERIVATIVE=6) takes its top from its own
+# folder and run, the 1.0 GHz grade's slice as that grade built and signed
+# it off, and writes the results under checks/kaunas_bgs6/.
+CHECK_LEVELS := bgs_slice kaunas_bgs
 
 ifneq ($(DERIVATIVE),)
-ifneq ($(CHECK_ECO),0)
-$(error the derivative is a build of its own; give DERIVATIVE or CHECK_ECO, not both)
-endif
 CHECKS_DIR              := $(BUILD)/checks/kaunas_bgs$(DERIVATIVE)
-CHECK_FROM_bgs_slice     = $(BUILD)/bgs_slice_eco
+CHECK_FROM_bgs_slice     = $(SLICE_BUILD)
 CHECK_FROM_kaunas_bgs   ?= $(DERIVATIVE_BUILD)
-CHECK_DESIGN_bgs_slice  ?= $(BUILD)/bgs_slice_eco/design.json
-SIGNOFF_OUT_bgs_slice   ?= $(BUILD)/signoff/bgs_slice_eco
+CHECK_DESIGN_bgs_slice  ?= $(SLICE_BUILD)/design.json
+SIGNOFF_OUT_bgs_slice   ?= $(BUILD)/signoff/bgs_slice_repair
 SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_kaunas_bgs)
 FAULT_INPUTS            := $(CHECKS_DIR)/fault_inputs
-IR_SOURCES              ?= signoff/$(SIGNOFF_NAME_kaunas_bgs).sources.toml
-
-# The slice keeps no placed or clock tree stage of its own, as in release
-# 1.3, and its floorplan is release 1.1's.
-FLOORPLAN_FROM_bgs_slice := $(BUILD)/bgs_slice
-CLOCKED_STAGE_bgs_slice  := final
-else ifneq ($(GRADE),)
-ifneq ($(CHECK_ECO),0)
-$(error a speed grade is a base-layer build of its own; give GRADE or CHECK_ECO, not both)
-endif
+IR_SOURCES              ?= signoff/kaunas_bgs6.sources.toml
+else
 CHECKS_DIR             := $(BUILD)/checks/grade_$(GRADE)
 CHECK_FROM_bgs_slice    = $(BUILD)/bgs_slice$(GRADE_SUFFIX)
 CHECK_FROM_kaunas_bgs  ?= $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)
 SIGNOFF_OUT_bgs_slice  ?= $(BUILD)/signoff/$(SIGNOFF_NAME_bgs_slice)
 SIGNOFF_OUT_kaunas_bgs ?= $(BUILD)/signoff/$(SIGNOFF_NAME_kaunas_bgs)
 FAULT_INPUTS           := $(CHECKS_DIR)/fault_inputs
-else ifeq ($(CHECK_ECO),1)
-CHECKS_DIR              := $(BUILD)/checks/eco
-CHECK_FROM_kaunas_bgs   ?= $(ECO_BUILD)
-CHECK_DESIGN_kaunas_bgs ?= $(ECO_BUILD)/design.json
-SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/kaunas_bgs_eco
-SPARE_PATCH_kaunas_bgs  ?= eco/spare_patch.csv
-
-# No cell moves in a metal-only change, so the ECO folder keeps no placed or
-# clock tree stage. The checks of those stages read its final database.
-PLACED_STAGE_kaunas_bgs  := final
-CLOCKED_STAGE_kaunas_bgs := final
-else ifeq ($(CHECK_ECO),2)
-CHECKS_DIR              := $(BUILD)/checks/eco_slice
-CHECK_FROM_bgs_slice     = $(ECO_SLICE_BUILD)
-CHECK_FROM_kaunas_bgs   ?= $(ECO_SLICE_TOP_BUILD)
-CHECK_DESIGN_bgs_slice  ?= $(ECO_SLICE_BUILD)/design.json
-CHECK_DESIGN_kaunas_bgs ?= $(ECO_SLICE_TOP_BUILD)/design.json
-SIGNOFF_OUT_bgs_slice   ?= $(BUILD)/signoff/bgs_slice_eco
-SIGNOFF_OUT_kaunas_bgs  ?= $(BUILD)/signoff/kaunas_bgs_eco_slice
-SPARE_PATCH_kaunas_bgs  ?= eco/spare_patch.csv
-
-# Neither change folder keeps a placed or clock tree stage, so the checks of
-# those stages read its final database. The slice's floorplan is release
-# 1.1's, whose placed stage the floorplan check reads, since its channel
-# blockages are gone from a final database.
-FLOORPLAN_FROM_bgs_slice := $(BUILD)/bgs_slice
-CLOCKED_STAGE_bgs_slice  := final
-PLACED_STAGE_kaunas_bgs  := final
-CLOCKED_STAGE_kaunas_bgs := final
-else
-CHECKS_DIR            := $(BUILD)/checks
-CHECK_FROM_kaunas_bgs ?= $(BUILD)/kaunas_bgs
 endif
 
 CHECK_DESIGN_bgs_slice  ?= $(DESIGN_bgs_slice)
 CHECK_DESIGN_kaunas_bgs ?= $(DESIGN_kaunas_bgs)
-
-# make check-NAME-eco makes check-NAME on the top of release 1.2, for example
-# check-own-eco, check-scan-shift-kaunas_bgs-eco or check-faults-eco.
-check-%-eco:
-	$(MAKE) --no-print-directory check-$* CHECK_ECO=1
-
-# make check-NAME-eco-slice makes check-NAME on release 1.3, the patched slice
-# in every instance of the release 1.2 top, with the views of that slice
-check-%-eco-slice:
-	$(MAKE) --no-print-directory check-$* CHECK_ECO=2 $(ECO_SLICE_OVERRIDES)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -399,7 +339,8 @@ check-abstract-bgs_slice:
 # ----------------------------------------------------------------------------
 # The grade's hand-off LEF of the top against the committed release 1.1 LEF,
 # its slice as drawn against the release 1.1 pin table, its slice abstract
-# against release 1.1's, its bump sources written again from its settings
+# against the committed release 1.3 abstract, which is release 1.1's, its
+# bump sources written again from its settings
 # against the committed ones, and the M9 supply wiring of its final DEF
 # against the committed LEF and, where it is built, release 1.1's final DEF.
 # A reference that is missing stops the check. Only the reference DEF may be
@@ -409,7 +350,7 @@ DROPIN_TOP_LEF         ?= $(HANDOFF)/kaunas_bgs/kaunas_bgs.lef
 DROPIN_TOP_REFERENCE   := views/kaunas_bgs/kaunas_bgs.lef
 DROPIN_SLICE_DRAWN     ?= $(CHECK_FROM_bgs_slice)/views/bgs_slice_drawn.lef
 DROPIN_SLICE_TABLE     := flow/bgs_slice/release_1_1_pins.tcl
-DROPIN_SLICE_REFERENCE ?= $(BUILD)/bgs_slice/views/bgs_slice.lef
+DROPIN_SLICE_REFERENCE ?= views/bgs_slice_eco/bgs_slice.lef
 DROPIN_SOURCES         := signoff/kaunas_bgs.sources.toml
 DROPIN_REFERENCE_DEF   ?= $(BUILD)/kaunas_bgs/final.def
 DROPIN_BAND_UM         := 0.5
@@ -452,7 +393,7 @@ check-faults-dropin:
 check-faults: check-faults-dropin
 else
 check-dropin check-faults-dropin:
-	@echo "dropin: ERROR, cannot run: the drop-in check compares a speed grade with release 1.1 (make GRADE=1100 $@)"
+	@echo "dropin: ERROR, cannot run: the drop-in check compares a speed grade with release 1.1 (make GRADE=1000 $@)"
 	@exit 2
 endif
 

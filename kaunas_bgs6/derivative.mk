@@ -2,19 +2,19 @@
 # derivative.mk : sources, constraints and views of kaunas_bgs6
 # ============================================================================
 
-# The six-slice derivative builds only a top, into build/kaunas_bgs6, around
-# the release 1.3 slice as it was signed off. Its function is release 1.3's,
-# so its RTL and bench are a copy of rtl/ and tb/ with the release 1.2 and
-# 1.3 patches, and then the derivative's own.
+# The six-slice derivative builds only a top, into build/kaunas_bgs6_repair,
+# around the 1.0 GHz grade's slice as it was signed off. Its function is the
+# grades', so its RTL and bench are a copy of rtl/ and tb/ with the patches
+# of releases 1.2 and 1.3, the derivative's own, and then the repair's.
 ifneq ($(DERIVATIVE),6)
 $(error DERIVATIVE=$(DERIVATIVE) names no derivative; the one derivative is 6)
 endif
 
 DERIVATIVE_SLICES  := 6
-DERIVATIVE_BUILD   := $(BUILD)/kaunas_bgs6
+DERIVATIVE_BUILD   := $(BUILD)/kaunas_bgs6_repair
 DERIVATIVE_SRC     := $(DERIVATIVE_BUILD)/src
 DERIVATIVE_PATCHES := eco/rtl.patch eco/tb.patch eco/slice_rtl.patch eco/slice_tb.patch \
-                      kaunas_bgs6/rtl.patch $(wildcard kaunas_bgs6/tb.patch)
+                      kaunas_bgs6/rtl.patch kaunas_bgs6/tb.patch repair/rtl.patch repair/tb.patch
 
 LEVELS := kaunas_bgs
 
@@ -57,26 +57,27 @@ export FLOW_DERIVATIVE := 6
 DERIVATIVE_FLOW := $(sort $(wildcard flow/kaunas_bgs6/*.tcl))
 GRADE_FLOW_kaunas_bgs := $(DERIVATIVE_FLOW)
 
-SIGNOFF_NAME_kaunas_bgs := kaunas_bgs6
+SIGNOFF_NAME_kaunas_bgs := kaunas_bgs6_repair
 
 # ----------------------------------------------------------------------------
-# The release 1.3 slice
+# The 1.0 GHz grade's slice
 # ----------------------------------------------------------------------------
-# The derivative reads the slice's views and GDS where the release 1.3 line
-# builds them. kaunas_bgs6/slice.sha256 holds their checksums from release
-# 1.3, and derivative-slice-compare stops on any other file.
-SLICE_VIEWS  := $(BUILD)/bgs_slice_eco/views
+# The derivative reads the slice's views and GDS where the 1.0 GHz grade
+# builds them. kaunas_bgs6/slice.sha256 holds their checksums from that
+# grade's release build, and derivative-slice-compare stops on any other file.
+SLICE_BUILD  := $(BUILD)/bgs_slice_repair
+SLICE_VIEWS  := $(SLICE_BUILD)/views
 SLICE_LEF    := $(SLICE_VIEWS)/bgs_slice.lef
 SLICE_LIB_SS := $(SLICE_VIEWS)/bgs_slice_ss.lib
 SLICE_LIB_TT := $(SLICE_VIEWS)/bgs_slice_tt.lib
 SLICE_LIB_FF := $(SLICE_VIEWS)/bgs_slice_ff.lib
-SLICE_GDS    := $(BUILD)/bgs_slice_eco/final.gds
+SLICE_GDS    := $(SLICE_BUILD)/final.gds
 
 HANDOFF                 := $(DERIVATIVE_BUILD)/handoff
-HANDOFF_FROM_bgs_slice  := $(BUILD)/bgs_slice_eco
+HANDOFF_FROM_bgs_slice  := $(SLICE_BUILD)
 HANDOFF_FROM_kaunas_bgs := $(DERIVATIVE_BUILD)
 HANDOFF_LEF_bgs_slice   := $(SLICE_LEF)
-HANDOFF_RELEASE         := views/kaunas_bgs6
+HANDOFF_RELEASE         := views/kaunas_bgs6_repair
 
 # The placement's drop estimate feeds the grid at these sources
 $(DERIVATIVE_BUILD)/place.stamp: signoff/kaunas_bgs6.sources.toml
@@ -90,7 +91,7 @@ STAGE_SCRIPT_kaunas_bgs_floorplan := flow/kaunas_bgs6/floorplan.tcl
 STAGE_SCRIPT_kaunas_bgs_cts       := flow/kaunas_bgs6/cts.tcl
 
 # ----------------------------------------------------------------------------
-# Checks of the release 1.3 slice files
+# Checks of the slice files
 # ----------------------------------------------------------------------------
 include kaunas_bgs6/checks.mk
 
@@ -98,10 +99,10 @@ include kaunas_bgs6/checks.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 # The derivative's top is built up to its GDS and hand-off views, the slice
-# files that it read are compared with release 1.3's, and the sign-off run
-# judges it with the release 1.3 slice's run, which the release line made
-# before. Every own check then runs on it. SIGNOFF_ARGS passes options such
-# as --record to the run.
+# files that it read are compared with the listed ones, and the sign-off run
+# judges it with the 1.0 GHz slice's run, which that grade made before. Every
+# own check then runs on it. SIGNOFF_ARGS passes options such as --record to
+# the run.
 SIGNOFF_ARGS ?=
 
 .PHONY: derivative-signoff derivative-picture
@@ -109,11 +110,11 @@ derivative-signoff: $(DERIVATIVE_BUILD)/final.gds signoff/kaunas_bgs6.sources.to
 	$(MAKE) --no-print-directory derivative-slice-compare check-derivative-slice-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
-	signoff run signoff/kaunas_bgs6.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME_kaunas_bgs).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-own
 
 # Pictures of the placed and the routed top
-derivative-picture: doc/figures/kaunas_bgs_placed6.png doc/figures/kaunas_bgs6.png
+derivative-picture: doc/figures/kaunas_bgs_placed$(GRADE_SUFFIX).png doc/figures/kaunas_bgs$(GRADE_SUFFIX).png
 
 # Stream port slack and the row channel's overflow on a stage's global routes
 REPORT_STAGE ?= place
