@@ -122,8 +122,17 @@ reason = "each reset is released through the two stages of a bgs_reset_sync in t
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_stream_n"]
+to     = ["u_reset_ctrl.state", "u_reset_ctrl.engine_rst", "u_reset_ctrl.clear_request",
+          "u_cfg_decoder.map_width", "u_cfg_decoder.map_height", "u_cfg_decoder.x_step", "u_cfg_decoder.y_step",
+          "u_cfg_decoder.lambda", "u_cfg_decoder.iterations", "u_cfg_decoder.shadow_*",
+          "u_stream_port.match_ready", "u_stream_port.guide_ready", "u_stream_port.match_begun",
+          "u_stream_port.match_open", "u_stream_port.guide_begun", "u_stream_port.guide_open",
+          "u_stream_port.target", "u_stream_port.match_discard", "u_stream_port.guide_discard",
+          "u_stream_port.clear_needed", "u_stream_port.blocked", "u_stream_port.depth_held",
+          "u_stream_port.depth_open", "u_stream_port.abort_pending", "u_stream_port.m_depth_tlast",
+          "u_stream_port.m_depth_tuser"]
 modes  = ["func"]
-reason = "bgs_reset_sync ANDs the reset pin with its last stage, so a domain enters reset at once without a clock and leaves it only after two of its own edges"
+reason = "bgs_reset_sync ANDs the reset pin with its last stage, so its output falls at once without a clock and rises only after two edges of its domain; it reaches only these registers, each of which it resets, and the handshake outputs that it shuts"
 
 [[crossing]]
 scheme = "static"

@@ -1,0 +1,191 @@
+# ============================================================================
+# kaunas_bgs_repair.check_faults.toml : own-check faults on the 1.0 GHz grade top
+# ============================================================================
+# Each fault damages one input of an own check in the sign-off's copy of the
+# project and build, and the check must then fail. The commands call targets
+# that remake no layout stage. The two checks across the levels run at a
+# release.
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# The first scan cell of the top's layout netlist takes its functional input
+# on SI.
+[[fault]]
+name    = "check_scan_shift"
+build   = "tclsh tests/faults/check_scan_input.tcl build/kaunas_bgs_repair/final.v"
+command = "make --no-print-directory GRADE=1000 check-scan-shift-kaunas_bgs"
+says    = "scan_shift: FAIL, kaunas_bgs: chain"
+needs   = ["build/kaunas_bgs_repair/final.v", "build/bgs_slice_repair/final.v", "build/checks/models/asap7_cells.v"]
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# The first reset term of m_depth_tuser taken out of the RTL
+[[fault]]
+name    = "check_reset_xcheck"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' ''"
+command = "make --no-print-directory GRADE=1000 check-reset-xcheck-kaunas_bgs-rtl"
+says    = "reset_xcheck: FAIL, kaunas_bgs rtl: m_depth_tuser unknown at 1199 of 1199 edges"
+needs   = ["build/kaunas_bgs_repair/design.json"]
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# RVT and LVT cells of the final DEF turned SLVT in order, up to 40%
+[[fault]]
+name    = "check_slvt_share"
+build   = "tclsh tests/faults/check_slvt_def.tcl build/kaunas_bgs_repair/final.def 40"
+command = "make --no-print-directory GRADE=1000 check-slvt-share-kaunas_bgs"
+says    = "slvt_share: FAIL, final.def:"
+needs   = ["build/kaunas_bgs_repair/final.def"]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# u_slice_2 turned from R0 to MY in the placed DEF. The check reads the
+# placed top, because the final one counts its fill cells in the placed
+# utilization.
+[[fault]]
+name    = "check_floorplan"
+build   = "tclsh tests/faults/check_replace.tcl build/kaunas_bgs_repair/place.def '(- u_slice_2 bgs_slice \\+ FIXED \\([^)]*\\)) N ;' '\\1 FN ;'"
+command = "make --no-print-directory GRADE=1000 check-floorplan-built-kaunas_bgs CHECK_STAGE_kaunas_bgs=place"
+says    = "FAIL  block u_slice_2 orientation MY (target R0)"
+needs   = ["build/kaunas_bgs_repair/place.def", "build/kaunas_bgs_repair/synth.v"]
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+# The slice's latest port register clocked 100 ps later in the figures that
+# the top's check reads from the slice's own run
+[[fault]]
+name    = "check_port_skew"
+build   = "tclsh tests/faults/check_late_ports.tcl build/checks/grade_1000/port_skew/bgs_slice/figures.txt 100"
+command = "make --no-print-directory GRADE=1000 check-port-skew-kaunas_bgs"
+says    = "port_skew: FAIL, kaunas_bgs:"
+needs   = ["build/kaunas_bgs_repair/cts.odb"]
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# clk_core cut to 70% of its period, 909 to 636 ps, in the functional mode
+# of the grade's constraints.
+# The copy keeps only report.json of a sign-off run, so the top's parasitics
+# are estimated from its final database, and the slice's come from
+# check-fault-inputs.
+[[fault]]
+name    = "check_flat_timing"
+build   = "tclsh tests/faults/check_cut_period.tcl constraints/kaunas_bgs_1100.sdc 70"
+command = "make --no-print-directory GRADE=1000 check-flat-timing FLAT_TOP_DB=build/kaunas_bgs_repair/final.odb SIGNOFF_OUT_bgs_slice=build/checks/grade_1000/fault_inputs/bgs_slice"
+says    = "flat_timing: FAIL, setup func_ss"
+release = true
+needs   = ["build/kaunas_bgs_repair/final.odb", "build/checks/grade_1000/fault_inputs/bgs_slice/layout/final.v",
+           "build/checks/grade_1000/fault_inputs/bgs_slice/parasitics/SS.spef",
+           "build/checks/grade_1000/fault_inputs/bgs_slice/parasitics/FF.spef"]
+
+# ----------------------------------------------------------------------------
+# Drop of each slice instance
+# ----------------------------------------------------------------------------
+# The bumps west of the die's centre line taken out of the sign-off sources.
+# The top's own power is that of the timer on its clock tree database, since
+# the copy holds no power of the top's sign-off run.
+[[fault]]
+name    = "check_ir_slices"
+build   = "tclsh tests/faults/check_drop_bumps.tcl signoff/kaunas_bgs.sources.toml 292.5"
+command = "make --no-print-directory GRADE=1000 check-ir-slices IR_TOP_DB=build/kaunas_bgs_repair/cts.odb IR_TOP_POWER="
+says    = "ir_slices: FAIL"
+release = true
+needs   = ["build/kaunas_bgs_repair/cts.odb", "build/bgs_slice_repair/final.def"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The SS clock to output arcs of m_depth_tvalid slowed by 20 ps in the built
+# Liberty view, the FF view given every table of the SS view, as when it is
+# written with the slow corner also loaded, and the M3 obstructions taken
+# out of the built abstract
+[[fault]]
+name    = "check_views_liberty"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ss.lib --pin m_depth_tvalid --add 20"
+command = "make --no-print-directory GRADE=1000 check-views-kaunas_bgs"
+says    = "view_check: FAIL, kaunas_bgs: m_depth_tvalid setup slack"
+needs   = ["build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs_repair/final.odb", "build/kaunas_bgs_repair/final.def"]
+
+[[fault]]
+name    = "check_views_fast_corner"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ff.lib --tables-from build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ss.lib"
+command = "make --no-print-directory GRADE=1000 check-views-kaunas_bgs"
+says    = "ps in kaunas_bgs/kaunas_bgs_ff.lib, "
+needs   = ["build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs_repair/final.odb", "build/kaunas_bgs_repair/final.def"]
+
+[[fault]]
+name    = "check_views_abstract"
+build   = "tclsh tests/faults/check_view_damage.tcl --lef build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef --drop-layer M3"
+command = "make --no-print-directory GRADE=1000 check-views-kaunas_bgs"
+says    = "view_check: FAIL, kaunas_bgs: M3 is open over"
+needs   = ["build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.v",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ss.spef", "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_tt.spef",
+           "build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs_ff.spef", "build/kaunas_bgs_repair/final.odb", "build/kaunas_bgs_repair/final.def"]
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# Planted here, since the slice's views are written after its own sign-off
+# run and before this one. The TT clock to output arcs of res_valid slowed
+# by 20 ps in the view that the top reads, and splat_ready moved to the top
+# edge of the top's abstract of the slice.
+[[fault]]
+name    = "check_views_slice_liberty"
+build   = "tclsh tests/faults/check_view_damage.tcl --liberty build/bgs_slice_repair/views/bgs_slice_tt.lib --pin res_valid --add 20"
+command = "make --no-print-directory GRADE=1000 check-views-bgs_slice"
+says    = "view_check: FAIL, bgs_slice: res_valid setup slack "
+needs   = ["build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice.v", "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_ss.spef",
+           "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_tt.spef", "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_ff.spef",
+           "build/bgs_slice_repair/views/bgs_slice.lef", "build/bgs_slice_repair/final.odb", "build/bgs_slice_repair/final.def"]
+
+[[fault]]
+name    = "check_views_slice_abstract"
+build   = "tclsh tests/faults/check_view_damage.tcl --lef build/bgs_slice_repair/views/bgs_slice.lef --move-pin splat_ready --edge top"
+command = "make --no-print-directory GRADE=1000 check-views-bgs_slice"
+says    = "view_check: FAIL, bgs_slice: splat_ready does not cover the layout's"
+needs   = ["build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice.v", "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_ss.spef",
+           "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_tt.spef", "build/kaunas_bgs_repair/handoff/bgs_slice/bgs_slice_ff.spef",
+           "build/bgs_slice_repair/views/bgs_slice.lef", "build/bgs_slice_repair/final.odb", "build/bgs_slice_repair/final.def"]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The first group's flip-flop taken out of the final inventory, and the
+# first group's NAND2 taken off its tie net in the final DEF, which the check
+# then reads in place of the database
+[[fault]]
+name    = "check_spares_inventory"
+build   = "tclsh tests/faults/check_spare_inventory.tcl build/kaunas_bgs_repair/spares/final.csv dff"
+command = "make --no-print-directory GRADE=1000 check-spares-kaunas_bgs"
+says    = "spare_g00_dff is missing from the inventory"
+needs   = ["build/kaunas_bgs_repair/final.odb", "build/kaunas_bgs_repair/spares/final.csv"]
+
+[[fault]]
+name    = "check_spares_tie"
+build   = "tclsh tests/faults/check_replace.tcl build/kaunas_bgs_repair/final.def ' \\( spare_g00_nand2 A \\)' ''"
+command = "make --no-print-directory GRADE=1000 check-spares-kaunas_bgs SPARE_DB=build/kaunas_bgs_repair/final.def"
+says    = "spare_g00_nand2/A has no net"
+needs   = ["build/kaunas_bgs_repair/final.def", "build/kaunas_bgs_repair/spares/final.csv", "build/bgs_slice_repair/views/bgs_slice.lef"]
+
+# ----------------------------------------------------------------------------
+# Drop-in
+# ----------------------------------------------------------------------------
+# m_depth_tdata[3] moved one track (0.048 um) along the north edge in the
+# grade's hand-off LEF, which must then differ from the release 1.1 LEF
+[[fault]]
+name    = "check_dropin"
+build   = "tclsh tests/faults/check_shift_pin.tcl build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef 'm_depth_tdata[3]' 0.048 0"
+command = "make --no-print-directory GRADE=1000 check-dropin"
+says    = "dropin: FAIL, top pin m_depth_tdata[3] M5 at"
+needs   = ["build/kaunas_bgs_repair/handoff/kaunas_bgs/kaunas_bgs.lef", "build/kaunas_bgs_repair/final.def",
+           "build/bgs_slice_repair/views/bgs_slice_drawn.lef", "build/bgs_slice_repair/views/bgs_slice.lef",
+           "views/bgs_slice_eco/bgs_slice.lef"]
