@@ -7,11 +7,14 @@
 # levels check finds the slice's verdict. The slice's hand-off views are
 # written ahead of its run, whose rebuilt check compares them with the
 # committed ones. SIGNOFF_ARGS passes options such as --record to a run.
+# Two lines of runs go side by side in make signoff, so each run takes
+# SIGNOFF_JOBS of the cores.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 
 .PHONY: signoff signoff-bgs_slice signoff-kaunas_bgs signoff-grade signoff-grade-top
 signoff-bgs_slice: $(BUILD)/bgs_slice$(GRADE_SUFFIX)/final.gds $(SLICE_LEF)
-	signoff run signoff/$(SIGNOFF_NAME_bgs_slice).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME_bgs_slice).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's run reads the slice views of every corner, while its flow
 # builds only the slow one. The top's hand-off views and both spare
@@ -25,7 +28,7 @@ SLICE_SIGNED ?=
 signoff-kaunas_bgs: $(if $(SLICE_SIGNED),,signoff-bgs_slice) views-bgs_slice $(BUILD)/kaunas_bgs$(GRADE_SUFFIX)/final.gds
 	$(MAKE) --no-print-directory handoff-kaunas_bgs $(HANDOFF)/bgs_slice/bgs_slice_spares.csv
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
-	signoff run signoff/$(SIGNOFF_NAME_kaunas_bgs).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME_kaunas_bgs).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # A grade's top after its slice, then its own checks and the repair's bench
 signoff-grade-top:

@@ -102,15 +102,16 @@ include kaunas_bgs6/checks.mk
 # files that it read are compared with the listed ones, and the sign-off run
 # judges it with the 1.0 GHz slice's run, which that grade made before. Every
 # own check then runs on it. SIGNOFF_ARGS passes options such as --record to
-# the run.
+# the run, and SIGNOFF_JOBS its cores.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 
 .PHONY: derivative-signoff derivative-picture
 derivative-signoff: $(DERIVATIVE_BUILD)/final.gds signoff/kaunas_bgs6.sources.toml
 	$(MAKE) --no-print-directory derivative-slice-compare check-derivative-slice-compare
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-port-skew-bgs_slice check-fault-inputs
-	signoff run signoff/$(SIGNOFF_NAME_kaunas_bgs).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME_kaunas_bgs).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-own
 
 # Pictures of the placed and the routed top

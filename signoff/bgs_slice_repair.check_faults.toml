@@ -3,8 +3,8 @@
 # ============================================================================
 # Each fault damages one input of an own check in the sign-off's copy of the
 # project and build, and the check must then fail. The commands call targets
-# that remake no layout stage. The grade's design file names rtl/ wherever
-# no patch changes a file, so the reset fault damages rtl/ as at 1.0 GHz.
+# that remake no layout stage. The repair patches the file that the reset
+# fault damages, so the fault damages rtl/ and the patched copy is made again.
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -21,12 +21,12 @@ needs   = ["build/bgs_slice_repair/final.v", "build/checks/models/asap7_cells.v"
 # Four-state reset
 # ----------------------------------------------------------------------------
 # The reset term of splat_ready taken out of the RTL. The bench clock follows
-# the grade's 909 ps, so 1,100 edges fall in the 1 us window.
+# the grade's 1,000 ps, so 1,000 edges fall in the 1 us window.
 [[fault]]
 name    = "check_reset_xcheck"
-build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_splat_accum.sv 'splat_ready\\s*<=\\s*1.b0\\s*;' ''"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_splat_accum.sv 'splat_ready\\s*<=\\s*1.b0\\s*;' '' && make --no-print-directory GRADE=1000 grade-sources"
 command = "make --no-print-directory GRADE=1000 check-reset-xcheck-bgs_slice-rtl"
-says    = "reset_xcheck: FAIL, bgs_slice rtl: splat_ready unknown at 1100 of 1100 edges"
+says    = "reset_xcheck: FAIL, bgs_slice rtl: splat_ready unknown at 1000 of 1000 edges"
 needs   = ["build/bgs_slice_repair/design.json"]
 
 # ----------------------------------------------------------------------------

@@ -22,11 +22,11 @@ needs   = ["build/kaunas_bgs6_repair/final.v", "build/bgs_slice_repair/final.v",
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
-# The first reset term of m_depth_tuser taken out of the RTL. The design file
-# reads that file from rtl/, since no patch changes it.
+# The first reset term of m_depth_tuser taken out of the RTL, and the patched
+# copy made again, since the repair patches that file
 [[fault]]
 name    = "check_reset_xcheck"
-build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' ''"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' '' && make --no-print-directory DERIVATIVE=6 derivative-sources"
 command = "make --no-print-directory DERIVATIVE=6 check-reset-xcheck-kaunas_bgs-rtl"
 says    = "reset_xcheck: FAIL, kaunas_bgs rtl: m_depth_tuser unknown at 1199 of 1199 edges"
 needs   = ["build/kaunas_bgs6_repair/design.json", "build/kaunas_bgs6_repair/src/rtl/kaunas_bgs.sv",

@@ -21,10 +21,11 @@ needs   = ["build/kaunas_bgs_repair/final.v", "build/bgs_slice_repair/final.v", 
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
-# The first reset term of m_depth_tuser taken out of the RTL
+# The first reset term of m_depth_tuser taken out of the RTL, and the patched
+# copy made again, since the repair patches that file
 [[fault]]
 name    = "check_reset_xcheck"
-build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' ''"
+build   = "tclsh tests/faults/check_replace.tcl rtl/bgs_stream_port.sv 'm_depth_tuser\\s*<=\\s*1.b0\\s*;' '' && make --no-print-directory GRADE=1000 grade-sources"
 command = "make --no-print-directory GRADE=1000 check-reset-xcheck-kaunas_bgs-rtl"
 says    = "reset_xcheck: FAIL, kaunas_bgs rtl: m_depth_tuser unknown at 1199 of 1199 edges"
 needs   = ["build/kaunas_bgs_repair/design.json"]
