@@ -45,14 +45,15 @@ signoff-grade: signoff-bgs_slice
 # The 1.1 GHz grade runs beside the 1.0 GHz grade, whose output goes to a log
 # of its own. The six-slice derivative reads the 1.0 GHz slice's views, GDS
 # and run, and is judged after the 1.0 GHz top, so that no more than two top
-# runs share the memory. The grades share no built file but the cell models
-# of the own checks, which are made first.
+# runs share the memory, and with the cores that the 1.0 GHz top left. The
+# grades share no built file but the cell models of the own checks, which
+# are made first.
 .PHONY: signoff-grade-1000 signoff-grade-1100 signoff-derivative
 signoff-grade-1100:
 	$(MAKE) --no-print-directory GRADE=1100 signoff-grade
 
 signoff-derivative:
-	$(MAKE) --no-print-directory DERIVATIVE=6 derivative-signoff
+	$(MAKE) --no-print-directory DERIVATIVE=6 SIGNOFF_JOBS=8 derivative-signoff
 	$(MAKE) --no-print-directory DERIVATIVE=6 repair-bench repair-bench-netlist
 
 signoff-grade-1000:

@@ -182,7 +182,7 @@ needs   = ["build/bgs_slice_repair/final.gds", "build/bgs_slice_repair/views/bgs
 name    = "check_slice_compare"
 build   = "tclsh tests/faults/slice_flip_byte.tcl build/bgs_slice_repair/final.gds"
 command = "make --no-print-directory DERIVATIVE=6 derivative-slice-compare"
-says    = "slice_compare: FAIL, not release 1.3's under build: bgs_slice_eco/final.gds"
+says    = "slice_compare: FAIL, not the listed slice's under build: bgs_slice_repair/final.gds"
 needs   = ["build/bgs_slice_repair/final.gds", "build/bgs_slice_repair/views/bgs_slice.lef",
            "build/bgs_slice_repair/views/bgs_slice_ss.lib", "build/bgs_slice_repair/views/bgs_slice_tt.lib",
            "build/bgs_slice_repair/views/bgs_slice_ff.lib"]

@@ -51,3 +51,10 @@ set pocket_buffer_groups   {south_west centre}
 # ----------------------------------------------------------------------------
 set sources_file           signoff/kaunas_bgs6.sources.toml
 set spare_groups           32
+
+# Repair of the repaired RTL stood slew buffers up to 28.5 um from every
+# group, so the sites are chosen after the last repair of placement and
+# logic that later repair stands beyond 23 um is moved into reach, as in the
+# 1.1 GHz grade.
+set spare_after_repair     1
+set spare_reach_move       1
