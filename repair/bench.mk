@@ -21,7 +21,7 @@ REPAIR_BEFORE_PATCHES := $(filter-out repair/%,$(filter %rtl.patch,$(REPAIR_LINE
 REPAIR_BEFORE_SRC     := $(REPAIR_BENCH)/before/src
 REPAIR_BEFORE_LIST    := $(REPAIR_BENCH)/before/rtl.txt
 REPAIR_DESIGN         := $(DESIGN_kaunas_bgs)
-REPAIR_DEFINES         = $(if $(DERIVATIVE),$(REPAIR_DEFINE_OPTION)BGS_SLICES=$(DERIVATIVE_SLICES))
+REPAIR_DEFINES         = $(if $(DERIVATIVE),+define+BGS_SLICES=$(DERIVATIVE_SLICES))
 REPAIR_PERIOD_NS       = $(or $(GRADE_PERIOD_NS),1.0)
 
 repair_design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
