@@ -133,20 +133,20 @@ kaunas_bgs6_repair,bench_solve_end_ns,27739.5
 kaunas_bgs6_repair,bench_solve_start_ns,2967.5
 kaunas_bgs6_repair,bench_splat_cycles,2486
 kaunas_bgs6_repair,bench_splat_cycles_per_match,1.657
-kaunas_bgs6_repair,cell_area_um2,4879.63
+kaunas_bgs6_repair,cell_area_um2,4949.85
 kaunas_bgs6_repair,core_area_um2,139691
 kaunas_bgs6_repair,die_area_um2,141400
 kaunas_bgs6_repair,excepted_endpoints,1482
 kaunas_bgs6_repair,exceptions,10
-kaunas_bgs6_repair,hold_slack_ns,0.009419
+kaunas_bgs6_repair,hold_slack_ns,0.011627
 kaunas_bgs6_repair,max_delays_ns,1
 kaunas_bgs6_repair,period_ns,1
-kaunas_bgs6_repair,power_mw,164.182
-kaunas_bgs6_repair,setup_slack_ns,0.073172
+kaunas_bgs6_repair,power_mw,164.202
+kaunas_bgs6_repair,setup_slack_ns,0.059716
 kaunas_bgs6_repair,slice_cycles_per_pixel,1.00488
 kaunas_bgs6_repair,synth_cells,20180
 kaunas_bgs6_repair,timed_endpoints,31665
-kaunas_bgs6_repair,wire_length_um,348609
+kaunas_bgs6_repair,wire_length_um,352305
 kaunas_bgs_1100,bench_iteration_cycles,6193
 kaunas_bgs_1100,bench_slice_cycles,4116
 kaunas_bgs_1100,bench_slice_pixels,4096

@@ -482,7 +482,29 @@ foreach bterm [$block getBTerms] {
 if {$region_pins != $signal_ports} {
     error "$region_pins pins have a region, but the top has $signal_ports signal ports"
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# Release 3.1 keeps the pins of release 3.0, which the pin placer chose
+# within these regions. Each pin stands where the LEF of release 3.0 has it
+# (release_3_0_pins.tcl), since the placer moves most of them on a new
+# netlist.
+source flow/kaunas_bgs6/release_3_0_pins.tcl
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $release_3_0_pins $name]} {
+        error "port $name has no place in the pin table of release 3.0"
+    }
+    lassign [dict get $release_3_0_pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed_pins
+}
+if {$placed_pins != [dict size $release_3_0_pins]} {
+    error "$placed_pins ports placed, but the pin table of release 3.0 has [dict size $release_3_0_pins]"
+}
+puts "pins placed as in release 3.0: $placed_pins"
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -53,8 +53,7 @@ set sources_file           signoff/kaunas_bgs6.sources.toml
 set spare_groups           32
 
 # Repair of the repaired RTL stood slew buffers up to 28.5 um from every
-# group, so the sites are chosen after the last repair of placement and
-# logic that later repair stands beyond 23 um is moved into reach, as in the
-# 1.1 GHz grade.
-set spare_after_repair     1
+# group, so logic that repair stands beyond 23 um after the sites are chosen
+# is moved into reach. Sites chosen after the last repair of placement
+# instead needed 44 groups, 2.04% of the placed cells.
 set spare_reach_move       1
