@@ -18,7 +18,12 @@ Serious findings that a simulation can show have planted faults, each a
 patch that undoes the fix. The faults check of the sign-off applies each one
 to a copy of the project, and the testbench run named in the last column
 must then fail. The asynchronous form of R14 cannot be shown in a zero-delay
-simulation and has no planted fault, as its row says.
+simulation and has no planted fault, as its row says. Its stream-side form,
+the stream reset reaching the FIFO write enables through the gated
+handshake outputs, was found after release 3.0 and is repaired in every
+engine (Kaunas-BGS plan, section 13). The crossings check reports it on the
+RTL before the repair, and the planted fault ``repair_write_async_gate``
+undoes the repair.
 
 1 Findings
 ==========

@@ -785,9 +785,9 @@ slice GDS under the unchanged LEF.
 The 1.1 GHz grade runs ``clk_core`` at 0.909 ns and is a drop-in for release
 1.3: the same function, outline, pins, bumps and stream port timing, in a
 new base-layer implementation of both levels. An iteration of 6,193 cycles
-then takes 5.63 us instead of 6.19 us. Its views are in
-``views/kaunas_bgs_1100/`` and ``views/bgs_slice_1100/``, and its release
-is described in the README.
+then takes 5.63 us instead of 6.19 us. The views of release 2.0 are in
+``views/kaunas_bgs_1100/`` and ``views/bgs_slice_1100/``. Release 2.1, the
+grade with the repair, has views of its own (section 13).
 
 11.1 What the SoC changes
 -------------------------
@@ -863,10 +863,10 @@ The derivative ``kaunas_bgs6`` is the engine with six slices and 12 luma
 bins, in an outline 14% smaller than the 8-slice block. It keeps the stream
 ports, their timing, the clocks and the modes of release 1.3, and its slices
 are the release 1.3 slice as released, byte for byte. Only the top is laid
-out anew (Kaunas-BGS plan, section 12). Its views are written by
-``make DERIVATIVE=6 handoff`` into ``build/kaunas_bgs6/handoff/``, and its
-LEF, Liberty views and spare inventory are committed in
-``views/kaunas_bgs6/``.
+out anew (Kaunas-BGS plan, section 12). The LEF, Liberty views and spare
+inventory of release 3.0 are committed in ``views/kaunas_bgs6/``. Release
+3.1, the derivative with the repair around the repaired 1.0 GHz slice, has
+views of its own (section 13).
 
 12.1 What the SoC gets
 ----------------------
@@ -1014,3 +1014,68 @@ slicing, sustained run                         4,116 cycles for 4,096 pixels,   
 die area                                       141,400 um2 (142,000)               top6-signoff-dev-1
 DRC windows checked, top                       286 of 1,428                        top6-signoff-dev-1
 =============================================  ==================================  ======================
+
+13 The repaired engines
+=======================
+
+Releases 1.4 (1.0 GHz), 2.1 (1.1 GHz) and 3.1 (six slices) carry the repair
+of two RTL faults of releases 1.3, 2.0 and 3.0 (Kaunas-BGS plan, section
+13), and each engine is laid out anew. For the SoC each is a drop-in for the
+release it follows: ports, port timing, outline, every pin, bumps, clocks,
+modes, scan ports and the configuration are unchanged. The drop-in check
+holds both grades' LEFs, slice pins and bump sources to release 1.1's, and
+the derivative's LEF holds every pin of release 3.0's.
+
+13.1 What the SoC changes
+-------------------------
+
+The items that change are given in the table below.
+
+=====================  ==========================================================
+Item                   Releases 1.4, 2.1 and 3.1
+=====================  ==========================================================
+views                  ``views/kaunas_bgs_repair/`` and ``views/bgs_slice_repair/``
+                       (1.0 GHz), ``views/kaunas_bgs_1100_repair/`` and
+                       ``views/bgs_slice_1100_repair/`` (1.1 GHz),
+                       ``views/kaunas_bgs6_repair/`` (six slices, whose slice is
+                       the 1.0 GHz engine's)
+GDS and netlist        each engine's own, from ``make handoff``,
+                       ``make GRADE=1100 handoff`` and ``make DERIVATIVE=6 handoff``
+stream reset           the FIFO write side takes ``rst_stream_n`` at the first
+                       ``clk_stream`` edge after it falls, from the ready
+                       registers, so the rows and pointers written at one edge
+                       agree and no stale row reaches the core. A beat presented
+                       at that edge is still written whole into its FIFO,
+                       although the handshake output has already fallen, and a
+                       configuration word in it is applied if the decoder reads
+                       it before the reset reaches the core
+splat rate             a run of matches to one vertex splats at the match stream's
+                       rate (1.657 core cycles a match at 1.0 GHz), not at 2.0
+=====================  ==========================================================
+
+13.2 Measured figures
+---------------------
+
+The figures that change for the SoC are given in the table below, from the
+runs of ``make signoff`` at commit e8e4a7f (top-repair-signoff-1,
+top-1100-repair-signoff-1, top6-repair-signoff-1 and the slices' runs) and
+the own checks that followed them. Every scan chain keeps its ports, and
+the top chains keep their lengths.
+
+=============================================  ====================  ====================  ====================
+Figure                                         1.0 GHz               1.1 GHz               six slices
+=============================================  ====================  ====================  ====================
+setup slack at SS, top                         +42.5 ps              +17.0 ps              +59.7 ps
+hold slack at FF, top                          +10.3 ps              +9.9 ps               +11.6 ps
+flat timing of the engine, setup and hold      +21.3, +10.4 ps       +5.9, +9.9 ps         +45.6, +11.6 ps
+mean ``clk_core`` arrival at SS                426.2 ps              418.4 ps              393.9 ps
+peak power, workload at TT                     218.3 mW              239.4 mW              164.2 mW
+power of a slice, workload at TT               26.88 mW              29.49 mW              26.88 mW
+IR drop of the top, VSS (1.8%)                 0.92%                 1.01%                 0.89%
+IR drop, worst slice instance (2.4%)           1.05%, ``u_slice_3``  1.17%, ``u_slice_3``  1.20%, ``u_slice_4``
+SLVT share, slice and top                      25.0%, 7.6%           25.0%, 14.8%          25.0%, 9.7%
+placed cells of the top, of which spare        28,510, 516           30,551, 504           26,958, 468
+scan chains at the top (cells)                 3,495, 3,494, 1,490   3,495, 3,494, 1,490   2,979, 2,979, 1,490
+splat, a run of 1,500 matches to one vertex    2,486 cycles          2,730 cycles          2,486 cycles
+=============================================  ====================  ====================  ====================
+

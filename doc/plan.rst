@@ -380,9 +380,13 @@ Unit                    Function
 When two splats on one vertex follow each other, the sum that the adder
 produces in one cycle is the operand of the next, so the address compare, the
 forwarding multiplexer and the 24-bit and 40-bit adders form a loop of one
-cycle. The results of the four previous splats have not reached the bank when
-a splat reads it, so the newest of them with the same address replaces the
-word read. The prepare divider (40-bit dividend, 24-bit divisor, 15 quotient
+cycle. The results of the five previous splats have not reached the bank
+before a splat reads it (the fifth is written back in the cycle of the read),
+so the newest of them with the same address replaces the word read. A splat
+on the bank of the splat being accumulated waits a cycle, because that
+splat's write-back takes the bank when the next one reads, unless both are
+on one vertex, when the write wins and the reader takes the result from the
+fifth entry. The prepare divider (40-bit dividend, 24-bit divisor, 15 quotient
 bits, saturating) is a restoring divider of four stages for one vertex a
 cycle. The prepare divider, the splat path and the read-out idle in most
 phases and are clock-gated.
@@ -537,7 +541,10 @@ register that takes it one cycle late is reset a cycle later anyway.
 The handshake outputs ``s_match_tready``, ``s_guide_tready`` and
 ``m_depth_tvalid`` are each the AND of a register and the output of the
 stream reset synchronizer, which falls with the port. A stream reset
-therefore closes all three ports at once. A core reset reaches the stream
+therefore closes all three ports at once. Nothing behind the ports takes
+that AND: the FIFO write enables and pointers see the stream reset only
+through the ready registers, at a ``clk_stream`` edge, because the reset
+does not reset them and registers written at one edge must agree. A core reset reaches the stream
 side through two flops and closes the input ports at the next edge, from
 the same registers that enable the FIFO writes, so the fabric and the FIFO
 agree on each beat. At most three ``clk_stream`` edges after ``rst_core_n``
@@ -1075,7 +1082,9 @@ of the project check what the sign-off command does not measure, which is flat
 timing of the whole engine, the scan shift simulation through every chain, the
 four-state reset simulation, utilization, channel widths and pin sides, the
 SLVT share of each level (at most 35% of cells), and the IR drop of each slice
-instance.
+instance. Sections 10.1 and 10.2 describe the changes of releases 1.2 and
+1.3 as they were made. Their scripts run at commit ed7c241, and the
+repaired engines of section 13 are laid out anew without them.
 
 10.1 Metal-only change of release 1.2
 -------------------------------------
@@ -1189,11 +1198,11 @@ sign-off command judge the same build.
 The 1.1 GHz grade runs ``clk_core`` at 0.909 ns, which shortens an
 iteration of 6,193 cycles from 6.19 to 5.63 us. It is a new base-layer
 implementation of both levels with the function of release 1.3, made as a
-drop-in for release 1.3. It is signed off as ``bgs_slice_1100`` and
-``kaunas_bgs_1100``, with modules, instances, ports, clocks and modes named
-as in section 1.1, and built by ``make GRADE=1100`` into
-``build/bgs_slice_1100/`` and ``build/kaunas_bgs_1100/``. Releases 1.0 to
-1.3 stay as they are and are rebuilt to their checksums.
+drop-in for release 1.3, with modules, instances, ports, clocks and modes
+named as in section 1.1. Since the repair of section 13 it is built by
+``make GRADE=1100`` into ``build/bgs_slice_1100_repair/`` and
+``build/kaunas_bgs_1100_repair/`` and signed off as ``bgs_slice_1100_repair``
+and ``kaunas_bgs_1100_repair``.
 
 11.1 What the grade keeps and changes
 -------------------------------------
@@ -1203,9 +1212,9 @@ The items of the grade are given in the table below.
 ==========================  ==================================================================
 Item                        1.1 GHz grade
 ==========================  ==================================================================
-function                    release 1.3's: the RTL and bench of ``rtl/`` and ``tb/`` with
-                            the release 1.2 and 1.3 patches, applied to a copy in
-                            ``build/bgs_slice_1100/src/``
+function                    release 1.3's with the repair: the RTL and bench of ``rtl/`` and
+                            ``tb/`` with the release 1.2 and 1.3 patches and the repair's,
+                            applied to a copy in ``build/bgs_slice_1100_repair/src/``
 design files                of the grade's own, with ``clk_core`` first at 0.909 ns (period
                             and target), so that every bench run and the power workload run
                             at the grade's period
@@ -1259,12 +1268,12 @@ grade's layouts, as for release 1.1.
 The derivative ``kaunas_bgs6`` is the engine with six slices, 12 luma bins
 and 48 SRAM macros, for an SoC that accepts 12 bins in a smaller outline. It
 runs at 1.0 GHz with the iteration time and slicing rate of release 1.3, and
-has release 1.3's function in every other respect. Its slice is the release
-1.3 slice as it was signed off, read with the same LEF, Liberty views, GDS
-and power, byte for byte, so only the top is laid out anew. The derivative
-is built by ``make DERIVATIVE=6`` into ``build/kaunas_bgs6/`` and signed off
-as ``kaunas_bgs6``. Releases 1.0 to 2.0 stay as they are, and releases 1.1
-to 2.0 are still rebuilt to their checksums.
+has the function of the 1.0 GHz engine in every other respect. Its slice is
+that engine's slice as it was signed off, read with the same LEF, Liberty
+views, GDS and power, byte for byte, so only the top is laid out for the
+derivative. Since the repair of section 13 it is built by
+``make DERIVATIVE=6`` into ``build/kaunas_bgs6_repair/`` around the 1.0 GHz
+grade's repaired slice and signed off as ``kaunas_bgs6_repair``.
 
 12.1 Names and what stays fixed
 -------------------------------
@@ -1274,18 +1283,19 @@ The items of the derivative are given in the table below.
 ==========================  ==================================================================
 Item                        Six-slice derivative
 ==========================  ==================================================================
-sign-off name               ``kaunas_bgs6``, module ``kaunas_bgs`` with ``N_SLICES`` 6,
-                            instances ``u_slice_0`` to ``u_slice_5``
-slice                       ``bgs_slice`` as released in 1.3, read from
-                            ``build/bgs_slice_eco/`` and judged by its release 1.3 sign-off
-                            run
-function                    release 1.3's RTL (``rtl/`` with ``eco/rtl.patch`` and
-                            ``eco/slice_rtl.patch``) and ``kaunas_bgs6/rtl.patch``, which
-                            sets ``N_SLICES`` to 6 and drops ``u_slice_6`` and
-                            ``u_slice_7``
-testbench                   release 1.3's bench with ``kaunas_bgs6/tb.patch``, which takes
-                            the slice count, and from it the bins, from the define
-                            ``BGS_SLICES`` of the derivative's design file
+sign-off name               ``kaunas_bgs6_repair`` (``kaunas_bgs6`` before the repair),
+                            module ``kaunas_bgs`` with ``N_SLICES`` 6, instances
+                            ``u_slice_0`` to ``u_slice_5``
+slice                       ``bgs_slice`` of the 1.0 GHz grade, read from
+                            ``build/bgs_slice_repair/`` and judged by its sign-off run
+function                    the RTL of ``rtl/`` with ``eco/rtl.patch``,
+                            ``eco/slice_rtl.patch``, ``kaunas_bgs6/rtl.patch``, which sets
+                            ``N_SLICES`` to 6 and drops ``u_slice_6`` and ``u_slice_7``, and
+                            ``repair/rtl.patch``
+testbench                   the bench with the release 1.2 and 1.3 patches,
+                            ``kaunas_bgs6/tb.patch``, which takes the slice count, and from
+                            it the bins, from the define ``BGS_SLICES`` of the derivative's
+                            design file, and ``repair/tb.patch``
 ports                       as release 1.3, except ``scan_in`` and ``scan_out``, which are
                             2 x 6 + 3 = 15 bits wide
 limits                      ``signoff/kaunas_bgs6.limits.toml``, those of ``kaunas_bgs`` at
@@ -1293,7 +1303,8 @@ limits                      ``signoff/kaunas_bgs6.limits.toml``, those of ``kaun
 constraints and settings    ``constraints/kaunas_bgs6.sdc`` and ``flow/kaunas_bgs6/``, with
                             chains 0 to 11 in the slices, 12 and 13 at the top on
                             ``clk_core`` and 14 on ``clk_stream``
-folders                     ``build/kaunas_bgs6/``, views in ``views/kaunas_bgs6/``
+folders                     ``build/kaunas_bgs6_repair/``, views in
+                            ``views/kaunas_bgs6_repair/``
 ==========================  ==================================================================
 
 The 8-slice constraints, settings and check targets name chains 16 to 18 and
@@ -1482,11 +1493,12 @@ north-east corner lies beyond the last bump column and row, at an estimated
 12.6 Checks
 -----------
 
-``signoff/kaunas_bgs6.toml`` includes the locked limits and the derivative's
-bump sources, keeps the top's modes and port budgets with the derivative's
-constraints, and names the release 1.3 slice in ``[[macro]]`` with its views,
-GDS and sign-off run. Its record rows were written by
-``top6-signoff-dev-1`` with ``--record`` and committed before the release.
+``signoff/kaunas_bgs6_repair.toml`` includes the locked limits and the
+derivative's bump sources, keeps the top's modes and port budgets with the
+derivative's constraints, and names the 1.0 GHz grade's slice in
+``[[macro]]`` with its views, GDS and sign-off run. Its record rows are
+written by a development run with ``--record`` and committed before the
+release.
 Every own check runs on the derivative with ``make DERIVATIVE=6 check-own``,
 and no check holds the slice count, the chains, the die or the keep-out as a
 constant. The floorplan check reads its
@@ -1499,8 +1511,92 @@ found 63.8% synthesized and 64.7% placed, and no channel wider than
 keep-out margin, which the check must reject.
 
 A comparison holds the slice abstract, its SS, TT and FF views and its GDS,
-as the derivative reads them, to their release 1.3 checksums in
-``kaunas_bgs6/slice.sha256``, and it is seen to fail on a copy of each with
-one byte changed. In ``make signoff`` the derivative is a target of the
-release line, made after the release 1.3 slice's sign-off, and nothing runs
-that slice's configuration again while the derivative reads its files.
+as the derivative reads them, to the checksums in
+``kaunas_bgs6/slice.sha256``, which ``make DERIVATIVE=6 derivative-slice-list``
+writes from the 1.0 GHz grade's build, and it is seen to fail on a copy of
+each with one byte changed. In ``make signoff`` the derivative is made after
+the 1.0 GHz slice and top are signed off, and nothing runs that slice's
+configuration again while the derivative reads its files.
+
+13 The repaired engines
+=======================
+
+Two faults in the RTL of releases 1.3, 2.0 and 3.0 are repaired in every
+engine, and each engine is laid out anew from the repaired RTL: the 1.0 GHz
+engine as release 1.4, the 1.1 GHz grade as release 2.1 and the six-slice
+derivative as release 3.1. Ports, outline, pins, bumps, floorplans and
+grids are those of the releases they follow.
+
+13.1 Faults and repair
+----------------------
+
+The faults and their repair are given in the table below. The repair is
+``repair/rtl.patch``, applied after the patches of releases 1.2 and 1.3 (and
+the derivative's).
+
+=======================  ================================================  ================================================
+Fault                    Effect                                            Repair
+=======================  ================================================  ================================================
+stream reset into the    the FIFO write enables took ``s_match_tready``    the write side takes the stream reset only
+FIFO write side          and ``s_guide_tready``, which the stream reset    through the ready registers, at a ``clk_stream``
+                         gates without a clock; a fall in the setup        edge (section 5.2)
+                         window of a taken beat could leave the write
+                         pointer, its Gray copy and the row gates
+                         disagreeing, and the core could read a stale
+                         row and keep an old configuration word
+splat stall on one       a splat on the bank of the one being              a fifth forwarding entry, and no wait when both
+vertex                   accumulated waited also on the same vertex, so    are on one vertex (section 3.4)
+                         a run to one vertex took 2.0 cycles a match
+=======================  ================================================  ================================================
+
+13.2 Builds and names
+---------------------
+
+``make`` builds the 1.0 GHz grade, ``make GRADE=1100`` the 1.1 GHz grade and
+``make DERIVATIVE=6`` the derivative, as given in the table below. Each
+level keeps the flow, settings, constraints and locked limits of the
+release it follows, and the grades place every pin from the release 1.1
+tables.
+
+==========  ========  ====================================  ===============================  ===============================
+Engine      Release   Folders                               Sign-off names                   Views
+==========  ========  ====================================  ===============================  ===============================
+1.0 GHz     1.4       ``build/bgs_slice_repair/``,          ``bgs_slice_repair``,            ``views/bgs_slice_repair/``,
+                      ``build/kaunas_bgs_repair/``          ``kaunas_bgs_repair``            ``views/kaunas_bgs_repair/``
+1.1 GHz     2.1       ``build/bgs_slice_1100_repair/``,     ``bgs_slice_1100_repair``,       ``views/bgs_slice_1100_repair/``,
+                      ``build/kaunas_bgs_1100_repair/``     ``kaunas_bgs_1100_repair``       ``views/kaunas_bgs_1100_repair/``
+six-slice   3.1       ``build/kaunas_bgs6_repair/``, slice  ``kaunas_bgs6_repair``           ``views/kaunas_bgs6_repair/``
+                      of the 1.0 GHz grade
+==========  ========  ====================================  ===============================  ===============================
+
+The configurations and views of releases 1.1 to 3.0 stay in the tree, and
+their builds, the ECOs of releases 1.2 and 1.3 and the measurement of the
+grade, run at commit ed7c241. The derivative places every signal pin where
+release 3.0 has it (``flow/kaunas_bgs6/release_3_0_pins.tcl``, written by
+``grade/pin_table.py`` from the release 3.0 LEF), since the pin placer
+moved 164 of its 209 signal pins on the repaired netlist. Repair of its
+placement stood slew buffers beyond the spare reach, so logic that repair
+stands beyond 23 um of every group is moved into reach, as in the 1.1 GHz
+grade.
+
+13.3 Checks
+-----------
+
+Every top configuration lists the crossing of scheme ``other`` from
+``rst_core_n`` and ``rst_stream_n`` with the registers that those resets
+reach and reset as its only targets. Without a target, the entry also took
+the stream reset into the FIFO write side, which it does not reset. On the
+release 1.3 RTL the crossings check then reports 52 crossings from
+``rst_stream_n``, into the write pointers, their Gray copies and the row
+gates of the match and guide FIFOs, and on the repaired RTL none. A planted
+fault puts the gated handshake output back into the match FIFO write
+enable, synthesizes the top again and writes its netlist as the final DEF,
+on which the crossings check must fail.
+
+The bench's ``pileup`` run begins with a frame of 1,500 matches to one
+vertex at full stream rate, with the reset configuration, and bounds its
+splat phase by M times the ratio of the ``clk_stream`` and ``clk_core``
+periods, plus the 16 beats that wait in the FIFO when splat begins (2,516.5
+cycles at 1.0 GHz, 2,766.8 at 1.1 GHz). The frame also runs alone as
+``+test=splat_run``, which ``make repair-bench`` runs on the design before
+the repair, where it must stop on that bound, and after it.

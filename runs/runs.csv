@@ -88,3 +88,23 @@ slice-1100-signoff-2,bgs_slice_1100,signoff,29.7,0.0,15.5,0,0,8449.0,ed7c241
 top-1100-signoff-2,kaunas_bgs_1100,signoff,16.2,0.0,11.4,0,0,119521.1,ed7c241
 top6-release-1,kaunas_bgs6,release,69.5,0.0,10.0,0,0,90317.1,ed7c241
 kaunas_bgs6-second-build,kaunas_bgs6,final,69.2,0.0,10.3,,,90317.1,ed7c241
+slice-repair-a1,bgs_slice_repair,final,39.3,0.0,16.4,,,8413.3,c4d6f14
+slice-1100-repair-a1,bgs_slice_1100_repair,final,26.0,0.0,14.8,,,8462.4,c4d6f14
+top-repair-a1,kaunas_bgs_repair,final,36.5,0.0,11.2,,,119342.8,c4d6f14
+top-1100-repair-a1,kaunas_bgs_1100_repair,final,16.6,0.0,10.0,,,119530.3,c4d6f14
+kaunas_bgs6-repair-a1,kaunas_bgs6_repair,final,72.9,0.0,10.5,,,90275.9,c4d6f14
+slice-repair-record-1,bgs_slice_repair,signoff,46.7,0.0,14.9,0,0,8413.3,89a1e4f
+slice-1100-repair-record-1,bgs_slice_1100_repair,signoff,32.5,0.0,14.6,0,0,8462.4,89a1e4f
+top-repair-record-1,kaunas_bgs_repair,signoff,42.5,0.0,10.3,0,0,119342.8,98c538a
+top-1100-repair-record-1,kaunas_bgs_1100_repair,signoff,17.0,0.0,9.9,0,0,119530.3,98c538a
+top6-repair-dev-1,kaunas_bgs6_repair,signoff,73.2,0.0,,0,0,90275.9,98c538a
+kaunas_bgs6-repair-a2,kaunas_bgs6_repair,final,73.2,0.0,10.3,,,90283.7,ae018e5
+top6-repair-record-1,kaunas_bgs6_repair,signoff,73.2,0.0,9.4,0,0,90283.7,ae018e5
+kaunas_bgs6-repair-a3,kaunas_bgs6_repair,final,41.0,0.0,10.4,,,90336.3,e8e4a7f
+kaunas_bgs6-repair-a4,kaunas_bgs6_repair,final,53.9,0.0,12.0,,,90354.0,e8e4a7f
+top6-repair-record-2,kaunas_bgs6_repair,signoff,59.7,0.0,11.6,0,0,90354.0,e8e4a7f
+slice-repair-signoff-1,bgs_slice_repair,signoff,46.7,0.0,14.9,0,0,8413.3,e8e4a7f
+slice-1100-repair-signoff-1,bgs_slice_1100_repair,signoff,32.5,0.0,14.6,0,0,8462.4,e8e4a7f
+top-repair-signoff-1,kaunas_bgs_repair,signoff,42.5,0.0,10.3,0,0,119342.8,e8e4a7f
+top-1100-repair-signoff-1,kaunas_bgs_1100_repair,signoff,17.0,0.0,9.9,0,0,119530.3,e8e4a7f
+top6-repair-signoff-1,kaunas_bgs6_repair,signoff,59.7,0.0,11.6,0,0,90354.0,e8e4a7f
