@@ -52,6 +52,10 @@ endif
 CHECK_DESIGN_bgs_slice  ?= $(DESIGN_bgs_slice)
 CHECK_DESIGN_kaunas_bgs ?= $(DESIGN_kaunas_bgs)
 
+# The source of a design (1) that stands for a file of rtl/ (2): the patched
+# copy where a release's patch changes the file, else the file itself
+check_source = $(or $(firstword $(filter $(2) %/$(2),$(call design_files,$(1)))),$(2))
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -221,13 +225,13 @@ check-faults-ir-slices:
 # Self-tests on small inputs that each check writes for itself, and the
 # reset check on the slice RTL with the reset of splat_ready taken out
 .PHONY: check-self-test
-check-self-test: $(CELL_MODELS)
+check-self-test: $(CELL_MODELS) $(DESIGN_bgs_slice)
 	tclsh checks/slvt_share.tcl --self-test --out $(CHECKS_DIR)/slvt_share/self_test
 	$(CHECK_ENV) tclsh checks/scan_shift.tcl --self-test $(addprefix --model ,$(NETLIST_MODELS)) \
 	    --out $(CHECKS_DIR)/scan_shift/self_test
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top bgs_slice$(call xcheck_sdc,bgs_slice) --design $(DESIGN_bgs_slice) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/self_test \
-	    --fault-file rtl/bgs_splat_accum.sv --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
+	    --fault-file $(call check_source,$(DESIGN_bgs_slice),rtl/bgs_splat_accum.sv) --fault-regexp 'splat_ready\s*<=\s*1.b0\s*;'
 	for case in good skewed; do \
 	    mkdir -p $(CHECKS_DIR)/port_skew/self_test_$$case; \
 	    CHECK_SELF_TEST=$$case CHECK_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) CHECK_OUT=$(CHECKS_DIR)/port_skew/self_test_$$case \
@@ -242,10 +246,10 @@ check-self-test: $(CELL_MODELS)
 check-faults: check-faults-reset $(foreach level,$(CHECK_LEVELS),check-faults-scan-$(level)) \
               check-faults-flat-timing check-faults-ir-slices
 
-check-faults-reset:
+check-faults-reset: $(CHECK_DESIGN_kaunas_bgs)
 	$(CHECK_ENV) tclsh checks/reset_xcheck.tcl --top kaunas_bgs$(call xcheck_sdc,kaunas_bgs) --design $(CHECK_DESIGN_kaunas_bgs) \
 	    $(addprefix --model ,$(RTL_MODELS)) --out $(CHECKS_DIR)/reset_xcheck/fault_kaunas_bgs \
-	    --fault-file rtl/bgs_stream_port.sv --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
+	    --fault-file $(call check_source,$(CHECK_DESIGN_kaunas_bgs),rtl/bgs_stream_port.sv) --fault-regexp 'm_depth_tuser\s*<=\s*1.b0\s*;'
 
 # The floorplan check on the built DEF of the placed stage, run here rather
 # than through the flow's target, which would remake a stage whose scripts
