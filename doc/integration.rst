@@ -1059,7 +1059,8 @@ splat rate             a run of matches to one vertex splats at the match stream
 The figures that change for the SoC are given in the table below, from the
 runs of ``make signoff`` at commit e8e4a7f (top-repair-signoff-1,
 top-1100-repair-signoff-1, top6-repair-signoff-1 and the slices' runs) and
-the own checks that followed them. Every scan chain keeps its ports, and
+the own checks that followed them; the runs at commit 87c3ac8 (the same
+names ending in -2) gave the same figures. Every scan chain keeps its ports, and
 the top chains keep their lengths.
 
 =============================================  ====================  ====================  ====================

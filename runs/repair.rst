@@ -7,7 +7,7 @@ Kaunas-BGS releases 1.4, 2.1 and 3.1
 =====================================
 
 Releases 1.4 (1.0 GHz), 2.1 (1.1 GHz) and 3.1 (six slices) are commit
-e8e4a7f. They repair two RTL faults that releases 1.3, 2.0 and 3.0 share,
+87c3ac8, whose layouts are those of commit e8e4a7f. They repair two RTL faults that releases 1.3, 2.0 and 3.0 share,
 and each engine is laid out anew from the repaired RTL (Kaunas-BGS plan,
 section 13).
 
@@ -180,11 +180,38 @@ of the development build in another folder, which was made incrementally
 from commit c4d6f14 on. Checksums (sha256, first 12 digits): 1.0 GHz slice
 DEF 74f223872351, GDS bdb74ab795d2; top DEF a0940a00a917, GDS 3181c508e8ce;
 1.1 GHz slice DEF 899470585797, GDS 9c67edae0bd0; top DEF 4c675d99f665,
-GDS 60f5b2501e23; derivative DEF 3e0e8087f0c3, GDS f9a22af17ecd. No CI run
-of ``.ci/run`` was made before landing; its steps were run one by one on
-the development build (the four early runs, the repair bench, equivalence,
-the floorplan check and the generated sources), and its function groups
-ran in the development runs.
+GDS 60f5b2501e23; derivative DEF 3e0e8087f0c3, GDS f9a22af17ecd.
+
+CI (``.ci/run``) was not run end to end at commit e8e4a7f. At the landing
+of the records that followed it failed after 566 s in
+``check-self-test``: the reset check's slice self-test and the top's
+planted reset fault named ``rtl/bgs_splat_accum.sv`` and
+``rtl/bgs_stream_port.sv``, which the repaired engines read from their
+patched copy, so the check stopped with "not among the sources". Commit
+87c3ac8 points both at the file that the design lists for that source.
+``make check-self-test`` and ``make check-faults-reset`` then gave FAIL on
+the fault and PASS as due, and ``.ci/run`` in a fresh clone at 87c3ac8,
+with an empty home folder, passed its 21 steps in 572 s.
+
+Neither target is made by ``make signoff``, which ran again from an empty
+build folder in a fresh clone at commit 87c3ac8, from 06:28:59 to 08:06:53
+UTC with exit code 0, with the lines of the first run. Its runs are
+listed in the table below. Every verdict, own check and repair bench
+outcome, every figure of section 5 and all ten checksums above came out
+as in the first run.
+
+===========================  ================================  ===============================================
+Run                          Command                           Verdict
+===========================  ================================  ===============================================
+slice-repair-signoff-2       ``make signoff``                  SIGNOFF PASS, 31 passed, 3 not applicable
+slice-1100-repair-signoff-2  ``make signoff``                  SIGNOFF PASS, 31 passed, 3 not applicable
+top-repair-signoff-2         ``make signoff``                  SIGNOFF PASS, 32 passed, 2 not applicable
+top-1100-repair-signoff-2    ``make signoff``                  SIGNOFF PASS, 32 passed, 2 not applicable
+top6-repair-signoff-2        ``make signoff``                  SIGNOFF PASS, 32 passed, 2 not applicable
+own checks, each engine      ``make signoff``                  22 passed, 0 failed, 0 skipped
+repair bench, each engine    ``make signoff``                  fails on the RTL before the repair, passes on
+                                                               the repaired RTL and netlists
+===========================  ================================  ===============================================
 
 5 Figures
 =========

@@ -108,3 +108,8 @@ slice-1100-repair-signoff-1,bgs_slice_1100_repair,signoff,32.5,0.0,14.6,0,0,8462
 top-repair-signoff-1,kaunas_bgs_repair,signoff,42.5,0.0,10.3,0,0,119342.8,e8e4a7f
 top-1100-repair-signoff-1,kaunas_bgs_1100_repair,signoff,17.0,0.0,9.9,0,0,119530.3,e8e4a7f
 top6-repair-signoff-1,kaunas_bgs6_repair,signoff,59.7,0.0,11.6,0,0,90354.0,e8e4a7f
+slice-repair-signoff-2,bgs_slice_repair,signoff,46.7,0.0,14.9,0,0,8413.3,87c3ac8
+slice-1100-repair-signoff-2,bgs_slice_1100_repair,signoff,32.5,0.0,14.6,0,0,8462.4,87c3ac8
+top-repair-signoff-2,kaunas_bgs_repair,signoff,42.5,0.0,10.3,0,0,119342.8,87c3ac8
+top-1100-repair-signoff-2,kaunas_bgs_1100_repair,signoff,17.0,0.0,9.9,0,0,119530.3,87c3ac8
+top6-repair-signoff-2,kaunas_bgs6_repair,signoff,59.7,0.0,11.6,0,0,90354.0,87c3ac8

@@ -16,7 +16,7 @@ laid out anew.
 ![Routed top level of the 1.0 GHz engine](doc/figures/kaunas_bgs_repair.png)
 
 The routed top level of release 1.4 (`make picture-kaunas_bgs`, commit
-e8e4a7f, the layout judged in run top-repair-signoff-1): slices in two rows around
+e8e4a7f, the layout judged in runs top-repair-signoff-1 and -2): slices in two rows around
 the keep-out at the middle of the south edge, stream logic in the
 north-west pocket, the solver control in the centre pocket and the buses in
 the channel between the rows, as in release 1.1, whose floorplan, pins,
@@ -27,16 +27,16 @@ floorplan and pins of release 3.0.
 
 ## Status
 
-Releases 1.4, 2.1 and 3.1 are commit e8e4a7f, and they are signed off from
+Releases 1.4, 2.1 and 3.1 are commit 87c3ac8, and they are signed off from
 one clean run at it. `make signoff`, started from an empty build folder at
 that commit, built both levels of both grades and the derivative's top from
 the committed files, and gave SIGNOFF PASS for `bgs_slice_repair` and
 `kaunas_bgs_repair` (release 1.4), `bgs_slice_1100_repair` and
 `kaunas_bgs_1100_repair` (release 2.1) and `kaunas_bgs6_repair` (release
 3.1), each with the planted faults and the record judged and each top's
-levels check reading its slice's run (slice-repair-signoff-1, top-repair-signoff-1, slice-1100-repair-signoff-1, top-1100-repair-signoff-1 and top6-repair-signoff-1). All own checks passed on
+levels check reading its slice's run (slice-repair-signoff-2, top-repair-signoff-2, slice-1100-repair-signoff-2, top-1100-repair-signoff-2 and top6-repair-signoff-2). All own checks passed on
 each build (22 of 22 at each grade and 22 of 22 at the derivative), and the repair bench failed on the design before the
-repair and passed on the repaired RTL and netlists of each. The final DEF and GDS files of every level equal, byte for byte, those of a development build in another folder.
+repair and passed on the repaired RTL and netlists of each. The final DEF and GDS files of every level equal, byte for byte, those of a development build in another folder and those of the same clean run at commit e8e4a7f, where the layouts last changed; commit 87c3ac8 changes only two check targets that `make signoff` does not make. CI (`.ci/run`) passed at commit 87c3ac8 from a fresh clone with an empty home folder: 21 steps, 572 s.
 The record is [runs/repair.rst](runs/repair.rst), and
 [signoff/pending](signoff/pending) holds no row.
 
@@ -74,7 +74,7 @@ The cell counts exclude tap, fill and decap cells and count the spare cells
 apart. The derivative's slice is the 1.0 GHz slice, so its slice figures are
 those of that column.
 
-What stays open or unchecked at commit e8e4a7f:
+What stays open or unchecked at commit 87c3ac8:
 
 - With the repair, a beat presented at the first `clk_stream` edge after
   `rst_stream_n` falls is still written whole into its FIFO, although the
@@ -114,8 +114,7 @@ What stays open or unchecked at commit e8e4a7f:
   all 211 pins were equal; the floorplan places them from the release 3.0
   table and stops on a port that the table lacks.
 - The release run of the sign-off command (`--release`) was not made for
-  these releases, and CI (`.ci/run`) was not run end to end before
-  landing; its steps were run one by one on the development build.
+  these releases.
 
 ## The repair
 
